@@ -1,0 +1,174 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, by working concrete
+cases through it and recomputing its budgets. Findings are grouped as ordinary
+operation (O), limits, errors and mode changes (L), and budgets (B). Each fix
+below is part of the tile specification. Findings that turned out to be one
+fault are listed once and referred to from the other id.
+
+Bench runs are named by their plusarg (``test=NAME``). Flow runs are the
+records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - With the drain at two lanes a cycle, four relations of degree 8 gave
+       0.50 neighbors a cycle and degrees 32, 4, 32, 4 gave 0.71, both under
+       0.75. The workload's degree distribution was not stated.
+     - The drain takes four lanes a cycle, so a run takes at least 8 cycles.
+       Workload degrees are uniform from 4 to 32.
+     - ``test=workload`` (neighbors per cycle), ``test=skewed``
+   * - O2
+     - serious
+     - A VERTEX named no half, so a LOAD_FEAT could rewrite row 300 segment by
+       segment while a vertex gathered it.
+     - VERTEX and PROJECT carry a half bit, and the half rule keeps loads and
+       reads of one half apart.
+     - ``test=halfswap``, ``test=workload``
+   * - O3
+     - serious
+     - Nothing made a task wait for an earlier LOAD_WEIGHT. A PROJECT right
+       after one used the old matrix for its first rows, and both used the
+       single-port buffer in one cycle.
+     - A VERTEX or PROJECT waits until every earlier LOAD_WEIGHT has written
+       its last row.
+     - ``test=project``
+   * - O4
+     - serious
+     - LOAD_ADJ counted rows. Degrees 5, 9, 12 and 7 loaded 48 entries for 33,
+       and the next vertex read the 15 unused slots as neighbors.
+     - LOAD_ADJ gives an entry count, and the unused part of its last row is
+       dropped.
+     - ``test=edges``
+   * - O5
+     - serious
+     - A BF16 significand (128 to 255) read as an INT8 operand is negative, so
+       a weight of 1.0 multiplied as -128.
+     - The lane multiplier is signed 9 x 8. Projection weights are
+       sign-extended.
+     - ``test=edges`` (weights of 1.0 and of the largest significand), mutants
+       on ``hga_mac``
+   * - O6
+     - serious
+     - With 17 to 31 lanes some lanes hold two features, so every row takes two
+       cycles. At 24 lanes the rate is 0.47 against a scaled target of 0.56.
+     - LANES is 32 or 16. At 16, each lane holds two features and takes a row
+       in two cycles.
+     - ``runs/first-synthesis.rst`` (counts at both), ``test=workload`` at the
+       chosen LANES
+   * - O7
+     - minor
+     - A relation with no entries never ended, and its weight sum of 0 gave an
+       infinite reciprocal and NaN in the vertex sum.
+     - A run ends where the relation field changes, absent relations are
+       skipped, and E = 0 gives a zero row.
+     - ``test=edges``
+   * - O8
+     - as B2
+     - Found as part of B2.
+     - See B2.
+     - See B2.
+   * - L1
+     - serious
+     - LOAD_ADJ 512, LOAD_ADJ 512, LOAD_FEAT and VERTEX left every stream
+       waiting on another.
+     - Ring space rule, and drop mode with RING_OVERFILL for a LOAD_ADJ that
+       could never fit.
+     - ``test=overfill``
+   * - L2
+     - as O3
+     - Found as part of O3.
+     - See O3.
+     - See O3.
+   * - L3
+     - serious
+     - With a two-flop synchronizer, ``fill_ready`` stayed high for three edges
+       after ``core_rst_n`` fell, and a row taken at the edge where the reset
+       acted was lost.
+     - Ready and valid outputs clear from the first synchronizer stage, one
+       cycle before the logic resets. The interface gives entry and exit
+       latencies.
+     - ``test=reset_core``, ``test=reset_cfg``
+   * - L4
+     - serious
+     - A core reset during a 64-row load dropped the load while the router sent
+       the 24 remaining rows, which then fed the next loads and shifted every
+       later fill.
+     - ``fill_first`` marks the first row of each load. After a core reset rows
+       are dropped until one carries it, and one inside an open load sets
+       FILL_FIRST.
+     - ``test=reset_core``
+   * - L5
+     - serious
+     - With ``res_ready`` held low, the next relation end found the single
+       shadow copy still full, and rows already past the banks were lost or
+       added to the wrong relation.
+     - A vertex's first request waits for a result credit, and run ends are
+       kept 8 cycles apart. Because the drain never stalls, the shadow credit
+       is this spacing counter in the fetcher.
+     - ``test=stalls``
+   * - L6
+     - minor
+     - A cfg_clk of 1,887 ps puts its edges 1 ps off core_clk's and breaks
+       every cross-clock path.
+     - cfg_clk is created at twice core_clk's period with aligned edges.
+     - ``runs/placed-timing.rst`` (func mode, both clocks)
+   * - B1
+     - serious
+     - With the macro pins on a short side they could not face the pair
+       channels, and the weight buffer did not fit the south half with its
+       halo.
+     - The LEF's pins are on the long west side. Macros stay R0 or MY in
+       mirrored pairs, and the weight buffer stands at the centre.
+     - ``runs/floorplan-check.rst`` (orientations, pin sides)
+   * - B2
+     - serious
+     - Counted from the bank request rather than the grant, the gather took 5
+       cycles. The 0-to-1 and 3-to-4 wires are as long as the crossbar's, so
+       the spare stage did not exist.
+     - Edge 0 is the request register and arbitration is combinational in that
+       cycle. All three long wires must close in one cycle at placement. The
+       tile measures request to operand.
+     - ``runs/placed-timing.rst`` (the three long wires),
+       ``test=workload`` (gather latency)
+   * - B3
+     - as O6
+     - Found as part of O6.
+     - See O6.
+     - See O6.
+   * - B4
+     - serious
+     - About 550 bank wires from the outer pairs cross each inner bank, 84% of
+       M6's 656 tracks over 42 um, with M1 to M4 blocked.
+     - A horizontal channel of about 10 um between the bank row and the lanes,
+       and M6 over the banks planned at 60% at most.
+     - ``runs/first-route.rst`` (congestion and overflow)
+   * - B5
+     - minor
+     - 52,000 cells at 0.15 um^2 need 7,800 um^2, not 7,600, so the 340 x 97 um
+       outline started at 46.5% before taps.
+     - Start at 343 x 98 um until the first synthesis.
+     - ``runs/floorplan-check.rst`` (utilization)
+   * - B6
+     - minor
+     - The control unit's flops (input buffers, registered AXI4-Lite,
+       configuration copies, counters) come to about 2,400 cells, not 2,000.
+     - Carried into the expected count.
+     - ``runs/first-synthesis.rst`` (count by unit)
+
+The review also checked the macro area (7,525 um^2), the pin counts against
+the edge thirds, the feature bank port use (about 4.1 of 8 a cycle), the
+adjacency port use and the SLVT share estimate (about 20%), and found them
+consistent. It could not check the IR drop or the SRAM derate, since the plan
+then gave no strap pitch or access time. Both are now derived in the
+specification (*Power grid* and *Timing budgets*) and are judged by the
+sign-off IR and timing checks.

@@ -1,0 +1,352 @@
+Tahiti-HGA tile interface
+=========================
+
+``hga_tile`` has three streams on ``core_clk`` and an AXI4-Lite slave on
+``cfg_clk``. The host sends 64-bit descriptors on the task stream and the data
+they need on the fill stream. The tile returns one 256-bit row on the result
+stream for each VERTEX and one for each source row of a PROJECT, in descriptor
+order. The descriptors, their fields and the rules that order them are in the
+tile specification (sections *Descriptors* and *Ordering of loads and tasks*).
+This document covers what is seen at the pins and registers.
+
+Inputs are registered on entry and outputs come straight from flops. Both
+clocks must run while a reset is asserted, because the resets inside the tile
+act synchronously.
+
+
+Ports
+-----
+
+================  ===  =====  ========  ===============================================================
+Port              Dir  Width  Clock     Function
+================  ===  =====  ========  ===============================================================
+``core_clk``      in   1      clock     Core clock, 943 ps
+``core_rst_n``    in   1      async     Core domain reset, active low
+``cfg_clk``       in   1      clock     Register clock, 1,886 ps, rising edges on core_clk rising edges
+``cfg_rst_n``     in   1      async     Register domain reset, active low
+``fill_valid``    in   1      core_clk  Fill row valid
+``fill_ready``    out  1      core_clk  Fill row taken
+``fill_first``    in   1      core_clk  Row is the first row of a load
+``fill_data``     in   256    core_clk  Fill row
+``task_valid``    in   1      core_clk  Descriptor valid
+``task_ready``    out  1      core_clk  Descriptor taken
+``task_data``     in   64     core_clk  Descriptor
+``res_valid``     out  1      core_clk  Result row valid
+``res_ready``     in   1      core_clk  Result row taken
+``res_data``      out  256    core_clk  Result row, byte j is output feature j
+``axil_awvalid``  in   1      cfg_clk   Write address valid
+``axil_awready``  out  1      cfg_clk   Write address taken
+``axil_awaddr``   in   12     cfg_clk   Write byte address
+``axil_wvalid``   in   1      cfg_clk   Write data valid
+``axil_wready``   out  1      cfg_clk   Write data taken
+``axil_wdata``    in   32     cfg_clk   Write data
+``axil_wstrb``    in   4      cfg_clk   Write byte strobes
+``axil_bvalid``   out  1      cfg_clk   Write response valid
+``axil_bready``   in   1      cfg_clk   Write response taken
+``axil_bresp``    out  2      cfg_clk   Write response
+``axil_arvalid``  in   1      cfg_clk   Read address valid
+``axil_arready``  out  1      cfg_clk   Read address taken
+``axil_araddr``   in   12     cfg_clk   Read byte address
+``axil_rvalid``   out  1      cfg_clk   Read data valid
+``axil_rready``   in   1      cfg_clk   Read data taken
+``axil_rdata``    out  32     cfg_clk   Read data
+``axil_rresp``    out  2      cfg_clk   Read response
+``scan_en``       in   1      both      Scan shift enable, held low in functional mode
+``scan_in``       in   9      both      Scan chain inputs
+``scan_out``      out  9      both      Scan chain outputs
+================  ===  =====  ========  ===============================================================
+
+The AXI4-Lite port has no protection signals. Scan chains 0 to 7 are clocked
+by ``core_clk`` and chain 8 by ``cfg_clk``. ``scan_out`` is tied low in the
+RTL and driven once the chains are stitched after placement, so functional
+tests must not look at it.
+
+
+Streams
+-------
+
+All three streams use the usual valid/ready rules: a row or descriptor moves
+at a rising edge of ``core_clk`` where valid and ready are both high, and the
+source holds valid and its data stable until then. The tile's ready and valid
+outputs are registers and do not depend on the same cycle's inputs.
+
+Task stream
+~~~~~~~~~~~
+
+``task_ready`` is high while the two-entry task input buffer has room.
+Descriptors are taken in order and issued in that order, one per cycle at
+most. A descriptor that has to wait holds back the descriptors behind it, so
+``task_ready`` stays low while the buffer is full of waiting descriptors.
+
+Fill stream
+~~~~~~~~~~~
+
+A fill row carries no address. It belongs to the load that is open, that is,
+the oldest LOAD_FEAT, LOAD_WEIGHT or LOAD_ADJ that has issued and has not yet
+taken all its rows. Only one load is open at a time. ``fill_ready`` is high
+while a load is open and the two-row fill input buffer has room, and during
+the drop phase after a core reset. Rows sent before their load has issued
+wait.
+
+``fill_first`` marks the first row of each load. It lets the tile find the
+start of a load again after a core reset, and it is checked as follows:
+
+* After a core reset, rows without ``fill_first`` are taken and dropped,
+  whether or not a load is open. The first row with ``fill_first`` ends this
+  drop phase and becomes the first row of the open load, or of the next load
+  to open.
+* A row with ``fill_first`` that is not the first row of the open load sets
+  ERROR.FILL_FIRST and is otherwise taken as the next row of that load.
+* A first row without ``fill_first`` outside the drop phase is taken without
+  any error.
+
+Fill row formats
+~~~~~~~~~~~~~~~~
+
+Byte j of a row is ``fill_data[8j+7:8j]``. Features and weights are signed
+INT8.
+
+===========  ===========================================================================
+Load         Row i of the load
+===========  ===========================================================================
+LOAD_FEAT    Feature row {half, A+i}. Byte j is feature j.
+LOAD_WEIGHT  Weight buffer row A+i. Byte j is element j of that row (layout below).
+LOAD_ADJ     Up to 24 adjacency entries. Entry e of the row is ``fill_data[10e+9:10e]``.
+===========  ===========================================================================
+
+The weight buffer rows hold the following.
+
+==========  ==============================================================
+Weight row  Contents
+==========  ==============================================================
+0 to 31     Projection matrix, row k holds W[k][0..31] (byte j is W[k][j])
+32 + 2r     Source attention vector a_src of relation r (r = 0 to 3)
+33 + 2r     Target attention vector a_tgt of relation r
+40 to 63    Writable, not used
+==========  ==============================================================
+
+An adjacency entry has the neighbor's row offset in bits [7:0] and its
+relation (0 to 3) in bits [9:8]. A LOAD_ADJ of E entries takes ceil(E/24)
+rows. Entries past E in its last row and bits [255:240] of each row are
+ignored. For example, a LOAD_ADJ of 50 entries takes three rows, and only
+entries 0 and 1 of the third row are kept.
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_data`` holds one result row, byte j being output feature j as signed
+INT8. Rows come in descriptor order: one for each valid VERTEX (all zeros when
+its entry count is 0) and one for each source row of a valid PROJECT, in row
+order. Bad descriptors give no row. ``res_valid`` stays high until the row is
+taken, and any amount of back-pressure on ``res_ready`` is allowed. It stops
+the gather without losing or reordering rows.
+
+
+AXI4-Lite port
+--------------
+
+The port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data on
+``cfg_clk``. It performs one write and one read at a time. A write needs both
+its address (AW) and its data (W), which may arrive in either order or
+together. Once both are taken the register is written and the B response
+follows. The next AW and W can be taken while that response waits, but the
+next write is performed only after the response has been accepted. Reads work
+the same way with AR and R. The number of cycles from request to response is
+not fixed, so a testbench waits for the valid.
+
+========  =====  =============================================================
+Response  Code   When
+========  =====  =============================================================
+OKAY      2'b00  Aligned address listed in the register map
+SLVERR    2'b10  ``addr[1:0]`` not zero, or an address not in the register map
+========  =====  =============================================================
+
+An access that gets SLVERR also sets ERROR.AXI_ERROR. A write that gets SLVERR
+changes nothing, and a read that gets SLVERR returns 0. A write to a read-only
+register is ignored and gets OKAY. ``axil_wstrb`` selects the bytes of a write
+for all writable registers. A byte whose strobe is low is left as it was,
+which for ERROR means its bits are not cleared and for CONTROL means bit 0 has
+no effect unless ``axil_wstrb[0]`` is set.
+
+
+Register map
+------------
+
+Unused bits read 0 and ignore writes.
+
+=======  ===========  ======  ==========  ===========================================================================
+Address  Name         Access  Reset       Fields
+=======  ===========  ======  ==========  ===========================================================================
+0x000    ID           RO      see fields  [31:16] 0x4847, [15:8] version 0x01, [7:0] LANES (0x20 or 0x10)
+0x004    CONTROL      WO      0           [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS and MAX_LATENCY. Reads 0.
+0x008    STATUS       RO      0           [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET
+0x00C    ERROR        W1C     0           [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
+0x010    SLOPE        RW      0x33        [7:0] LeakyReLU slope for negative scores, unsigned, in units of 1/256
+0x014    SCORE        RW      0x08        [4:0] score shift
+0x018    REQUANT      RW      0x0000      [4:0] vertex result shift, [12:8] projection result shift
+0x020    BETA0        RW      0x3F800000  FP32 weight of relation 0
+0x024    BETA1        RW      0x3F800000  FP32 weight of relation 1
+0x028    BETA2        RW      0x3F800000  FP32 weight of relation 2
+0x02C    BETA3        RW      0x3F800000  FP32 weight of relation 3
+0x040    NEIGHBORS    RO      0           Neighbor rows gathered
+0x044    CYCLES       RO      0           Core cycles with STATUS.BUSY set
+0x048    CONFLICTS    RO      0           Core cycles in which a ready gather request was held back by a fill write
+0x04C    MAX_LATENCY  RO      0           [3:0] largest request-to-operand gather latency seen, in core cycles
+=======  ===========  ======  ==========  ===========================================================================
+
+With 32 lanes ID reads 0x48470120. STATUS.BUSY is 1 while a descriptor waits
+in the task input buffer or for its turn to issue, while a load is open, or
+while an issued task has not yet passed its last result row to the result
+output stage. STATUS.LOAD_OPEN is 1 while a load is open.
+
+NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
+MAX_LATENCY belong to the core domain and are cleared by a core reset and by
+CONTROL[0]. The throughput figure of the workload run is NEIGHBORS divided by
+CYCLES.
+
+ERROR reads the OR of the bits of both domains. BAD_DESC, RING_OVERFILL and
+FILL_FIRST are set by the core domain and cleared by a core reset. AXI_ERROR
+is set by the register domain and cleared by a cfg reset. Writing 1 to a bit
+clears it. When an error event and a clear of the same bit happen in the same
+cycle, the bit stays set.
+
+The effect of a write, including CONTROL[0] and the clearing of core error
+bits, is visible to any read whose address is taken after the write's B
+response has been accepted.
+
+
+Errors
+------
+
+====================================================  =============  ====================================================================================
+Condition                                             Bit            Outcome
+====================================================  =============  ====================================================================================
+Unknown opcode, or a field outside its valid range    BAD_DESC       Descriptor dropped when it reaches issue. It takes no fill rows and gives no row.
+VERTEX with more entries than the ring has unclaimed  BAD_DESC       Same as above. The ring is left as it was.
+LOAD_ADJ that could never fit in the ring             RING_OVERFILL  Issues in drop mode once no load is open. Its ceil(E/24) rows are taken and dropped.
+``fill_first`` inside an open load                    FILL_FIRST     Row taken as the next row of the load
+Misaligned or unmapped AXI4-Lite address              AXI_ERROR      SLVERR, as under *AXI4-Lite port*
+====================================================  =============  ====================================================================================
+
+The range rules for each descriptor and the ring rule for VERTEX and LOAD_ADJ
+are in the tile specification. The tile does not stop on an error. Later
+descriptors and rows are handled normally, so the host can check ERROR after a
+batch. The host must not send fill rows for a bad load descriptor, since they
+would go to the next load.
+
+
+Where requests meet
+-------------------
+
+This section lists the places where two requests can reach one address or
+resource, and what is seen there.
+
+Fill write and gather read on one feature bank
+   Each bank has one port. A fill segment is written in a cycle when the
+   gather does not use its bank, and after a long wait it takes the bank and
+   holds the gather back for one cycle, which is counted in CONFLICTS. The
+   results do not depend on who wins, because a LOAD_FEAT and the tasks that
+   read its half never overlap, and the two halves use different words of
+   each bank.
+
+Adjacency write and fetch read on the ring
+   The fetcher's read wins and the write goes one cycle later. The fetcher
+   reads only entries that have been written, and a LOAD_ADJ writes only
+   slots whose entries have been read, so an entry is always read with the
+   value its load gave it. Only timing is affected.
+
+LOAD_WEIGHT and reads of the weight buffer
+   A task uses the weights and attention vectors of every LOAD_WEIGHT before
+   it in descriptor order and of none after it. A LOAD_WEIGHT waits for the
+   earlier tasks to finish and the later tasks wait for it, so a PROJECT or
+   VERTEX sent right after a LOAD_WEIGHT sees the new rows.
+
+AXI4-Lite write and read of one register
+   When the AR handshake happens at the same edge as the later of the AW and
+   W handshakes, with no earlier response waiting, the read returns the value
+   from before the write. A read whose AR handshake comes after the write's B
+   handshake returns the new value. For a read between those two points the
+   order is free.
+
+Core registers while the core domain is in reset
+   The AXI4-Lite port keeps working. Reads of STATUS, the counters and the
+   core error bits return their reset values, with STATUS.CORE_RESET set.
+   CONTROL[0] and clears of core error bits have no effect. Accesses
+   get OKAY as usual.
+
+Configuration writes while busy
+   SLOPE, SCORE, REQUANT and BETA0 to BETA3 are copied into the core at each
+   VERTEX or PROJECT issue, and the units compute from that one set of
+   copies. A write is taken at any time and changes the register at once.
+   Tasks that issue after the write use the new value. A task already in
+   flight when a later task issues with changed values has an undefined
+   result. So software changes the configuration only while STATUS.BUSY is 0.
+
+Resets of one domain while the other runs
+   A core reset leaves the register file as it was. A cfg reset leaves the
+   core's work, its counters and its error bits as they were. Tasks that issue
+   after a cfg reset has acted copy the reset values of the configuration
+   registers, with the same rule as for a configuration write.
+
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each passes
+through two flops in its domain. The first flop's output clears the domain's
+ready and valid outputs, and the second resets its logic, so no port takes a
+transfer while the logic behind it is in reset. A reset must be held low for
+at least two edges of its clock.
+
+Edges below are counted on the domain's clock. Edge k is the first rising edge
+that samples the reset input low, and edge m is the first that samples it high
+again.
+
+=====================================  ========  ====================
+Event                                  Edge      Latency
+=====================================  ========  ====================
+Last transfer that can complete        k+1       1 cycle after entry
+Ready and valid outputs low            from k+1  1 cycle after entry
+Logic reset                            from k+2  2 cycles after entry
+Logic running, ready outputs may rise  m+2       2 cycles after exit
+First transfer that can complete       m+3       3 cycles after exit
+=====================================  ========  ====================
+
+For the core domain, the ports held low are ``fill_ready``, ``task_ready`` and
+``res_valid``. For the register domain they are ``axil_awready``,
+``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid``.
+
+A fill row or descriptor taken at edge k+1 is dropped with the rest of the
+core's work. A result row taken at edge k+1 is delivered normally. On the
+AXI4-Lite port, a request taken at edge k+1 gets no response, and a response
+accepted at edge k+1 is complete.
+
+A testbench that holds valid high through a reset sees its first transfer at
+edge m+3. For example, if ``core_rst_n`` rises between core edges 99 and 100,
+then m is 100, ``fill_ready`` and ``task_ready`` can be high from edge 102,
+and a descriptor and a fill row held valid are taken at edge 103.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core drops all its work: descriptors in the input buffer and waiting to
+issue, the open load, tasks in flight, result rows not yet taken, the contents
+and pointers of the adjacency ring, the counters and the core error bits.
+Afterwards the feature rows, the weight rows and the attention vectors are
+undefined, because a load may have been cut short and the attention unit's
+copies of its vectors belong to the core domain. The host loads them again
+before it sends tasks that use them. The register file is unchanged. After the
+reset the fill stream is in the drop phase described under *Fill stream*, so
+rows that the router still sends for the interrupted load are taken and
+dropped until the first row of a new load arrives.
+
+STATUS.CORE_RESET reads 1 for reads sampled between core edges k+2 and m, and
+0 from core edge m+3 on. Near those edges either value can be read.
+
+Cfg reset alone
+~~~~~~~~~~~~~~~
+
+The register file returns to its reset values and ERROR.AXI_ERROR is cleared.
+Requests and responses in progress on the AXI4-Lite port are lost. The core
+keeps running with the configuration copies it holds, and its counters and
+error bits are unchanged.

@@ -1,0 +1,677 @@
+Tahiti-HGA tile specification
+=============================
+
+Tahiti-HGA is one heterogeneous graph aggregation tile, hardened flat on ASAP7
+as the block ``hga_tile`` with a 943 ps core clock. The graph inference
+accelerator places 64 copies of it in a 3.5:1 strip between the network router
+on the south side and the activation and write-back block on the north side.
+
+The tile works vertex by vertex, as in the semantics-complete scheme of
+"Memory-Efficiency Optimization and Hardware Design of a Heterogeneous Graph
+Neural Network Accelerator" (sections 2.1 and 2.2). For one target vertex it
+reads the projected rows of all its neighbors of all relations, weights each
+row by attention, and folds each relation into the vertex result as soon as
+that relation ends. No per-relation intermediate leaves the tile. Only the
+finished vertex row goes out on the result stream. The tile can also project
+feature rows by a 32 x 32 INT8 matrix, which the host can use to prepare the
+rows that later vertices gather.
+
+What the host sees at the pins and registers is specified in the Tahiti-HGA
+tile interface. This document explains how the tile works and why it is sized
+as it is.
+
+
+Units and data flow
+-------------------
+
+=====================  =============  =======================================================================================================================================================
+Unit                   Module         Function
+=====================  =============  =======================================================================================================================================================
+Control and registers  ``hga_ctrl``   AXI4-Lite register file on cfg_clk, stream input buffers, descriptor decode and in-order issue, fill routing, configuration copies, counters
+Neighbor fetcher       ``hga_fetch``  Reads adjacency entries ahead, issues one row request a cycle, arbitrates the banks between gather reads and fill writes, keeps the credits
+Gather crossbar        ``hga_xbar``   Bank read registers, the 8-to-4 read crossbar of 64-bit ports, port registers, fill segment steering
+MAC array              ``hga_mac``    LANES lanes of a signed 9 x 8 multiplier and an INT32 saturating accumulator with a shadow copy, and the delay line that waits for the attention weight
+Attention unit         ``hga_attn``   Neighbor score from 32 INT8 products, target term, LeakyReLU, BF16 rounding, exponential from a 64-segment table, weight sum
+Fusion accumulator     ``hga_fuse``   Per relation, the table reciprocal of the weight sum times the relation weight, FP32 vertex sums, requantization, the result row
+=====================  =============  =======================================================================================================================================================
+
+The memories sit behind wrappers (``hga_sram_feat``, ``hga_sram_weight``,
+``hga_sram_adj``), as do the clock gate cell (``hga_clock_gate``) and the
+reset synchronizers (``hga_reset_sync``). LANES is 32 or 16 and is fixed after
+the first synthesis (see *Sizes and outline*). The rest of this document
+assumes 32 lanes unless it says otherwise.
+
+The host first loads data. Projected feature rows go to the eight feature
+banks, projection and attention vectors go to the weight buffer, and each
+vertex's adjacency entries go to the adjacency ring. A VERTEX descriptor then
+starts the gather. The fetcher reads the vertex's entries from the ring and
+sends one row request a cycle. Each row comes out of four banks as four 64-bit
+segments, and the crossbar puts segment s on port s. The 256-bit row then
+reaches the MAC lanes, where lane j holds feature j, and the attention unit,
+which computes the row's score and weight. The row waits in a short delay line
+in each lane until its weight arrives. Each lane then adds the feature times
+the weight into its accumulator. When a relation ends, the accumulators move
+to their shadow copies, and the fusion unit drains them four lanes a cycle
+into 32 FP32 vertex sums while the next relation accumulates. After the last
+relation the sums are requantized to INT8 and sent as one result row.
+
+
+Descriptors
+-----------
+
+A descriptor is 64 bits, with the opcode in ``task_data[63:60]``. Bits not
+listed are ignored.
+
+===========  ====  =============================================  =================================================
+Descriptor   Code  Fields                                         Valid when
+===========  ====  =============================================  =================================================
+LOAD_FEAT    1     half [8], first row A [7:0], count N [24:16]   1 <= N and A + N <= 256
+LOAD_WEIGHT  2     first row A [5:0], count N [22:16]             1 <= N and A + N <= 64
+LOAD_ADJ     3     entry count E [25:16]                          Always. E = 0 takes no rows and does nothing.
+VERTEX       4     half [8], target row T [7:0], count E [23:16]  E <= 128 and E <= unclaimed ring entries at issue
+PROJECT      5     half [8], first row A [7:0], count N [24:16]   1 <= N and A + N <= 256
+===========  ====  =============================================  =================================================
+
+Any other opcode, or a descriptor that is not valid, is dropped when it
+reaches issue and sets ERROR.BAD_DESC. The feature store holds 512 rows in two
+halves. A row inside a half is an 8-bit offset, and the absolute row is
+{half, offset}. A VERTEX reads its target row T and all its neighbor rows from
+that half.
+
+LOAD_FEAT writes its N fill rows to rows A to A+N-1 of the half. LOAD_WEIGHT
+writes weight buffer rows A to A+N-1. LOAD_ADJ appends E entries, 24 to a fill
+row, to the adjacency ring. VERTEX gathers the next E entries of the ring for
+target row T and gives one result row. PROJECT multiplies each of the source
+rows A to A+N-1 by the matrix in weight rows 0 to 31 and gives one result row
+for each.
+
+
+Ordering of loads and tasks
+---------------------------
+
+Descriptors issue in the order they arrive, one a cycle at most. A descriptor
+that has to wait holds back the ones behind it. Only one load is open at a
+time, from its issue until its last row has been written, because fill rows
+carry no address and go to the open load.
+
+The rules below decide when a descriptor may issue.
+
+* **Half rule.** A LOAD_FEAT of half h waits until every earlier VERTEX or
+  PROJECT of half h has made its last bank read request. A VERTEX or PROJECT
+  of half h waits while a LOAD_FEAT of half h is open. A half is therefore
+  either being loaded or being read, and the host loads one half while the
+  tile gathers from the other.
+* **Weight rule.** A LOAD_WEIGHT waits until every earlier VERTEX or PROJECT
+  has handed its last result row to the result output stage. A VERTEX or
+  PROJECT waits while a LOAD_WEIGHT is open. A task thus sees the weights of
+  every earlier LOAD_WEIGHT and of no later one, and the single-port buffer is
+  never read by a task while a load writes it.
+* **Ring space rule.** A LOAD_ADJ of E entries waits until no load is open and
+  used + E <= 768, where *used* counts entries appended and not yet read by
+  the fetcher.
+* **Drop mode.** If unclaimed + E > 768, where *unclaimed* counts entries of
+  issued loads that no issued VERTEX has claimed, the LOAD_ADJ could never
+  fit, because the VERTEX tasks that would free space come after it. It then
+  issues as soon as no load is open, takes its ceil(E/24) rows without writing
+  them, and sets ERROR.RING_OVERFILL. Both streams keep moving.
+* **Claims.** A VERTEX claims its E entries at issue. The entries of a
+  LOAD_ADJ count as loaded from the LOAD_ADJ's issue, so whether a VERTEX is
+  valid does not depend on when the adjacency rows arrive. The fetcher waits
+  for each entry to be written before it reads it.
+* Besides these rules, a VERTEX or PROJECT waits until the fetcher's two-entry
+  task queue has room, and a load waits until no other load is open.
+
+Without drop mode, the following sequence would deadlock the streams. The host
+sends LOAD_ADJ 512, LOAD_ADJ 512, LOAD_FEAT and VERTEX. The first LOAD_ADJ
+issues (unclaimed becomes 512). For the second, unclaimed + E is 1,024, so it
+runs in drop mode, its 22 rows are taken and dropped, and RING_OVERFILL is
+set. The LOAD_FEAT and the VERTEX then run normally on the first 512 entries.
+
+**Fill recovery.** A core reset alone can cut a load short while the router
+keeps sending the rest of it. Because the ``fill_first`` bit marks the first
+row of each load, the tile drops rows after a core reset until one carries
+``fill_first``, and the leftover rows cannot shift into later loads. A
+``fill_first`` inside an open load sets ERROR.FILL_FIRST.
+
+
+Feature banks and arbitration
+-----------------------------
+
+A row is 32 INT8 features in four 64-bit segments. Segment s of absolute row r
+(0 to 511) is stored in bank (r + s) mod 8 at word 4(r div 8) + s. Port s of
+the crossbar always carries segment s, so the select of port s for row r is
+(r + s) mod 8. For example, row 300 puts segment 0 in bank 4, segment 1 in
+bank 5, segment 2 in bank 6 and segment 3 in bank 7, at words 148 to 151. Half
+0 uses words 0 to 127 of each bank and half 1 uses words 128 to 255.
+
+A row read uses four banks and leaves the other four free. A FEAT fill row is
+taken into a four-segment buffer, and each segment is written in the first
+cycle in which the row request of that cycle does not use its bank. The
+arbitration is combinational in the request's cycle and drives the bank
+enables and addresses directly.
+
+**Aging rule.** A segment that has waited 16 cycles takes priority. The row
+request is held for one cycle, the segment is written, and the held cycle is
+counted in CONFLICTS. The next FEAT row is taken when all four segments of the
+buffer have been written. With rows gathered at random, a waiting segment
+finds its bank free in about half the cycles, so the aging rule rarely fires
+in the workload. It is there for gathers that keep hitting the same four
+banks.
+
+
+Adjacency ring and weight buffer
+--------------------------------
+
+An adjacency word holds three 10-bit entries in bits [9:0], [19:10] and
+[29:20], with bits [31:30] zero. The ring holds 768 entries, entry e at word e
+div 3 and slot e mod 3. The writer appends entries one at a time, and a partly
+filled word is written again with its earlier entries kept in a register. The
+fetcher's read has priority over a write in the same cycle. With three entries
+a word, reads plus writes come to about 0.6 accesses a cycle at the sustained
+rate.
+
+The entries of a VERTEX are expected sorted by relation. A relation run ends
+where the relation field of the next entry differs, or at the last entry. A
+relation with no entries is absent and adds nothing. Runs of one relation that
+are not adjacent are separate runs, each normalized and fused separately. For
+example, relations 0, 0, 1, 0 give three runs.
+
+The weight buffer holds the projection matrix in rows 0 to 31 and, from row
+32, the source and target attention vectors of the four relations. The host
+folds the projection into the target vector. When rows 32 to 39 are written,
+the attention unit also captures them, so a VERTEX reads its attention vectors
+from registers and only PROJECT reads the buffer.
+
+
+Requests, credits and the drain
+-------------------------------
+
+The fetcher turns each task into row requests.
+
+==========  ===============================================================================================
+Task        Requests
+==========  ===============================================================================================
+VERTEX      For each relation run, one TARGET request (row T) and then one NEIGHBOR request per entry
+VERTEX E=0  One EMPTY request, with no bank read
+PROJECT     One PROJ_ROW request per source row, 32 cycles apart, with weight rows 0 to 31 read one a cycle
+==========  ===============================================================================================
+
+The fusion unit drains a relation's 32 shadow accumulators four a cycle, so a
+drain takes 8 cycles. A relation's accumulators move to the shadow copy in one
+cycle at its end, so the next relation can start at once, but its end must not
+come before the drain has finished. We enforce this with the **shadow
+credit**. It is a counter in the fetcher that keeps the last request of a run,
+an EMPTY and a PROJ_ROW each at least 8 cycles after the previous one of
+these.
+
+The drain never stalls, which is why a counter is enough. It writes only into
+the 32 FP32 vertex sums inside the fusion unit, except for the last run of a
+vertex, which writes the requantized row into the result assembly register.
+That register is guaranteed free by the **result credit**. There are two
+result credits, one for the assembly register and one for the output register.
+The first request of a vertex (and each EMPTY and PROJ_ROW) takes one, and the
+fusion unit returns one each time a row leaves the output register. When the
+result stream is held back, the fetcher stops at the next vertex, and no
+shadow copy is ever overrun.
+
+With 16 lanes, each lane holds two features with two accumulators and takes a
+row in two cycles, so TARGET and NEIGHBOR requests are at least 2 cycles
+apart.
+
+
+Number formats and arithmetic
+-----------------------------
+
+The tile is bit-exact against the project's reference model, which follows the
+order of additions given here. Features and weights are INT8. All accumulation
+is INT32 and saturates to [-2^31, 2^31 - 1]. Scores are BF16. FP32 operations
+are IEEE binary32 with round to nearest even (RNE). Subnormal FP32 inputs read
+as zero, subnormal results are flushed to zero with their sign kept, and
+overflow gives infinity. The shift ``>>>`` is arithmetic and rounds toward
+minus infinity, as does floor. The configuration values come from the
+registers SLOPE, SCORE, REQUANT and BETA0 to BETA3, as copied at the task's
+issue.
+
+Attention
+~~~~~~~~~
+
+For each neighbor u in a run of relation r, with target row v:
+
+1. dot = sum over j of a_src_r[j] * h_u[j], for j = 0 to 31. The products are
+   INT8 x INT8 and the sum is exact (21 bits signed). The target term
+   T_r = sum over j of a_tgt_r[j] * h_v[j] comes from the run's TARGET row.
+2. s = dot + T_r, exact (22 bits signed).
+3. LeakyReLU: l = s if s >= 0, else (s * slope) >>> 8, with slope = SLOPE[7:0]
+   unsigned.
+4. b = l rounded to BF16 (8 significant bits, RNE), then multiplied by
+   2^-score_shift with score_shift = SCORE[4:0]. This scaling is exact, and
+   l = 0 gives 0.
+5. x = floor(b * 256), clamped to [-2048, 2047]. This clamps the score to [-8,
+   8).
+6. y = (x * 23637) >>> 14, where 23637 is log2(e) in Q14. Then n = y >>> 8
+   (range -12 to 11) and f = y & 255.
+7. Table lookup. SEG[k] = round(512 * 2^(k/64)) for k = 0 to 64, so SEG[0] is
+   512 and SEG[64] is 1024 (no ties occur). With i = f >> 2 and t = f & 3,
+   m = 4 * SEG[i] + (SEG[i+1] - SEG[i]) * t, which lies in 2048 to 4095.
+8. sig = RNE(m / 16), from 128 to 256. If sig is 256 it becomes 128 and n
+   becomes n + 1, so sig is an 8-bit significand. The weight is w = sig *
+   2^(n-7), a BF16 number, and the lanes get sig and the shift sh = n + 12
+   (0 to 23).
+9. The run's weight sum S = sum of (sig << sh) is exact, 39 bits unsigned, in
+   units of 2^-19.
+
+MAC lanes
+~~~~~~~~~
+
+In aggregation, lane j adds for each neighbor, in entry order,
+
+   term = ((h_u[j] * sig) << sh) >>> 8,   acc = sat32(acc + term)
+
+where h_u[j] is signed INT8 and sig is a 9-bit signed operand holding 0 to
+255. A BF16 significand does not fit INT8, so the multiplier is 9 x 8. The
+term fits in 31 bits, since the magnitude of h * sig is at most 32,640 and the
+net shift is at most 15. At the run's last neighbor the sum moves to the
+shadow register and acc restarts at 0.
+
+In projection, lane j computes for k = 0 to 31, in k order,
+
+   term = x[k] * W[k][j],   acc = sat32(acc + term)
+
+where x is the source row and x[k] is sign-extended to 9 bits. The same
+shifter is used with sh = 8. After k = 31 the sum moves to the shadow
+register.
+
+Fusion
+~~~~~~
+
+At each run end the shadow accumulators are drained, lanes 4c to 4c+3 in drain
+cycle c.
+
+1. S_f = S * 2^-19 rounded to FP32 (RNE). S is not 0 for a run with entries.
+2. Reciprocal. Write S_f = 1.m * 2^E and let i be the top 6 bits of the
+   fraction m (bits [22:17]). With the table R[i] = round(2^24 /
+   (1 + (i + 0.5)/64)) for i = 0 to 63, whose values lie between 2^23 and
+   2^24, recip = R[i] * 2^(-24-E), an exact FP32 value.
+3. c = FP32(beta_r * recip), then c = c * 2^-11. The second step is exact,
+   with flush if subnormal. The 2^-11 undoes the lanes' scale, since each term
+   is h * w * 2^11.
+4. For each lane, a = FP32(acc[j]) (RNE of the INT32), p = FP32(a * c) and
+   V[j] = FP32(V[j] + p). V starts at +0 for each vertex, and the runs add in
+   entry order.
+5. At the vertex's last run, out[j] = requant(FP32(V[j] + p)) instead of
+   storing V.
+
+requant(V) scales V by 2^-vshift exactly (vshift = REQUANT[4:0]), rounds to an
+integer with ties to even, and saturates to [-128, 127]. Infinity saturates
+and NaN gives 0. A PROJECT row gives out[j] =
+sat8(round-half-even(acc[j] / 2^pshift)) in integers, with
+pshift = REQUANT[12:8]. An EMPTY vertex gives all zeros. Result byte j is
+out[j].
+
+Worked example
+~~~~~~~~~~~~~~
+
+We take one vertex with a single run of relation 0 and two neighbors, with the
+registers at their reset values (slope 51/256, score shift 8, vshift 0, beta
+1.0). Only the first two features are non-zero: a_src_0 = (3, -2),
+a_tgt_0 = (2, 0), h_v = (25, 0), h_u1 = (40, 10) and h_u2 = (-20, 30). The
+target term is T_0 = 50.
+
+=================  ========================  =========================
+Step               Neighbor u1               Neighbor u2
+=================  ========================  =========================
+dot                100                       -120
+s                  150                       -70
+l                  150                       (-70 * 51) >>> 8 = -14
+x (b = l/256)      150                       -14
+y                  216                       -21
+n, f               0, 216                    -1, 235
+i, t               54, 0                     58, 3
+m                  4 * 919 = 3676            4 * 960 + 10 * 3 = 3870
+sig (m/16)         230 (229.75)              242 (241.875)
+w                  1.796875                  0.9453125
+sh                 12                        11
+lane 0 term        ((40 * 230) << 12) >>> 8  ((-20 * 242) << 11) >>> 8
+lane 0 term value  147,200                   -38,720
+lane 0 acc         147,200                   108,480
+=================  ========================  =========================
+
+The weight sum is S = 230 * 2^12 + 242 * 2^11 = 1,437,696, so S_f = 2.7421875
+= 1.37109375 * 2^1. The top six fraction bits give i = 23, R[23] = 12,271,335,
+and recip = R[23] * 2^-25 = 0.36571428. With beta 1.0, c = 0.36571428 * 2^-11.
+For lane 0, p = FP32(108480 * c) = 19.371428, and since this is the vertex's
+only run, out[0] = 19. Lane 1 ends at acc = 94,880 and out[1] = 17. The exact
+attention-weighted average of lane 0 is 19.32, and the difference comes from
+the 64-entry reciprocal table.
+
+
+Gather latency
+--------------
+
+Edge 0 loads the fetcher's row request register. In the cycle that follows,
+bank arbitration drives the SRAM pins directly, and edge 1 captures the
+address in the SRAMs.
+
+====  ==============================================  ======================
+Edge  Register                                        Placed
+====  ==============================================  ======================
+0     Row request (row, half, relation, tag)          Fetcher, south centre
+1     SRAM address captured, port selects registered  Banks, crossbar
+2     Bank read register                              Beside each bank
+3     Port register, after the 8:1 multiplexer        Crossbar, south centre
+4     Lane operand register                           MAC array, north half
+====  ==============================================  ======================
+
+The gather latency is 4 cycles from request to operand, against the
+specification's limit of 5. A request held by the aging rule starts counting
+when it loads. The hardware measures this latency on each request
+(MAX_LATENCY) and the workload run reports the largest. The attention score
+takes about six more cycles, during which the row waits in the lanes' delay
+line.
+
+
+Throughput
+----------
+
+A relation run of degree d takes d + 1 request cycles
+(its TARGET and its neighbors), and run ends are at least 8 cycles apart, so a
+run takes max(d + 1, 8) cycles. A vertex takes the sum of that over its runs.
+With 16 lanes, a row request takes 2 cycles and a run takes max(2(d + 1), 8).
+
+The workload draws each of the four relations' degrees uniformly from 4 to 32.
+The mean of max(d + 1, 8) is then 557/29 = 19.2 cycles for a mean degree of
+18, so a vertex takes 76.8 cycles for 72 neighbors. The target, scaled by
+LANES/32, is 0.75 neighbors a cycle.
+
+============================  ==============  =============  ================
+Mix                           32 lanes        16 lanes       16 lanes, scaled
+============================  ==============  =============  ================
+Uniform 4 to 32, 4 relations  72/76.8 = 0.94  72/152 = 0.47  0.95
+Four relations of degree 8    32/36 = 0.89    32/72 = 0.44   0.89
+Degrees 32, 4, 32, 4          72/82 = 0.88    72/152 = 0.47  0.95
+============================  ==============  =============  ================
+
+These figures count only the fetch rules. The project's cycle estimate
+(``model/throughput.py``) adds the fill traffic, the half rule and the
+one-load-at-a-time rule, and gives lower rates at 32 lanes: 0.81 for the
+uniform mix, 0.78 for four relations of degree 8 and 0.85 for 32, 4, 32, 4.
+The loss comes from the one-row fill segment buffer. A FEAT row is taken only
+when all four segments of the previous one have found a free bank, so loads
+run slower while the gather is busy, and a LOAD_ADJ cannot issue while that
+LOAD_FEAT is open. With a four-row segment buffer the same estimate gives 0.93
+for the uniform mix. Bank conflicts themselves cost well under 1%. The margin
+over 0.75 is small for short relations, so the skewed run's figure must be
+watched. The workload run reports the measured rate as NEIGHBORS / CYCLES.
+
+
+Resets
+------
+
+Each domain has an asynchronous, active-low reset, synchronized by two flops
+in that domain. Inside, all resets are synchronous, because the ASAP7 scan
+flops have no reset pin. The first synchronizer stage clears the domain's
+ready and valid outputs one cycle before the second stage resets the logic, so
+no port takes a transfer while the logic behind it is in reset. The edge by
+edge latencies are in the Tahiti-HGA tile interface (section *Resets*). In
+short, ready falls one cycle after the reset is sampled, the logic is reset
+after two, and the first transfer after release is three cycles after release
+is sampled.
+
+A core reset alone drops all work in the core domain, including the ring's
+contents, the counters and the core error bits, and leaves the register file
+as it was. After it the fill stream is in the drop phase until a row with
+``fill_first`` arrives. A cfg reset alone returns the register file to its
+reset values while the core keeps computing with its configuration copies. The
+next VERTEX or PROJECT to issue copies the reset values, with the consequence
+for tasks still in flight that the interface describes under *Where requests
+meet*.
+
+
+Clocking
+--------
+
+============  ========  ==================  =================================
+Clock         Period    Pin                 Drives
+============  ========  ==================  =================================
+``core_clk``  943 ps    South edge, centre  Everything but the register file
+``cfg_clk``   1,886 ps  West edge           AXI4-Lite slave and register file
+============  ========  ==================  =================================
+
+``cfg_clk`` is made outside the tile from the same source at half rate, with
+its rising edges on rising edges of ``core_clk``. The two clocks are related,
+and the paths between them are timed as ordinary synchronous paths with no
+synchronizer. The constraints create ``cfg_clk`` at twice the core period with
+aligned edges. The specification's 1,887 ps is the same period rounded, and
+using it as written would put the edges 1 ps apart and break the cross-clock
+paths. Each crossing is timed as one core cycle, for example a core register
+launched at the core edge in the middle of a cfg cycle and captured at the
+next cfg edge.
+
+A one-cycle event in the register domain, such as CONTROL[0] or the clearing
+of a core error bit, would be seen on two core edges. It is therefore sent as
+a toggle, which the core turns into a single-cycle pulse. Core values that the
+register domain reads, such as the counters, are sampled at one cfg edge and
+are consistent across all 32 bits.
+
+Each unit has its clock gates (``ICGx1_ASAP7_75t_L`` behind
+``hga_clock_gate``), each used for a real enable, with the test enable tied to
+``scan_en``.
+
+
+Modes and scan
+--------------
+
+The tile has two modes. In ``func`` both clocks run at their periods and
+``scan_en`` is held low. In ``shift`` both clocks run at 5 ns and ``scan_en``
+is held high.
+
+All flops are scan flops. Synthesis maps to DFFHQN flops, and after the
+floorplan they are swapped for SDFH flops of the same drive and Vt. SDFH has
+only a QN output, so each stage of a chain inverts, and a bit shifted through
+a chain of n flops comes out inverted when n is odd. The chains are stitched
+by location after global placement. There are nine of them: chains 0 to 7 on
+``core_clk``, balanced to within one flop, and chain 8 on ``cfg_clk``, which
+holds all register-domain flops. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The scan ports have 40% of the period outside the block in
+both modes.
+
+
+Sizes and outline
+-----------------
+
+The cell counts below are estimates before synthesis. The first synthesis
+replaces them, and LANES is then set to 32 or 16, whichever comes nearer to
+52,000 placed cells. LANES between 17 and 31 would leave some lanes with two
+features, so each row would take two cycles and throughput would fall below
+the scaled target.
+
+=====================  ===========  ======================
+Unit                   Requirement  Structure of this plan
+=====================  ===========  ======================
+Neighbor fetcher       5,000        5,000
+Gather crossbar        6,000        6,000
+MAC array (32 lanes)   20,000       22,000
+Attention unit         12,000       12,000
+Fusion accumulator     7,000        11,000
+Control and registers  2,000        2,400
+Total                  52,000       58,400
+=====================  ===========  ======================
+
+The MAC array grows by the delay line and the shadow copy, the fusion unit by
+its four drain paths, and control by its input buffers, registered AXI4-Lite
+port, configuration copies and counters.
+
+The outline is fixed from 46% utilization, counted as cell, tap and macro area
+over the core area at the first placement:
+
+   core area = (cells * mean cell area + macro area) / 0.46
+
+With the estimate of 52,000 cells at about 0.15 um^2 each
+(scan flops included), the cells need 7,800 um^2.
+
+===================  =====  ===============  ============  ===========
+Memory               Count  Macro            Size (um)     Area (um^2)
+===================  =====  ===============  ============  ===========
+Feature banks F0-F7  8      fakeram_256x64   16.72 x 42    5,617.9
+Weight buffer        1      fakeram7_64x256  33.25 x 46.8  1,556.1
+Adjacency ring       1      fakeram7_256x32  8.36 x 42     351.1
+===================  =====  ===============  ============  ===========
+
+The ten macros cover 7,525 um^2. The core then needs (7,800 + 7,525) / 0.46 =
+33,315 um^2, and at 3.5:1 that is 97.6 x 341.5 um. We start at 343 x 98 um
+(33,614 um^2, 45.6% before taps). Taps and end caps add about 0.3 points. This
+outline is the estimate before synthesis. The first synthesis gives the real
+cell area, and the outline is frozen at RTL freeze.
+
+The standard cells alone fill only about 30% of the area outside the macros.
+That room goes to the crossbar's wiring, the hold buffers at the SRAM inputs
+and the repair buffers on the long wires.
+
+
+Floorplan
+---------
+
+::
+
+    north: res_* (centre third)
+   +------+--------------------------------------------------------------+
+   | AXI  |  lanes 0-15 (MAC and attention)   FUSE   lanes 16-31          |
+   | regs |----------- channel, bank buses, about 10 um -----------------|
+   |      | F0 | F1  F2 | F3  WB  fetch, xbar  ADJ  F4 | F5  F6 | F7     |
+   +------+--------------------------------------------------------------+
+    west: axil_*, cfg_clk, resets, scan_*    south: fill_*, task_*, core_clk
+
+The banks stand upright along the south edge in four mirrored pairs, two each
+side of the centre. All macro pins are on the west side in R0, which is the
+long side. The left bank of each pair is placed MY and the right one R0, so
+both face the channel inside the pair, and that channel holds their bank read
+registers and write steering. Macros stay R0 or MY, so their horizontal M4
+supply stripes cross the vertical M5 straps.
+
+The fetcher, the crossbar and the fill entry registers take the south centre,
+next to the fill pins. The weight buffer (46.8 um tall) stands west of them
+and the adjacency ring east, both with their pins toward the centre. The eight
+banks, the buffer and the ring take about 200 um of the 343 um south row, and
+the channel starts above the weight buffer. The farthest bank pins are about
+150 um from the crossbar.
+
+A horizontal channel of about 10 um between the bank row and the lanes carries
+the bank buses on M2, M4 and M6. Each pair sends about 276 wires toward the
+centre (two banks of 64 read and 64 write bits plus control), so about 550
+pass over the inner pair on each side. M6 has 656 tracks over a 42 um bank and
+the channel adds about 220 on M2, 210 on M4 and 155 on M6. We plan M6 over the
+banks at no more than 60% use and put the rest in the channel. M1 to M4 are
+blocked over the macros.
+
+The lanes take the north part. Each lane slice holds MAC lane j and attention
+multiplier j, so port s feeds lanes 8s to 8s+7
+(lanes 4s to 4s+3 with 16 lanes), and the lanes are fed from the middle of the
+array outward. The fusion unit sits at the north centre beside the result
+pins. The register file sits at the west end with the AXI4-Lite pins.
+
+===============================  ===================  ====
+Ports                            Edge                 Pins
+===============================  ===================  ====
+fill_*, task_*, core_clk         South, centre third  326
+res_*                            North, centre third  258
+axil_*, cfg_clk, resets, scan_*  West                 128
+===============================  ===================  ====
+
+
+Timing budgets
+--------------
+
+Setup is checked at the SS corner (0.63 V, 100 C) with 5% OCV and 28 ps of
+uncertainty, hold at SS and FF with 8 ps. The SRAMs have only a typical
+Liberty view, which gives 218 ps clock to output and 50 ps setup, and we
+derate it by 10%. Figures that rest on those values are estimates. The
+register-to-register figures use the SDFHx1 scan flop at SS (about 80 ps clock
+to QN and 30 ps setup at a 40 ps clock slew and a few fF of load).
+
+=======================================  ==========  ==========  ==========
+Cost (ps)                                Flop, flop  Flop, SRAM  SRAM, flop
+=======================================  ==========  ==========  ==========
+Period                                   943         943         943
+Uncertainty                              28          28          28
+Clock to output, derated                 84          84          240
+Setup at the capture                     30          55          30
+Clock OCV, 5% of about 100 ps each side  10          10          10
+Left for logic and wire, derated         791         766         635
+=======================================  ==========  ==========  ==========
+
+With the extraction's layer values (M4 and M5 about 20 ohm and 0.18 fF per
+um), 200 um of wire driven by a BUFx12f costs about 100 ps at SS and 150 um
+about 65 ps. The long paths therefore fit with room for logic, and their real
+risk is wiring congestion and the SLVT they take from each other.
+
+=====================================================  ======  ======  =============================================================
+Path                                                   Length  Budget  Plan
+=====================================================  ======  ======  =============================================================
+Row request, arbitration, farthest SRAM pins (0 to 1)  150 um  766     Shallow arbitration, since it shares the cycle with the wire
+SRAM output to bank read register (1 to 2)             local   635     Register beside each bank
+Bank read register, 8:1 mux, port register (2 to 3)    150 um  791     Selects from registers, one copy for each byte of each port
+Port register to the farthest lane operand (3 to 4)    200 um  791     256 bits fed from the middle of the array outward
+Weight buffer row to the lanes                         200 um  635     Register beside the buffer, and a repeater stage if needed
+INT32 accumulate loop                                  local   791     Add and saturate only, multiply and shift in the stage before
+=====================================================  ======  ======  =============================================================
+
+Projection has no latency bound, so the weight row can take an extra register
+stage. The gather paths cannot, because a fifth stage would use up the last
+cycle of the latency limit. LVT is the base library and carries the flops and
+the clock tree. SLVT is used only where placed timing needs it, within the
+specification's 28% of cells. Before RTL freeze the placed slack at the slow
+corner, with scan flops, clock gates, derates and uncertainty, must be within
+5% of the period.
+
+Port budgets are 380 ps outside the block for the fill, task and result
+streams, and 1,030 ps of the cfg period for AXI4-Lite, so each port is
+registered at the pin.
+
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power.
+
+=====  ==========  ====================================================================
+Layer  Direction   Use
+=====  ==========  ====================================================================
+M1/M2  Horizontal  Followpin rails on each row
+M5     Vertical    Straps joining the rails, and crossing the macros' M4 supply stripes
+M8     Horizontal  Mesh
+M9     Vertical    Mesh, and the block's VDD and VSS pins
+=====  ==========  ====================================================================
+
+The static drop must stay within 3% of the supply on each rail, that is 21 mV
+at the typical 0.7 V that the power analysis uses. This is the tile's share,
+measured from its M9 pins, and the accelerator's drop above them adds to it.
+The memories are counted at 6 mW a feature bank, 9 mW for the weight buffer
+and 3 mW for the ring, 60 mW in all. Until the workload run gives the logic's
+power, we plan with another 60 mW for the logic (an estimate), so about 170 mA
+flows in each rail.
+
+We split the 21 mV into about 7 mV for the M9 and M8 mesh, 10 mV for the via
+stacks and the M5 straps, and 4 mV for the rails. The logic draws about 3.3
+uA/um^2 over the 26,000 um^2 outside the macros, or 1.8 uA per um of rail at
+0.54 um spacing. With M1 and M2 in parallel at about 28 ohm/um, a rail fed
+from both ends by straps P apart drops j r P^2 / 8, which stays under 4 mV up
+to P = 25 um. The M5 pitch is therefore set by the macros, not the rails. Each
+feature bank draws about 8.6 mA through its M4 stripes, so at least two M5
+straps of each net must cross each bank, and the weight buffer needs at least
+four. The sign-off IR analysis on the routed design gives the real figure.
+
+
+Targets
+-------
+
+========================================  ===============================  ====================================
+Target                                    Value                            Measured by
+========================================  ===============================  ====================================
+Core clock                                943 ps, setup at SS with 5% OCV  Sign-off timing, func and shift
+Sustained throughput, scaled to 32 lanes  at least 0.75 neighbors a cycle  ``test=workload``
+Gather latency, request to operand        at most 5 cycles                 ``test=workload`` (MAX_LATENCY)
+Outline                                   3.5:1 at 46% utilization         Floorplan check
+Static IR drop                            3% per rail                      Sign-off IR analysis
+SLVT share                                at most 28% of cells             Project script on the routed netlist
+Signal layers                             M1 to M7                         Floorplan check and sign-off
+========================================  ===============================  ====================================
