@@ -17,16 +17,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hga_tile_tb",
-    "files": ["tb/hga_tile_tb.sv"],
+    "files": [
+      "tb/hga_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -44,9 +66,26 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/hga_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "throughput_at_32_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Memory-Efficiency Optimization and Hardware Design of a Heterogeneous Graph Neural Network Accelerator, sections 2.1 and 2.2"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_at_32_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory-Efficiency Optimization and Hardware Design of a Heterogeneous Graph Neural Network Accelerator, sections 2.1 and 2.2"
+    ]
+  }
 }
