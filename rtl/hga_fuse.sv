@@ -676,7 +676,11 @@ module hga_fuse
   );
 
   always_ff @(posedge row_clk) begin
-    row[32*row_group +: 32] <= row_bytes;
+    for (int g = 0; g < 8; g++) begin
+      if (row_group == 3'(g)) begin
+        row[32*g +: 32] <= row_bytes;
+      end
+    end
   end
 
   assign row_move = row_full && (!res_valid || res_ready);
