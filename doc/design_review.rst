@@ -8,7 +8,9 @@ below is part of the tile specification. Findings that turned out to be one
 fault are listed once and referred to from the other id.
 
 Bench runs are named by their plusarg (``test=NAME``). Flow runs are the
-records in ``runs/``.
+records in ``runs/``. Besides the ten bench runs in the table, the bench has
+``test=reconfig``, which writes the configuration registers while tasks are in
+flight and checks that every task uses the values present at its issue.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +63,10 @@ records in ``runs/``.
      - serious
      - With 17 to 31 lanes some lanes hold two features, so every row takes two
        cycles. At 24 lanes the rate is 0.47 against a scaled target of 0.56.
-     - LANES is 32 or 16. At 16, each lane holds two features and takes a row
-       in two cycles.
-     - ``runs/first-synthesis.rst`` (counts at both), ``test=workload`` at the
-       chosen LANES
+     - LANES is 32 or 16, whichever synthesizes nearer 52,000 cells. That is
+       16, where each lane holds two features and takes a row in two cycles.
+     - ``runs/first-synthesis.rst`` (counts at 32 and 16 lanes),
+       ``test=workload`` at 16 lanes (0.458, 0.916 scaled)
    * - O7
      - minor
      - A relation with no entries never ended, and its weight sum of 0 gave an
@@ -94,10 +96,11 @@ records in ``runs/``.
      - With a two-flop synchronizer, ``fill_ready`` stayed high for three edges
        after ``core_rst_n`` fell, and a row taken at the edge where the reset
        acted was lost.
-     - Ready and valid outputs clear from the first synchronizer stage, one
-       cycle before the logic resets. The interface gives entry and exit
-       latencies.
-     - ``test=reset_core``, ``test=reset_cfg``
+     - The synchronizer has three flops. Ready and valid outputs clear from
+       its second stage, one cycle before the third resets the logic. The
+       interface gives entry and exit latencies.
+     - ``test=reset_core``, ``test=reset_cfg`` (ready low after edge k+2,
+       first transfer at m+4)
    * - L4
      - serious
      - A core reset during a 64-row load dropped the load while the router sent
@@ -156,7 +159,8 @@ records in ``runs/``.
      - minor
      - 52,000 cells at 0.15 um^2 need 7,800 um^2, not 7,600, so the 340 x 97 um
        outline started at 46.5% before taps.
-     - Start at 343 x 98 um until the first synthesis.
+     - Start at 343 x 98 um until the first synthesis. The synthesized
+       netlist now sizes the outline (die 378.97 x 108.27 um).
      - ``runs/floorplan-check.rst`` (utilization)
    * - B6
      - minor

@@ -177,7 +177,7 @@ Unused bits read 0 and ignore writes.
 =======  ===========  ======  ==========  ===========================================================================
 Address  Name         Access  Reset       Fields
 =======  ===========  ======  ==========  ===========================================================================
-0x000    ID           RO      see fields  [31:16] 0x4847, [15:8] version 0x01, [7:0] LANES (0x20 or 0x10)
+0x000    ID           RO      see fields  [31:16] 0x4847, [15:8] version 0x01, [7:0] LANES (0x10)
 0x004    CONTROL      WO      0           [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS and MAX_LATENCY. Reads 0.
 0x008    STATUS       RO      0           [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET
 0x00C    ERROR        W1C     0           [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
@@ -194,10 +194,10 @@ Address  Name         Access  Reset       Fields
 0x04C    MAX_LATENCY  RO      0           [3:0] largest request-to-operand gather latency seen, in core cycles
 =======  ===========  ======  ==========  ===========================================================================
 
-With 32 lanes ID reads 0x48470120. STATUS.BUSY is 1 while a descriptor waits
-in the task input buffer or for its turn to issue, while a load is open, or
-while an issued task has not yet passed its last result row to the result
-output stage. STATUS.LOAD_OPEN is 1 while a load is open.
+ID reads 0x48470110. STATUS.BUSY is 1 while a descriptor waits in the task
+input buffer or for its turn to issue, while a load is open, or while an
+issued task has not yet passed its last result row to the result output
+stage. STATUS.LOAD_OPEN is 1 while a load is open.
 
 NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
 MAX_LATENCY belong to the core domain and are cleared by a core reset and by
@@ -243,17 +243,20 @@ resource, and what is seen there.
 
 Fill write and gather read on one feature bank
    Each bank has one port. A fill segment is written in a cycle when the
-   gather does not use its bank, and after a long wait it takes the bank and
+   gather does not read its bank, and after a long wait it takes the bank and
    holds the gather back for one cycle, which is counted in CONFLICTS. The
-   results do not depend on who wins, because a LOAD_FEAT and the tasks that
-   read its half never overlap, and the two halves use different words of
-   each bank.
+   segment buffer and its aging rule are in the tile specification (section
+   *Feature banks and arbitration*). The results do not depend on who wins,
+   because a LOAD_FEAT and the tasks that read its half never overlap, and
+   the two halves use different words of each bank.
 
 Adjacency write and fetch read on the ring
    The fetcher's read wins and the write goes one cycle later. The fetcher
    reads only entries that have been written, and a LOAD_ADJ writes only
-   slots whose entries have been read, so an entry is always read with the
-   value its load gave it. Only timing is affected.
+   slots whose entries have been read. This holds also when the writer
+   rewrites a partly filled word of a nearly full ring (tile specification,
+   section *Adjacency ring and weight buffer*). An entry is therefore always
+   read with the value its load gave it, and only timing is affected.
 
 LOAD_WEIGHT and reads of the weight buffer
    A task uses the weights and attention vectors of every LOAD_WEIGHT before
@@ -275,56 +278,57 @@ Core registers while the core domain is in reset
    get OKAY as usual.
 
 Configuration writes while busy
-   SLOPE, SCORE, REQUANT and BETA0 to BETA3 are copied into the core at each
-   VERTEX or PROJECT issue, and the units compute from that one set of
-   copies. A write is taken at any time and changes the register at once.
-   Tasks that issue after the write use the new value. A task already in
-   flight when a later task issues with changed values has an undefined
-   result. So software changes the configuration only while STATUS.BUSY is 0.
+   Software may write SLOPE, SCORE, REQUANT and BETA0 to BETA3 at any time,
+   and the register changes at once. Every VERTEX or PROJECT runs with the
+   register values present when it issued, so a task sent after a write's B
+   response has been accepted uses the new value. A task whose values differ
+   from those of the tasks in flight issues only after they are done
+   (configuration rule in the tile specification, section *Ordering of loads
+   and tasks*), which costs time but never changes a result.
 
 Resets of one domain while the other runs
    A core reset leaves the register file as it was. A cfg reset leaves the
    core's work, its counters and its error bits as they were. Tasks that issue
    after a cfg reset has acted copy the reset values of the configuration
-   registers, with the same rule as for a configuration write.
+   registers, under the same rule as after a configuration write.
 
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each passes
-through two flops in its domain. The first flop's output clears the domain's
-ready and valid outputs, and the second resets its logic, so no port takes a
-transfer while the logic behind it is in reset. A reset must be held low for
-at least two edges of its clock.
+through three flops in its domain, and the first feeds only the second. The
+second flop's output clears the domain's ready and valid outputs, and the
+third resets its logic, so no port takes a transfer while the logic behind it
+is in reset. A reset must be held low for at least two edges of its clock.
 
 Edges below are counted on the domain's clock. Edge k is the first rising edge
 that samples the reset input low, and edge m is the first that samples it high
 again.
 
-=====================================  ========  ====================
-Event                                  Edge      Latency
-=====================================  ========  ====================
-Last transfer that can complete        k+1       1 cycle after entry
-Ready and valid outputs low            from k+1  1 cycle after entry
-Logic reset                            from k+2  2 cycles after entry
-Logic running, ready outputs may rise  m+2       2 cycles after exit
-First transfer that can complete       m+3       3 cycles after exit
-=====================================  ========  ====================
+=======================================  =========  ====================
+Event                                    Edge       Latency
+=======================================  =========  ====================
+Last transfer that can complete          k+2        2 cycles after entry
+Ready and valid outputs low              after k+2  2 cycles after entry
+Logic reset                              k+3        3 cycles after entry
+Logic running, ready outputs may rise    after m+3  3 cycles after exit
+First transfer that can complete         m+4        4 cycles after exit
+=======================================  =========  ====================
 
 For the core domain, the ports held low are ``fill_ready``, ``task_ready`` and
 ``res_valid``. For the register domain they are ``axil_awready``,
 ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid``.
 
-A fill row or descriptor taken at edge k+1 is dropped with the rest of the
-core's work. A result row taken at edge k+1 is delivered normally. On the
-AXI4-Lite port, a request taken at edge k+1 gets no response, and a response
-accepted at edge k+1 is complete.
+A fill row or descriptor taken at edge k+2 is accepted and then dropped with
+the rest of the core's work. A result row taken at edge k+2 is delivered
+normally. On the AXI4-Lite port, a request taken at edge k+2 gets no
+response, and a response accepted at edge k+2 is complete.
 
 A testbench that holds valid high through a reset sees its first transfer at
-edge m+3. For example, if ``core_rst_n`` rises between core edges 99 and 100,
-then m is 100, ``fill_ready`` and ``task_ready`` can be high from edge 102,
-and a descriptor and a fill row held valid are taken at edge 103.
+edge m+4. For example, if ``core_rst_n`` rises between core edges 99 and 100,
+then m is 100, ``fill_ready`` and ``task_ready`` can be high after edge 103,
+and a descriptor and a fill row held valid are taken at edge 104.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -340,8 +344,9 @@ reset the fill stream is in the drop phase described under *Fill stream*, so
 rows that the router still sends for the interrupted load are taken and
 dropped until the first row of a new load arrives.
 
-STATUS.CORE_RESET reads 1 for reads sampled between core edges k+2 and m, and
-0 from core edge m+3 on. Near those edges either value can be read.
+A read takes its data at the edge at which ``axil_rvalid`` rises. If that is
+a core edge from k+3 to m+2, STATUS.CORE_RESET reads 1 and the core registers
+read their reset values. At any other edge CORE_RESET reads 0.
 
 Cfg reset alone
 ~~~~~~~~~~~~~~~

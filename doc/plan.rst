@@ -28,32 +28,33 @@ Units and data flow
 Unit                   Module         Function
 =====================  =============  =======================================================================================================================================================
 Control and registers  ``hga_ctrl``   AXI4-Lite register file on cfg_clk, stream input buffers, descriptor decode and in-order issue, fill routing, configuration copies, counters
-Neighbor fetcher       ``hga_fetch``  Reads adjacency entries ahead, issues one row request a cycle, arbitrates the banks between gather reads and fill writes, keeps the credits
+Neighbor fetcher       ``hga_fetch``  Reads adjacency entries ahead, issues the row requests, arbitrates the banks between gather reads and fill writes, keeps the credits
 Gather crossbar        ``hga_xbar``   Bank read registers, the 8-to-4 read crossbar of 64-bit ports, port registers, fill segment steering
-MAC array              ``hga_mac``    LANES lanes of a signed 9 x 8 multiplier and an INT32 saturating accumulator with a shadow copy, and the delay line that waits for the attention weight
+MAC array              ``hga_mac``    LANES lanes, each a signed 9 x 8 multiplier and two INT32 saturating accumulators with shadow copies, and the delay line that waits for the weight
 Attention unit         ``hga_attn``   Neighbor score from 32 INT8 products, target term, LeakyReLU, BF16 rounding, exponential from a 64-segment table, weight sum
 Fusion accumulator     ``hga_fuse``   Per relation, the table reciprocal of the weight sum times the relation weight, FP32 vertex sums, requantization, the result row
 =====================  =============  =======================================================================================================================================================
 
 The memories sit behind wrappers (``hga_sram_feat``, ``hga_sram_weight``,
 ``hga_sram_adj``), as do the clock gate cell (``hga_clock_gate``) and the
-reset synchronizers (``hga_reset_sync``). LANES is 32 or 16 and is fixed after
-the first synthesis (see *Sizes and outline*). The rest of this document
-assumes 32 lanes unless it says otherwise.
+reset synchronizers (``hga_reset_sync``). LANES is 16 (see *Sizes and
+outline*). Lane j holds features 2j and 2j+1 with an accumulator for each, so
+the lanes take a row in two cycles. The specification states its throughput
+target at 32 lanes, and rates are scaled by 32/LANES to compare with it.
 
 The host first loads data. Projected feature rows go to the eight feature
 banks, projection and attention vectors go to the weight buffer, and each
 vertex's adjacency entries go to the adjacency ring. A VERTEX descriptor then
 starts the gather. The fetcher reads the vertex's entries from the ring and
-sends one row request a cycle. Each row comes out of four banks as four 64-bit
+sends a row request every two cycles. Each row comes out of four banks as four 64-bit
 segments, and the crossbar puts segment s on port s. The 256-bit row then
-reaches the MAC lanes, where lane j holds feature j, and the attention unit,
-which computes the row's score and weight. The row waits in a short delay line
-in each lane until its weight arrives. Each lane then adds the feature times
-the weight into its accumulator. When a relation ends, the accumulators move
-to their shadow copies, and the fusion unit drains them four lanes a cycle
-into 32 FP32 vertex sums while the next relation accumulates. After the last
-relation the sums are requantized to INT8 and sent as one result row.
+reaches the MAC lanes and the attention unit, which computes the row's score
+and weight. The row waits in a delay line in the lanes until its weight
+arrives, and each of the 32 accumulators then adds its feature times the
+weight. When a relation ends, the accumulators move to their shadow copies,
+and the fusion unit drains them four a cycle into 32 FP32 vertex sums while
+the next relation accumulates. After the last relation the sums are
+requantized to INT8 and sent as one result row.
 
 
 Descriptors
@@ -118,8 +119,15 @@ The rules below decide when a descriptor may issue.
   LOAD_ADJ count as loaded from the LOAD_ADJ's issue, so whether a VERTEX is
   valid does not depend on when the adjacency rows arrive. The fetcher waits
   for each entry to be written before it reads it.
-* Besides these rules, a VERTEX or PROJECT waits until the fetcher's two-entry
-  task queue has room, and a load waits until no other load is open.
+* **Configuration rule.** A VERTEX or PROJECT copies SLOPE, SCORE, REQUANT and
+  BETA0 to BETA3 into the core when it issues. If the registers differ from
+  the core's copies while earlier tasks are in flight, the issue waits until
+  those tasks are done and then copies. A task is in flight from its issue
+  until it has handed its last result row to the result output stage. Every
+  task therefore runs with the register values present when it issued, and
+  software may write the configuration at any time.
+* Besides these rules, a VERTEX or PROJECT waits until the fetcher's task
+  queue has room, and a load waits until no other load is open.
 
 Without drop mode, the following sequence would deadlock the streams. The host
 sends LOAD_ADJ 512, LOAD_ADJ 512, LOAD_FEAT and VERTEX. The first LOAD_ADJ
@@ -144,19 +152,27 @@ the crossbar always carries segment s, so the select of port s for row r is
 bank 5, segment 2 in bank 6 and segment 3 in bank 7, at words 148 to 151. Half
 0 uses words 0 to 127 of each bank and half 1 uses words 128 to 255.
 
-A row read uses four banks and leaves the other four free. A FEAT fill row is
-taken into a four-segment buffer, and each segment is written in the first
-cycle in which the row request of that cycle does not use its bank. The
-arbitration is combinational in the request's cycle and drives the bank
-enables and addresses directly.
+A row read uses four banks and leaves the other four free. FEAT fill rows go
+into a segment buffer in the crossbar that holds two rows (eight segments). A
+row is taken in any cycle in which a row slot is free after that cycle's
+writes. Each segment is written in the first cycle in which its bank is not
+read by that cycle's row request. A bank takes at most one write a cycle, and
+when both buffered rows want the same bank, the row taken earlier writes
+first. The arbitration is combinational in the request's cycle and drives the
+bank enables and addresses directly. The second row lets the buffer take a
+new row while the previous one still waits for its banks, so loads keep pace
+with a busy gather.
 
-**Aging rule.** A segment that has waited 16 cycles takes priority. The row
+**Aging rule.** A segment's age counts the cycles since its row was taken.
+When a segment has waited 16 cycles and the row request wants its bank, the
 request is held for one cycle, the segment is written, and the held cycle is
-counted in CONFLICTS. The next FEAT row is taken when all four segments of the
-buffer have been written. With rows gathered at random, a waiting segment
-finds its bank free in about half the cycles, so the aging rule rarely fires
-in the workload. It is there for gathers that keep hitting the same four
-banks.
+counted in CONFLICTS. Every segment is therefore written at most 17 cycles
+after its row is taken. With rows gathered at random, a waiting segment finds
+its bank free in about half the cycles, so the aging rule rarely fires in the
+workload. It is there for gathers that keep hitting the same four banks.
+
+A LOAD_FEAT ends (``load_done`` pulses) one cycle after every segment of its
+last row, and of any earlier row still buffered, has been written.
 
 
 Adjacency ring and weight buffer
@@ -169,6 +185,11 @@ filled word is written again with its earlier entries kept in a register. The
 fetcher's read has priority over a write in the same cycle. With three entries
 a word, reads plus writes come to about 0.6 accesses a cycle at the sustained
 rate.
+
+Rewriting a partly filled word is a hazard when the ring is nearly full,
+because the slots past the write pointer may still hold unread entries of the
+previous lap. When the ring is within two entries of full, the writer
+therefore waits while the reader is in the same word at a later slot.
 
 The entries of a VERTEX are expected sorted by relation. A relation run ends
 where the relation field of the next entry differs, or at the last entry. A
@@ -186,15 +207,36 @@ from registers and only PROJECT reads the buffer.
 Requests, credits and the drain
 -------------------------------
 
-The fetcher turns each task into row requests.
+The fetcher holds up to eight issued tasks in its queue (``tk_ready`` is high
+while it holds fewer than eight) and turns them, in order, into row requests.
+A task leaves the queue when its last request enters the request register.
+``read_done`` pulses once for each task, in task order, in the cycle after
+that request fires.
 
-==========  ===============================================================================================
+==========  ===========================================================================
 Task        Requests
-==========  ===============================================================================================
-VERTEX      For each relation run, one TARGET request (row T) and then one NEIGHBOR request per entry
+==========  ===========================================================================
+VERTEX      For each relation run, one TARGET request (row T) and then one NEIGHBOR
+            request per entry
 VERTEX E=0  One EMPTY request, with no bank read
-PROJECT     One PROJ_ROW request per source row, 32 cycles apart, with weight rows 0 to 31 read one a cycle
-==========  ===============================================================================================
+PROJECT     One PROJ_ROW request per source row, and the weight rows 0 to 31 read from
+            the buffer for each
+==========  ===========================================================================
+
+Request spacing is counted between the cycles in which requests fire, that is,
+leave the request register. A request held by the aging rule fires later. The
+lanes take a row in two cycles, so TARGET and NEIGHBOR requests are at least 2
+cycles apart.
+
+Weight row 0 is read three cycles after its PROJ_ROW fires, so that it leaves
+the buffer in the cycle the source row sits in the lane operand register. Rows
+1 to 31 follow every other cycle, because the lanes take each weight row in
+two cycles. The last stage of the MAC delay line also carries the weight rows,
+so a PROJ_ROW fires at least ATTN_LATENCY + 4 = 13 cycles after any earlier
+request (ATTN_LATENCY is 9), which lets the previous neighbor row leave the
+delay line first. PROJ_ROW requests are at least 64 cycles apart, and no
+TARGET, NEIGHBOR or EMPTY request fires within 64 + 8 = 72 cycles after a
+PROJ_ROW, the time of its 32 weight rows and a drain.
 
 The fusion unit drains a relation's 32 shadow accumulators four a cycle, so a
 drain takes 8 cycles. A relation's accumulators move to the shadow copy in one
@@ -213,10 +255,6 @@ The first request of a vertex (and each EMPTY and PROJ_ROW) takes one, and the
 fusion unit returns one each time a row leaves the output register. When the
 result stream is held back, the fetcher stops at the next vertex, and no
 shadow copy is ever overrun.
-
-With 16 lanes, each lane holds two features with two accumulators and takes a
-row in two cycles, so TARGET and NEIGHBOR requests are at least 2 cycles
-apart.
 
 
 Number formats and arithmetic
@@ -252,18 +290,19 @@ For each neighbor u in a run of relation r, with target row v:
    (range -12 to 11) and f = y & 255.
 7. Table lookup. SEG[k] = round(512 * 2^(k/64)) for k = 0 to 64, so SEG[0] is
    512 and SEG[64] is 1024 (no ties occur). With i = f >> 2 and t = f & 3,
-   m = 4 * SEG[i] + (SEG[i+1] - SEG[i]) * t, which lies in 2048 to 4095.
-8. sig = RNE(m / 16), from 128 to 256. If sig is 256 it becomes 128 and n
-   becomes n + 1, so sig is an 8-bit significand. The weight is w = sig *
-   2^(n-7), a BF16 number, and the lanes get sig and the shift sh = n + 12
-   (0 to 23).
+   m = 4 * SEG[i] + (SEG[i+1] - SEG[i]) * t, which lies in 2048 to 4085.
+8. sig = RNE(m / 16), an 8-bit significand from 128 to 255. The largest m is
+   4085 (255.3 after the division), so the rounding never carries to 256. The
+   weight is w = sig * 2^(n-7), a BF16 number, and the lanes get sig and the
+   shift sh = n + 12 (0 to 23).
 9. The run's weight sum S = sum of (sig << sh) is exact, 39 bits unsigned, in
    units of 2^-19.
 
 MAC lanes
 ~~~~~~~~~
 
-In aggregation, lane j adds for each neighbor, in entry order,
+Accumulator j holds feature j and sits in lane j div 2. In aggregation,
+accumulator j adds for each neighbor, in entry order,
 
    term = ((h_u[j] * sig) << sh) >>> 8,   acc = sat32(acc + term)
 
@@ -273,7 +312,7 @@ term fits in 31 bits, since the magnitude of h * sig is at most 32,640 and the
 net shift is at most 15. At the run's last neighbor the sum moves to the
 shadow register and acc restarts at 0.
 
-In projection, lane j computes for k = 0 to 31, in k order,
+In projection, accumulator j computes for k = 0 to 31, in k order,
 
    term = x[k] * W[k][j],   acc = sat32(acc + term)
 
@@ -284,8 +323,8 @@ register.
 Fusion
 ~~~~~~
 
-At each run end the shadow accumulators are drained, lanes 4c to 4c+3 in drain
-cycle c.
+At each run end the shadow accumulators are drained, accumulators 4c to 4c+3
+in drain cycle c.
 
 1. S_f = S * 2^-19 rounded to FP32 (RNE). S is not 0 for a run with entries.
 2. Reciprocal. Write S_f = 1.m * 2^E and let i be the top 6 bits of the
@@ -295,7 +334,7 @@ cycle c.
 3. c = FP32(beta_r * recip), then c = c * 2^-11. The second step is exact,
    with flush if subnormal. The 2^-11 undoes the lanes' scale, since each term
    is h * w * 2^11.
-4. For each lane, a = FP32(acc[j]) (RNE of the INT32), p = FP32(a * c) and
+4. For each accumulator, a = FP32(acc[j]) (RNE of the INT32), p = FP32(a * c) and
    V[j] = FP32(V[j] + p). V starts at +0 for each vertex, and the runs add in
    entry order.
 5. At the vertex's last run, out[j] = requant(FP32(V[j] + p)) instead of
@@ -331,18 +370,18 @@ m                  4 * 919 = 3676            4 * 960 + 10 * 3 = 3870
 sig (m/16)         230 (229.75)              242 (241.875)
 w                  1.796875                  0.9453125
 sh                 12                        11
-lane 0 term        ((40 * 230) << 12) >>> 8  ((-20 * 242) << 11) >>> 8
-lane 0 term value  147,200                   -38,720
-lane 0 acc         147,200                   108,480
+term, feature 0    ((40 * 230) << 12) >>> 8  ((-20 * 242) << 11) >>> 8
+term value         147,200                   -38,720
+acc[0]             147,200                   108,480
 =================  ========================  =========================
 
 The weight sum is S = 230 * 2^12 + 242 * 2^11 = 1,437,696, so S_f = 2.7421875
 = 1.37109375 * 2^1. The top six fraction bits give i = 23, R[23] = 12,271,335,
 and recip = R[23] * 2^-25 = 0.36571428. With beta 1.0, c = 0.36571428 * 2^-11.
-For lane 0, p = FP32(108480 * c) = 19.371428, and since this is the vertex's
-only run, out[0] = 19. Lane 1 ends at acc = 94,880 and out[1] = 17. The exact
-attention-weighted average of lane 0 is 19.32, and the difference comes from
-the 64-entry reciprocal table.
+For feature 0, p = FP32(108480 * c) = 19.371428, and since this is the
+vertex's only run, out[0] = 19. Feature 1 ends at acc[1] = 94,880 and
+out[1] = 17. The exact attention-weighted average of feature 0 is 19.32, and
+the difference comes from the 64-entry reciprocal table.
 
 
 Gather latency
@@ -364,24 +403,26 @@ Edge  Register                                        Placed
 
 The gather latency is 4 cycles from request to operand, against the
 specification's limit of 5. A request held by the aging rule starts counting
-when it loads. The hardware measures this latency on each request
-(MAX_LATENCY) and the workload run reports the largest. The attention score
-takes about six more cycles, during which the row waits in the lanes' delay
-line.
+when it fires. The hardware measures this latency on each request
+(MAX_LATENCY) and the workload run reports the largest. The attention weight
+reaches the lanes ATTN_LATENCY = 9 cycles after the operand register, and the
+row waits that long in the lanes' delay line.
 
 
 Throughput
 ----------
 
-A relation run of degree d takes d + 1 request cycles
-(its TARGET and its neighbors), and run ends are at least 8 cycles apart, so a
-run takes max(d + 1, 8) cycles. A vertex takes the sum of that over its runs.
-With 16 lanes, a row request takes 2 cycles and a run takes max(2(d + 1), 8).
+A relation run of degree d makes d + 1 row requests (its TARGET and its
+neighbors). With 16 lanes the requests are 2 cycles apart, and run ends are at
+least 8 cycles apart, so a run takes max(2(d + 1), 8) cycles. At 32 lanes it
+would take max(d + 1, 8). A vertex takes the sum of that over its runs.
 
 The workload draws each of the four relations' degrees uniformly from 4 to 32.
-The mean of max(d + 1, 8) is then 557/29 = 19.2 cycles for a mean degree of
-18, so a vertex takes 76.8 cycles for 72 neighbors. The target, scaled by
-LANES/32, is 0.75 neighbors a cycle.
+At 32 lanes the mean of max(d + 1, 8) is 557/29 = 19.2 cycles for a mean
+degree of 18, so a vertex takes 76.8 cycles for 72 neighbors. At 16 lanes
+every run is longer than 8 cycles and a vertex takes 2 x 76 = 152 cycles. The
+specification's target is 0.75 neighbors a cycle at 32 lanes, which is 0.375
+at 16.
 
 ============================  ==============  =============  ================
 Mix                           32 lanes        16 lanes       16 lanes, scaled
@@ -391,40 +432,44 @@ Four relations of degree 8    32/36 = 0.89    32/72 = 0.44   0.89
 Degrees 32, 4, 32, 4          72/82 = 0.88    72/152 = 0.47  0.95
 ============================  ==============  =============  ================
 
-These figures count only the fetch rules. The project's cycle estimate
-(``model/throughput.py``) adds the fill traffic, the half rule and the
-one-load-at-a-time rule, and gives lower rates at 32 lanes: 0.81 for the
-uniform mix, 0.78 for four relations of degree 8 and 0.85 for 32, 4, 32, 4.
-The loss comes from the one-row fill segment buffer. A FEAT row is taken only
-when all four segments of the previous one have found a free bank, so loads
-run slower while the gather is busy, and a LOAD_ADJ cannot issue while that
-LOAD_FEAT is open. With a four-row segment buffer the same estimate gives 0.93
-for the uniform mix. Bank conflicts themselves cost well under 1%. The margin
-over 0.75 is small for short relations, so the skewed run's figure must be
-watched. The workload run reports the measured rate as NEIGHBORS / CYCLES.
+These figures count only the fetch rules. The bench runs at 16 lanes also
+carry the fill traffic, the half rule and one open load at a time, and they
+report the rate as NEIGHBORS / CYCLES. The skewed run alternates phases of
+four relations of degree 8 with phases of degrees 32, 4, 32, 4.
+
+====================================  ========  ==================  ===========
+Measured                              16 lanes  Scaled to 32 lanes  Target
+====================================  ========  ==================  ===========
+Neighbors a cycle, ``test=workload``  0.458     0.916               0.75 scaled
+Neighbors a cycle, ``test=skewed``    0.440     0.880               0.75 scaled
+Gather latency (MAX_LATENCY)          4 cycles                      5 cycles
+====================================  ========  ==================  ===========
+
+The measured rates are 3 to 5% under the fetch-rule figures, which leave out
+the loads.
 
 
 Resets
 ------
 
-Each domain has an asynchronous, active-low reset, synchronized by two flops
-in that domain. Inside, all resets are synchronous, because the ASAP7 scan
-flops have no reset pin. The first synchronizer stage clears the domain's
-ready and valid outputs one cycle before the second stage resets the logic, so
-no port takes a transfer while the logic behind it is in reset. The edge by
-edge latencies are in the Tahiti-HGA tile interface (section *Resets*). In
-short, ready falls one cycle after the reset is sampled, the logic is reset
-after two, and the first transfer after release is three cycles after release
-is sampled.
+Each domain has an asynchronous, active-low reset, synchronized by three flops
+in that domain. The first flop feeds only the second, as a synchronizer must.
+Inside, all resets are synchronous, because the ASAP7 scan flops have no reset
+pin. The second stage clears the domain's ready and valid outputs one cycle
+before the third stage resets the logic, so no port takes a transfer while the
+logic behind it is in reset. The edge by edge latencies are in the Tahiti-HGA
+tile interface (section *Resets*). In short, ready is low two cycles after the
+reset is first sampled, the logic is reset after three, and the first transfer
+after release comes four cycles after the release is sampled.
 
 A core reset alone drops all work in the core domain, including the ring's
 contents, the counters and the core error bits, and leaves the register file
 as it was. After it the fill stream is in the drop phase until a row with
 ``fill_first`` arrives. A cfg reset alone returns the register file to its
-reset values while the core keeps computing with its configuration copies. The
-next VERTEX or PROJECT to issue copies the reset values, with the consequence
-for tasks still in flight that the interface describes under *Where requests
-meet*.
+reset values while the core keeps computing with its configuration copies.
+Where the reset values differ from the copies, the next VERTEX or PROJECT
+waits for the tasks in flight under the configuration rule and then copies
+them.
 
 
 Clocking
@@ -479,35 +524,49 @@ both modes.
 Sizes and outline
 -----------------
 
-The cell counts below are estimates before synthesis. The first synthesis
-replaces them, and LANES is then set to 32 or 16, whichever comes nearer to
-52,000 placed cells. LANES between 17 and 31 would leave some lanes with two
-features, so each row would take two cycles and throughput would fall below
-the scaled target.
+LANES between 17 and 31 would leave some lanes with two features, so each row
+would take two cycles and throughput would fall below the scaled target. The
+first synthesis therefore counted both 32 and 16 lanes, to choose the one
+nearer the planned 52,000 cells.
 
-=====================  ===========  ======================
-Unit                   Requirement  Structure of this plan
-=====================  ===========  ======================
-Neighbor fetcher       5,000        5,000
-Gather crossbar        6,000        6,000
-MAC array (32 lanes)   20,000       22,000
-Attention unit         12,000       12,000
-Fusion accumulator     7,000        11,000
-Control and registers  2,000        2,400
-Total                  52,000       58,400
-=====================  ===========  ======================
+=====================  ========  ========
+Cells                  32 lanes  16 lanes
+=====================  ========  ========
+First synthesis        71,272    62,106
+Current RTL            71,792    62,712
+=====================  ========  ========
 
-The MAC array grows by the delay line and the shadow copy, the fusion unit by
+LANES is 16. Its count is still 21% over the plan. Most of the excess is in
+the fusion unit, which keeps its four FP32 drain paths with deep pipelines and
+five 24 x 24 multipliers. The registers add more, because every ASAP7
+scan-ready flop has only a QN output and each register needs an inverter.
+
+=====================  ===========  ===============  ===================
+Unit                   Requirement  This plan        Synthesis, 16 lanes
+=====================  ===========  ===============  ===================
+Neighbor fetcher       5,000        5,000            2,186
+Gather crossbar        6,000        6,000            4,700
+MAC array              20,000       22,000           20,772
+Attention unit         12,000       12,000           9,202
+Fusion accumulator     7,000        11,000           21,472
+Control and registers  2,000        2,400            4,351
+Other                                                29
+Total                  52,000       58,400           62,712
+=====================  ===========  ===============  ===================
+
+The requirement and plan figures of the MAC array are for 32 lanes. The plan
+grew the MAC array by the delay line and the shadow copy, the fusion unit by
 its four drain paths, and control by its input buffers, registered AXI4-Lite
 port, configuration copies and counters.
 
-The outline is fixed from 46% utilization, counted as cell, tap and macro area
-over the core area at the first placement:
+The outline is sized from 46% utilization, counted as cell, tap and macro area
+over the core area:
 
-   core area = (cells * mean cell area + macro area) / 0.46
+   core area = (cell area + tap area + macro area) / 0.46
 
-With the estimate of 52,000 cells at about 0.15 um^2 each
-(scan flops included), the cells need 7,800 um^2.
+The cell area is that of the synthesized netlist, with each flop counted as
+the scan flop that replaces it, and the core is 3.5 times as wide as it is
+tall.
 
 ===================  =====  ===============  ============  ===========
 Memory               Count  Macro            Size (um)     Area (um^2)
@@ -517,13 +576,20 @@ Weight buffer        1      fakeram7_64x256  33.25 x 46.8  1,556.1
 Adjacency ring       1      fakeram7_256x32  8.36 x 42     351.1
 ===================  =====  ===============  ============  ===========
 
-The ten macros cover 7,525 um^2. The core then needs (7,800 + 7,525) / 0.46 =
-33,315 um^2, and at 3.5:1 that is 97.6 x 341.5 um. We start at 343 x 98 um
-(33,614 um^2, 45.6% before taps). Taps and end caps add about 0.3 points. This
-outline is the estimate before synthesis. The first synthesis gives the real
-cell area, and the outline is frozen at RTL freeze.
+The ten macros cover 7,525 um^2. Before synthesis we estimated 52,000 cells at
+about 0.15 um^2 each (scan flops included), or 7,800 um^2. The core then
+needed (7,800 + 7,525) / 0.46 = 33,315 um^2, which at 3.5:1 is 97.6 x
+341.5 um, and the estimate was an outline of 343 x 98 um.
 
-The standard cells alone fill only about 30% of the area outside the macros.
+The outline in force comes from the synthesized netlist of 62,712 cells. The
+core is 371.41 x 106.11 um (39,410 um^2) and the die 378.97 x 108.27 um, with
+a margin of four rows (1.08 um) at the north and south edges and 3.78 um at
+the east and west edges, so the aspect is 3.50. Utilization is 45.93% at the
+floorplan, which puts cells and taps at about 10,580 um^2 (0.169 um^2 a cell
+with the taps), and 46.86% after placement, whose buffers bring the count to
+66,048 placed cells. The outline is frozen later, at RTL freeze.
+
+The standard cells fill only about a third of the area outside the macros.
 That room goes to the crossbar's wiring, the hold buffers at the SRAM inputs
 and the repair buffers on the long wires.
 
@@ -535,7 +601,7 @@ Floorplan
 
     north: res_* (centre third)
    +------+--------------------------------------------------------------+
-   | AXI  |  lanes 0-15 (MAC and attention)   FUSE   lanes 16-31          |
+   | AXI  |  lanes 0-7 (MAC and attention)    FUSE   lanes 8-15           |
    | regs |----------- channel, bank buses, about 10 um -----------------|
    |      | F0 | F1  F2 | F3  WB  fetch, xbar  ADJ  F4 | F5  F6 | F7     |
    +------+--------------------------------------------------------------+
@@ -551,7 +617,7 @@ supply stripes cross the vertical M5 straps.
 The fetcher, the crossbar and the fill entry registers take the south centre,
 next to the fill pins. The weight buffer (46.8 um tall) stands west of them
 and the adjacency ring east, both with their pins toward the centre. The eight
-banks, the buffer and the ring take about 200 um of the 343 um south row, and
+banks, the buffer and the ring take about 200 um of the 371 um south row, and
 the channel starts above the weight buffer. The farthest bank pins are about
 150 um from the crossbar.
 
@@ -564,9 +630,8 @@ banks at no more than 60% use and put the rest in the channel. M1 to M4 are
 blocked over the macros.
 
 The lanes take the north part. Each lane slice holds MAC lane j and attention
-multiplier j, so port s feeds lanes 8s to 8s+7
-(lanes 4s to 4s+3 with 16 lanes), and the lanes are fed from the middle of the
-array outward. The fusion unit sits at the north centre beside the result
+multiplier j, both working on features 2j and 2j+1, so port s feeds lanes 4s
+to 4s+3. The lanes are fed from the middle of the array outward. The fusion unit sits at the north centre beside the result
 pins. The register file sits at the west end with the AXI4-Lite pins.
 
 ===============================  ===================  ====
@@ -651,11 +716,11 @@ power, we plan with another 60 mW for the logic (an estimate), so about 170 mA
 flows in each rail.
 
 We split the 21 mV into about 7 mV for the M9 and M8 mesh, 10 mV for the via
-stacks and the M5 straps, and 4 mV for the rails. The logic draws about 3.3
-uA/um^2 over the 26,000 um^2 outside the macros, or 1.8 uA per um of rail at
+stacks and the M5 straps, and 4 mV for the rails. The logic draws about 2.7
+uA/um^2 over the 31,900 um^2 outside the macros, or 1.5 uA per um of rail at
 0.54 um spacing. With M1 and M2 in parallel at about 28 ohm/um, a rail fed
 from both ends by straps P apart drops j r P^2 / 8, which stays under 4 mV up
-to P = 25 um. The M5 pitch is therefore set by the macros, not the rails. Each
+to P = 28 um. The M5 pitch is therefore set by the macros, not the rails. Each
 feature bank draws about 8.6 mA through its M4 stripes, so at least two M5
 straps of each net must cross each bank, and the weight buffer needs at least
 four. The sign-off IR analysis on the routed design gives the real figure.

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in ps; hold is the
+worst hold slack where clocks were built; area is the standard-cell area in um2 with the die in
+um. A dash means the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis, 32 lanes
+     - 84c4e1e
+     - synthesis
+     - -186.0 (estimate)
+     - -33,739
+     - -
+     - -
+     - -
+     - 10,572 (71,792 cells)
+     - first-synthesis.rst
+   * - synthesis, 16 lanes
+     - 84c4e1e
+     - synthesis
+     - -108.3 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 9,331 (62,712 cells)
+     - first-synthesis.rst
+   * - placement, 32 lanes
+     - 84c4e1e
+     - detailed placement
+     - -32.3
+     - -32.3
+     - -
+     - -
+     - -
+     - die 393.12 x 112.32
+     - first-synthesis.rst
+   * - placement, 16 lanes
+     - 1f15704
+     - detailed placement
+     - +33.4
+     - 0
+     - -
+     - -
+     - -
+     - 10,522, die 379.89 x 108.54
+     - placed-timing.rst, floorplan-check.rst
