@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=stalls",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=reconfig"
     ]
   },
   "spec": "doc/plan.rst",

@@ -401,6 +401,16 @@ def edges():
     vertices.append((1, 16, [(16 + i, 1) for i in range(3)]))
     vertices.append((1, 17, [(20, 0), (21, 0), (22, 1), (23, 3)]))
 
+    # Relation changes on both sides of adjacency row boundaries, where the fetcher catches up
+    # with the ring while the rows arrive slowly
+    for runs in ([(0, 23), (1, 1), (2, 24), (3, 1)], [(1, 22), (2, 2), (0, 23), (1, 1), (3, 20)],
+                 [(2, 1), (3, 1), (0, 1), (1, 21), (2, 1), (0, 24), (3, 2), (1, 1)],
+                 [(3, 24), (0, 24), (2, 24)], [(0, 1), (1, 1)] * 12):
+        entries = []
+        for relation, degree in runs:
+            entries += [(rng.choice(everything), relation) for _ in range(degree)]
+        flush_batch(case, [(0, rng.randrange(256), entries)])
+
     # Ring loads of odd sizes, each followed by its vertices
     pending = []
     batch = 0
@@ -595,11 +605,12 @@ def reset_core():
     case.load_weight(32, attention_rows(rng))
     case.load_feat(0, 0, [random_row(rng) for _ in window])
     vertices = [sorted_entries(rng, [rng.randint(1, 8) for _ in range(4)], window) for _ in range(4)]
+    vertices.append(sorted_entries(rng, [30, 30, 30, 30], window))
     case.load_adj([e for entries in vertices for e in entries])
     for entries in vertices:
         case.vertex(0, rng.choice(window), len(entries))
 
-    # The load that the reset interrupts
+    # The load that the reset interrupts, sent while the last vertex is gathered
     case.load_feat(1, 0, [random_row(rng) for _ in range(64)])
     case.write(folder)
 
@@ -623,13 +634,18 @@ def reset_core():
     interrupted = len(case.fill) - 64
     write_readme(folder, "Core reset during a load", """
 The files in this folder are the traffic up to the reset. Its last descriptor is a LOAD_FEAT
-of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). The bench
-takes every expected row of this part, then pulls core_rst_n low while that load is open with
-some of its rows accepted, and keeps sending the rest of fill.hex (none of those rows carries
-fill_first), which the tile must drop. Then after/ is sent from its first row, which carries
-fill_first, with fill_valid and task_valid already high in the first cycle that the ready
-outputs can rise. after/ has no register writes because a core reset keeps the register file,
-and its expected rows use the configuration written by config.hex of this folder.
+of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). It is sent
+while the vertices of half 0 are gathered, the last of them with 120 entries. The bench pulls
+core_rst_n low while that load is open and its rows are flowing, so that fill segments wait
+for banks that the gather reads. The rows of this part that are not yet delivered at the
+reset are dropped, and the bench checks only those delivered before it. The fill stream keeps
+sending the rest of fill.hex (none of those rows carries fill_first), which the tile must
+drop. The first descriptor of after/ is valid from the reset on, and it is taken in the first
+cycle that task_ready can be high. fill_valid is high in that cycle too, but with a remaining
+row of the cut load, so the first row of after/ (the one with fill_first) follows those rows.
+after/ reloads the rows of half 1 that the cut load was writing and reads them. It has no
+register writes because a core reset keeps the register file, and its expected rows use the
+configuration written by config.hex of this folder.
 """ % (interrupted, interrupted + 63))
 
 
@@ -681,6 +697,231 @@ weights and half-0 feature rows loaded before the reset, because the core domain
 """)
 
 
+# Large attention scores, for the BF16 rounding of long LeakyReLU outputs
+
+PROBE_SOURCE = [1] + [127] * 31
+PROBE_TARGET = [127] * 32
+PROBE_LEVELS = list(range(-128, 128, 16)) + [127]
+
+
+def probe_targets(rng):
+    """Target rows whose score term with PROBE_TARGET is 4064 v, one for each level v."""
+    return [[v] * 32 for v in PROBE_LEVELS]
+
+
+def score_for(l, slope):
+    """A sum s whose LeakyReLU output is l."""
+    if l >= 0:
+        return l
+    s = -((-256 * l) // slope)
+    while model.leaky_relu(s, slope) > l:
+        s -= 1
+    while model.leaky_relu(s + 1, slope) <= l and model.leaky_relu(s + 1, slope) == l:
+        s += 1
+    return s
+
+
+def probe_pair(rng, l, slope):
+    """Rows of a score l under PROBE_SOURCE and a reference whose score is l with its dropped
+    bits cleared, with opposite lane patterns, and the index of the target level to use."""
+    s = score_for(l, slope)
+    level = min(range(len(PROBE_LEVELS)), key=lambda i: abs(s - 4064 * PROBE_LEVELS[i]))
+    rest = s - 4064 * PROBE_LEVELS[level]
+    drop = max(abs(l).bit_length() - 8, 0)
+    clean = (abs(l) >> drop << drop) * (1 if l >= 0 else -1)
+    rows = []
+    for value, sign in ((rest, 1), (score_for(clean, slope) - 4064 * PROBE_LEVELS[level], -1)):
+        total = round(value / 127)
+        first = value - 127 * total
+        amplitude = rng.randint(60, 110)
+        row = [first] + [sign * amplitude * (1 if j % 2 else -1) for j in range(1, 32)]
+        spread = total - sum(row[1:])
+        for j in range(1, 32):
+            step = spread // (32 - j)
+            room = (127 - row[j]) if step > 0 else (-128 - row[j])
+            step = max(min(step, room), -room) if step > 0 else max(step, room)
+            row[j] += step
+            spread -= step
+        row[0] += 127 * spread
+        if not -128 <= row[0] <= 127 or model.dot_product(PROBE_SOURCE, row) != value:
+            return None
+        rows.append(row)
+    return rows, level
+
+
+def probe_scores(rng, lengths):
+    """Scores of 17 to 20 significant bits with tie and near-tie dropped bits, and random ones."""
+    scores = []
+    for length in lengths:
+        drop = length - 8
+        half = 1 << (drop - 1)
+        for kept in (128, 129, 201, 255):
+            for dropped in (half, half - 1, half + 1, (1 << drop) - 1, 1 << 7, (1 << 7) + 1, half + (1 << 7)):
+                for sign in (1, -1):
+                    scores.append(sign * (kept << drop | dropped))
+        scores += [rng.choice((1, -1)) * rng.randrange(1 << (length - 1), 1 << length) for _ in range(6)]
+    return scores
+
+
+def large_rows(rng, count, low, high, signs):
+    return [[signs[j] * rng.randint(low, high) for j in range(32)] for _ in range(count)]
+
+
+def reconfig():
+    folder = os.path.join(CASES, "reconfig")
+    case = Case("reconfig")
+    rng = case.rng
+    slope = 0xC8
+    case.set(model.ADDR_SLOPE, slope)
+    case.set(model.ADDR_SCORE, 17)
+    case.set(model.ADDR_REQUANT, 0 | 9 << 8)
+    case.set(model.ADDR_BETA[0], fp32_word(256.0))
+    case.set(model.ADDR_BETA[1], fp32_word(-256.0))
+    case.set(model.ADDR_BETA[2], fp32_word(4.0))
+    case.set(model.ADDR_BETA[3], fp32_word(-math.inf))
+
+    # Relations 0 and 1 share their vectors, so equal neighbor lists cancel exactly
+    attention = attention_rows(rng)
+    attention[2:4] = attention[0:2]
+    attention[4:6] = [PROBE_SOURCE, PROBE_TARGET]
+    case.load_weight(32, attention)
+    case.load_weight(0, matrix_rows(rng))
+
+    # Half 0: large rows, small rows, probe targets, then probe pairs
+    signs = [rng.choice((1, -1)) for _ in range(32)]
+    large = large_rows(rng, 32, 96, 127, signs)
+    small = [random_row(rng, -20, 20) for _ in range(8)]
+    targets = probe_targets(rng)
+    scores = probe_scores(rng, (17, 18, 19, 20))
+    rng.shuffle(scores)
+    pairs = [pair for pair in (probe_pair(rng, l, slope) for l in scores) if pair][:(256 - 40 - len(targets)) // 2]
+    rows = large + small + targets
+    probe_base = len(rows)
+    for pair, _ in pairs:
+        rows += pair
+    case.load_feat(0, 0, rows)
+    target_base = 40
+
+    vertices = []
+
+    # Exact cancellation of relations 0 and 1, then a small third relation
+    for index in range(12):
+        chosen = [rng.randrange(32) for _ in range(rng.randint(1, 8))]
+        again = list(chosen)
+        if index % 2:
+            rng.shuffle(again)
+        entries = [(r, 0) for r in chosen] + [(r, 1) for r in again]
+        entries += [(32 + rng.randrange(8), 2) for _ in range(rng.randint(1, 2))]
+        if index % 3 == 2:
+            entries = [(r, 1) for r in again] + [(r, 0) for r in chosen] + entries[2 * len(chosen):]
+        vertices.append((rng.randrange(256), entries))
+
+    # An infinite relation weight, alone and beside finite ones
+    vertices.append((3, [(rng.randrange(32), 3) for _ in range(3)]))
+    vertices.append((4, [(32 + rng.randrange(8), 3), (0, 2)]))
+    vertices.append((5, [(rng.randrange(32), 2), (rng.randrange(32), 3), (rng.randrange(32), 0)]))
+
+    # Probe pairs, each run weighing a long score against its truncated twin
+    for index, (_, level) in enumerate(pairs):
+        vertices.append((target_base + level, [(probe_base + 2 * index, 2), (probe_base + 2 * index + 1, 2)]))
+
+    # The last vertex is still gathered while the configuration changes
+    chosen = [rng.randrange(32) for _ in range(30)]
+    last = [(r, 0) for r in chosen] + [(r, 1) for r in chosen]
+    last += [(probe_base + rng.randrange(2 * len(pairs)), 2) for _ in range(68)]
+    vertices.append((target_base + 8, last))
+
+    batch = []
+    for target, entries in vertices:
+        if sum(len(e) for _, e in batch) + len(entries) > 700:
+            flush_batch(case, [(0, t, e) for t, e in batch])
+            batch = []
+        batch.append((target, entries))
+    case.project(0, 0, 4)
+    flush_batch(case, [(0, t, e) for t, e in batch])
+    tile = case.write(folder)
+
+    # Part two: relation 1 and 3 share a weight, then every other register changes
+    after = Case("reconfig/after")
+    rng = after.rng
+    slope = 0x30
+    after.set(model.ADDR_BETA[1], fp32_word(0.75))
+    after.set(model.ADDR_BETA[3], fp32_word(0.75))
+    after.set(model.ADDR_SLOPE, slope)
+    after.set(model.ADDR_SCORE, 16)
+    after.set(model.ADDR_REQUANT, 2 | 6 << 8)
+    after.set(model.ADDR_BETA[0], 0x7FC00000)
+    after.set(model.ADDR_BETA[2], fp32_word(2.0 ** 104))
+
+    # It starts with an empty vertex, which needs nothing loaded
+    after.vertex(0, 0, 0)
+    attention = attention_rows(rng)
+    attention[2:4] = [PROBE_SOURCE, PROBE_TARGET]
+    attention[6:8] = [PROBE_SOURCE, PROBE_TARGET]
+    after.load_weight(32, attention)
+    after.load_weight(0, matrix_rows(rng))
+
+    # Half 1: rows whose lanes keep their signs, so sums of relation 2 reach exponent 0xEF
+    signs = [rng.choice((1, -1)) for _ in range(32)]
+    strong = large_rows(rng, 16, 64, 127, signs)
+    medium = large_rows(rng, 8, 32, 63, signs)
+    targets = probe_targets(rng)
+    scores = probe_scores(rng, (17, 18, 19))
+    rng.shuffle(scores)
+    pairs = [pair for pair in (probe_pair(rng, l, slope) for l in scores) if pair][:(256 - 24 - len(targets)) // 2]
+    rows = strong + medium + targets
+    target_base = 24
+    probe_base = len(rows)
+    for pair, _ in pairs:
+        rows += pair
+    after.load_feat(1, 0, rows)
+
+    vertices = []
+    for index in range(10):
+        pool = range(16) if index % 2 == 0 else range(16, 24)
+        entries = [(rng.choice(pool), 2) for _ in range(rng.randint(1, 4))]
+        if index % 5 == 4:
+            entries += [(rng.randrange(24), 1)] + [(rng.choice(pool), 2) for _ in range(2)]
+        vertices.append((rng.randrange(256), entries))
+
+    # A NaN relation weight, alone and beside finite and huge ones
+    vertices.append((1, [(rng.randrange(24), 0) for _ in range(3)]))
+    vertices.append((2, [(rng.randrange(24), 1), (rng.randrange(24), 0)]))
+    vertices.append((3, [(rng.randrange(16), 2), (rng.randrange(24), 0), (rng.randrange(16), 2)]))
+
+    for index, (_, level) in enumerate(pairs):
+        relation = 1 if index % 2 else 3
+        vertices.append((target_base + level,
+                         [(probe_base + 2 * index, relation), (probe_base + 2 * index + 1, relation)]))
+
+    # The last vertex ends on a long relation-1 run, drained after BETA1 changes alone
+    last = [(probe_base + rng.randrange(2 * len(pairs)), 3) for _ in range(8)]
+    last += [(rng.randrange(24), 1) for _ in range(120)]
+    vertices.append((target_base + 4, last))
+
+    batch = []
+    for target, entries in vertices:
+        if sum(len(e) for _, e in batch) + len(entries) > 700:
+            flush_batch(after, [(1, t, e) for t, e in batch])
+            batch = []
+        batch.append((target, entries))
+    after.project(1, 0, 3)
+    flush_batch(after, [(1, t, e) for t, e in batch])
+    after.write(os.path.join(folder, "after"), model.Tile(tile.config))
+    write_readme(folder, "Configuration change with tasks in flight", """
+The files in this folder are sent first, after the writes of config.hex. Once every descriptor
+of this part has been taken and only its last vertex (128 entries) is left to finish, the
+bench writes BETA1 and BETA3 from after/config.hex, sends the first descriptor of after/ (an
+empty vertex), and then writes the other registers of after/config.hex. These tasks must wait
+for the last vertex, so its row uses the configuration of this folder. The rest of after/ is
+sent next. It loads everything it reads again, and its rows use both sets of writes.
+
+after/ ends the same way, with a vertex whose last run has 120 entries of relation 1. While
+it is gathered, the bench writes BETA1 alone, to a value that BETA3 (equal to the old BETA1)
+does not have, and sends three empty vertices, whose rows are all zeros.
+""")
+
+
 def main():
     workload()
     skewed()
@@ -692,6 +933,7 @@ def main():
     stalls()
     reset_core()
     reset_cfg()
+    reconfig()
 
 
 if __name__ == "__main__":

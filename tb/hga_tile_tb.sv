@@ -33,6 +33,7 @@ module hga_tile_tb;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
 
   localparam int GATHER_LATENCY = 4;
+  localparam logic [63:0] EMPTY_VERTEX = 64'h4000_0000_0000_0000;
 
   // Watchdog limits, in core cycles except AXI_TIMEOUT (cfg cycles)
   localparam int STALL_LIMIT = 5000;
@@ -116,24 +117,24 @@ module hga_tile_tb;
   // Cycle counts and reset history
   int core_cycle = 0;
   int cfg_cycle = 0;
-  logic [2:0] core_reset_history = 3'b000;
-  logic [2:0] cfg_reset_history = 3'b000;
+  logic [3:0] core_reset_history = 4'b0000;
+  logic [3:0] cfg_reset_history = 4'b0000;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
-    core_reset_history <= {core_reset_history[1:0], core_rst_n};
+    core_reset_history <= {core_reset_history[2:0], core_rst_n};
   end
 
   always @(posedge cfg_clk) begin
     cfg_cycle <= cfg_cycle + 1;
-    cfg_reset_history <= {cfg_reset_history[1:0], cfg_rst_n};
+    cfg_reset_history <= {cfg_reset_history[2:0], cfg_rst_n};
   end
 
-  // A domain's handshake outputs must be low from two edges after its reset pin is sampled
-  // low until two edges after it is sampled high again (first synchronizer stage or second
-  // stage low in the cycle before). The first two edges after time zero are not judged.
-  wire core_quiet = !core_reset_history[1] || !core_reset_history[2];
-  wire cfg_quiet = !cfg_reset_history[1] || !cfg_reset_history[2];
+  // With k and m the first edges that sample a reset pin low and high again, the domain's
+  // handshake outputs must read low at every edge from k+3 to m+3. Outputs are not judged
+  // before the third edge, because the first reset has not reached them yet.
+  wire core_quiet = !core_reset_history[2] || !core_reset_history[3];
+  wire cfg_quiet = !cfg_reset_history[2] || !cfg_reset_history[3];
   wire core_judged = core_cycle >= 2;
   wire cfg_judged = cfg_cycle >= 2;
 
@@ -733,6 +734,49 @@ module hga_tile_tb;
       fail($sformatf("ID expected 0x484701 with 16 or 32 lanes, got 0x%08h", id));
   endtask
 
+  // Three reads sent back to back while the first read data is held back
+  task automatic check_read_queue();
+    logic [11:0] addresses [3];
+    logic [31:0] expected [3];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit address_taken;
+    bit data_taken;
+    int issued = 0;
+    int returned = 0;
+    int waited = 0;
+
+    addresses = '{ADDR_SLOPE, ADDR_BETA2, ADDR_SCORE};
+    foreach (addresses[index])
+      expected[index] = model_value(addresses[index]);
+    while (returned < 3) begin
+      if (issued < 3) begin
+        axil_arvalid = 1'b1;
+        axil_araddr = addresses[issued];
+      end
+      axil_rready = waited >= 12 && chance(STREAM_AXI, axi_ready_percent);
+      @(posedge cfg_clk);
+      address_taken = axil_arvalid && axil_arready === 1'b1;
+      data_taken = axil_rvalid === 1'b1 && axil_rready;
+      data = axil_rdata;
+      response = axil_rresp;
+      @(negedge core_clk);
+      if (address_taken) begin
+        issued++;
+        axil_arvalid = 1'b0;
+      end
+      if (data_taken) begin
+        if (returned >= issued || response !== OKAY || data !== expected[returned])
+          fail($sformatf("queued read %0d of 0x%03h returned 0x%08h (%b), expected 0x%08h", returned,
+                         addresses[returned], data, response, expected[returned]));
+        returned++;
+      end
+      if (++waited > AXI_TIMEOUT)
+        fail("queued reads not answered");
+    end
+    axil_rready = 1'b0;
+  endtask
+
   // AXI4-Lite rules: errors, read-only registers, strobes, W1C, a write and a read together
   task automatic check_axi_rules();
     logic [31:0] data;
@@ -840,6 +884,7 @@ module hga_tile_tb;
       fail($sformatf("read of SCORE during its write returned 0x%08h, neither old nor new value", data));
     end
     expect_settings("after the write and read together");
+    check_read_queue();
 
     // Core error bits clear by W1C too
     if (expected_error != 0) begin
@@ -866,6 +911,10 @@ module hga_tile_tb;
         longest_gap = 2;
         ready_percent = 97;
       end
+      "edges": begin
+        fill_gap_percent = 50;
+        longest_gap = 40;
+      end
       "stalls": begin
         task_gap_percent = 10;
         fill_gap_percent = 10;
@@ -875,7 +924,7 @@ module hga_tile_tb;
     endcase
 
     load_case({"tests/cases/", test_name, "/"}, main_part);
-    if (test_name == "reset_core" || test_name == "reset_cfg")
+    if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig")
       load_case({"tests/cases/", test_name, "/after/"}, after_part);
     cycle_limit = 40000 + 16 * (task_count + fill_count) + 300 * row_count;
     expected_error = main_part.error;
@@ -902,6 +951,7 @@ module hga_tile_tb;
       end
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "reconfig": run_reconfig();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -919,30 +969,41 @@ module hga_tile_tb;
     write_config(main_part);
     rows_expected = main_part.rows;
 
-    // The reset cuts the last descriptor, a LOAD_FEAT, after a few of its rows and every result
+    // The reset cuts the last descriptor, a LOAD_FEAT, after a few of its rows, while the
+    // vertices before it are gathered
     last_load = task_words[main_part.tasks - 1];
     load_rows = int'(last_load[24:16]);
     if (last_load[63:60] != 4'd1 || load_rows < 40)
       fail("testbench: reset_core case does not end with a long LOAD_FEAT");
     cut = main_part.fill - load_rows + 2 + int'(draw(STREAM_FILL) % 24);
-    fill_hold_at = cut - 2;
-    fill_hold_rows = main_part.rows;
+    fill_hold_at = cut;
+    fill_hold_rows = MAX_ROWS + 1;
 
     fork
       send_tasks(0, main_part.tasks);
       send_fill(0, fill_count);
       begin
-        while (fill_sent < cut)
+        while (fill_sent < cut || rows_received < main_part.rows - 1)
           core_cycles(1);
-        if (tasks_sent != main_part.tasks || rows_received != main_part.rows)
-          fail("core reset due before the first part finished");
+        if (tasks_sent != main_part.tasks)
+          fail("core reset due before every descriptor of the first part was taken");
         expect_register(ADDR_ERROR, main_part.error, "ERROR before core reset");
         expect_register(ADDR_STATUS, 32'h3, "STATUS with the last load open");
+
+        // Reset two rows after the fill resumes, so that a row is in the segment buffer
+        fill_hold_rows = 0;
+        while (fill_sent < cut + 2)
+          core_cycles(1);
         core_rst_n = 1'b0;
-        $display("core reset with %0d of %0d fill rows taken", fill_sent, main_part.fill);
+        $display("core reset with %0d of %0d fill rows and %0d of %0d result rows taken", fill_sent,
+                 main_part.fill, rows_received, main_part.rows);
+        if (rows_received >= main_part.rows)
+          fail("testbench: the last vertex finished before the core reset");
 
         // Core registers read their reset values, the register file keeps its settings
         cfg_cycles(2);
+        if (rows_received < main_part.rows)
+          rows_received = main_part.rows;
         expect_register(ADDR_STATUS, STATUS_CORE_RESET, "STATUS in core reset");
         expect_register(ADDR_NEIGHBORS, 32'h0, "NEIGHBORS in core reset");
         expect_register(ADDR_CYCLES, 32'h0, "CYCLES in core reset");
@@ -959,10 +1020,10 @@ module hga_tile_tb;
         core_rst_n = 1'b1;
         @(posedge core_clk);
         release_cycle = core_cycle;
-        repeat (3)
+        repeat (4)
           @(posedge core_clk);
         if (task_ready !== 1'b1 || fill_ready !== 1'b1)
-          fail($sformatf("no transfer at the third edge after core reset exit: task_ready %b fill_ready %b",
+          fail($sformatf("no transfer at the fourth edge after core reset exit: task_ready %b fill_ready %b",
                          task_ready, fill_ready));
         $display("core reset exit at edge %0d, first transfers at edge %0d", release_cycle, core_cycle);
         @(negedge core_clk);
@@ -1026,16 +1087,15 @@ module hga_tile_tb;
         cfg_cycles(4);
         cfg_rst_n = 1'b1;
 
-        // Address valid from the first edge out of reset, taken at the third edge after it
+        // Address valid from the first edge out of reset, taken at the fourth edge after it
         @(posedge cfg_clk);
         @(negedge core_clk);
         axil_arvalid = 1'b1;
         axil_araddr = ADDR_SLOPE;
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
+        repeat (4)
+          @(posedge cfg_clk);
         if (axil_arready !== 1'b1)
-          fail("read not taken at the third edge after cfg reset exit");
+          fail("read not taken at the fourth edge after cfg reset exit");
         @(negedge core_clk);
         axil_arvalid = 1'b0;
         waited = 0;
@@ -1076,6 +1136,66 @@ module hga_tile_tb;
     wait_rows(rows_expected);
 
     check_end_state(after_part.error, main_part.error == 0 && after_part.error == 0, 0, task_count);
+  endtask
+
+  // Configuration writes while the last vertex of each part is gathered
+  task automatic run_reconfig();
+    int extra_first;
+
+    // Empty vertices after part two, with their zero rows
+    extra_first = task_count;
+    for (int index = 0; index < 3; index++) begin
+      task_words[task_count] = EMPTY_VERTEX;
+      expect_rows[row_count] = '0;
+      task_count++;
+      row_count++;
+    end
+
+    write_config(main_part);
+    rows_expected = main_part.rows;
+    fork
+      send_tasks(0, main_part.tasks);
+      send_fill(0, main_part.fill);
+    join
+    while (rows_received < main_part.rows - 1)
+      core_cycles(1);
+
+    // BETA1 and BETA3 first, then the empty vertex, then every other register
+    rows_expected = row_count;
+    write_part_config(after_part, 1'b1);
+    send_tasks(after_part.first_task, after_part.first_task + 1);
+    core_cycles(8);
+    write_part_config(after_part, 1'b0);
+    if (rows_received >= main_part.rows)
+      fail("testbench: the last vertex of part one finished before the configuration changed");
+    expect_settings("configuration of part two");
+
+    fork
+      send_tasks(after_part.first_task + 1, after_part.first_task + after_part.tasks);
+      send_fill(after_part.first_fill, after_part.first_fill + after_part.fill);
+    join
+    while (rows_received < after_part.first_row + after_part.rows - 1)
+      core_cycles(1);
+
+    // BETA1 alone, to a value that BETA3 does not hold
+    write_register(ADDR_BETA1, 32'hC000_0000);
+    send_tasks(extra_first, task_count);
+    if (rows_received >= after_part.first_row + after_part.rows)
+      fail("testbench: the last vertex of part two finished before BETA1 changed");
+    wait_rows(rows_expected);
+
+    check_end_state(after_part.error, main_part.error == 0 && after_part.error == 0, 0, task_count);
+    expect_settings("configuration at the end");
+  endtask
+
+  // Writes of one part's config.hex, BETA1 and BETA3 alone or all others
+  task automatic write_part_config(part_t part, bit odd_betas);
+    logic [11:0] address;
+    for (int index = part.first_config; index < part.first_config + part.writes; index++) begin
+      address = config_words[index][43:32];
+      if ((address == ADDR_BETA1 || address == ADDR_BETA3) == odd_betas)
+        write_register(address, config_words[index][31:0]);
+    end
   endtask
 
 endmodule
