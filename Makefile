@@ -1,0 +1,100 @@
+# hga_tile build
+#
+#   make            synthesis, layout to GDS and the hand-off views
+#   make ci         the checks that CI runs on every landing
+#   make signoff    a clean rebuild to GDS, the whole sign-off run and the project's own checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Content stamps
+# A stamp is rewritten only when the content of its source changes, so a stage reruns on a
+# real edit and not on a fresh checkout or a touched file.
+STAMPS := build/stamps
+src = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc
+CONFIG := signoff/hga_tile.toml
+
+include tools/tools.mk
+include tools/layout.mk
+-include tools/checks.mk
+
+SIGNOFF := signoff run $(CONFIG)
+
+# Everything from committed files
+.PHONY: all
+all: gds layout-picture views
+
+# Model and cases
+.PHONY: model cases
+model:
+	python3 model/test_model.py
+	python3 model/hga_model.py tests/cases/*
+
+cases:
+	python3 model/gen_cases.py
+
+# Bench, coverage and mutants on the RTL
+.PHONY: bench
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps of the placed design
+.PHONY: early
+early: $(LAYOUT_DIR)/placed.def
+	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def
+
+# CI: the bench, the flow through placement with its checks, equivalence of the placed
+# netlist, the early sign-off and the floorplan check, which must fail on a bad floorplan
+.PHONY: ci
+ci: bench place place-checks equiv-placed early check-floorplan test-check-floorplan
+
+# Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
+# loose supplies each fail the flow
+OPENROAD ?= openroad -no_init -exit -threads 4
+CHECK_PLACED = DEF=$(2) SDC=$(3) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(1) flow/check_placed.tcl > /dev/null 2>&1 \
+  && ! grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1)
+
+.PHONY: place-checks check-placed test-check-placed
+place-checks: check-placed test-check-placed
+
+check-placed: $(LAYOUT_DIR)/placed.def
+	@mkdir -p $(LAYOUT_DIR)/checks
+	$(call CHECK_PLACED,$(LAYOUT_DIR)/checks/placed.log,$(LAYOUT_DIR)/placed.def,$(LAYOUT_SDC)) \
+	  || { grep -E "^(PASS|FAIL)|not found" $(LAYOUT_DIR)/checks/placed.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(LAYOUT_DIR)/checks/placed.log
+
+# The check must fail on a constraint that names a missing port, on outputs without a budget
+# and on overlapping macros
+test-check-placed: $(LAYOUT_DIR)/placed.def
+	@mkdir -p $(LAYOUT_DIR)/checks
+	python3 tests/placed/bad_inputs.py $(LAYOUT_SDC) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/checks
+	if $(call CHECK_PLACED,$(LAYOUT_DIR)/checks/bad_sdc.log,$(LAYOUT_DIR)/placed.def,$(LAYOUT_DIR)/checks/missing_port.sdc); then \
+	  echo "placed check passed a constraint on a missing port"; exit 1; fi
+	if $(call CHECK_PLACED,$(LAYOUT_DIR)/checks/unconstrained.log,$(LAYOUT_DIR)/placed.def,$(LAYOUT_DIR)/checks/unconstrained.sdc); then \
+	  echo "placed check passed unconstrained outputs"; exit 1; fi
+	if $(call CHECK_PLACED,$(LAYOUT_DIR)/checks/bad_macro.log,$(LAYOUT_DIR)/checks/overlap.def,$(LAYOUT_SDC)); then \
+	  echo "placed check passed overlapping macros"; exit 1; fi
+	@echo "placed check fails on all three bad inputs"
+
+# Whole sign-off from a clean build
+.PHONY: signoff signoff-clean
+signoff-clean:
+	rm -rf build/synth build/layout build/signoff
+signoff: signoff-clean
+	$(MAKE) all
+	$(MAKE) own-checks
+	$(SIGNOFF)
