@@ -212,13 +212,16 @@ proc place_sram {inst x side} {
 set centre_x [expr {$margin_x + $core_width / 2.0}]
 set weight_x [snap_x [expr {$centre_x - $centre_width / 2.0 - $weight_width}] down]
 set ring_x [snap_x [expr {$centre_x + $centre_width / 2.0}] up]
-set x(3) [snap_x [expr {$weight_x - $bank_width}] down]
+# Macros placed back to back keep a gap, because their obstructions on M1 to M4 reach their
+# edges and two of them 20 nm apart break the metal spacing rule.
+set back_gap 0.54
+set x(3) [snap_x [expr {$weight_x - $back_gap - $bank_width}] down]
 set x(2) [snap_x [expr {$x(3) - $pair_channel - $bank_width}] down]
-set x(1) [snap_x [expr {$x(2) - $bank_width}] down]
+set x(1) [snap_x [expr {$x(2) - $back_gap - $bank_width}] down]
 set x(0) [snap_x [expr {$x(1) - $pair_channel - $bank_width}] down]
-set x(4) [snap_x [expr {$ring_x + $ring_width}] up]
+set x(4) [snap_x [expr {$ring_x + $ring_width + $back_gap}] up]
 set x(5) [snap_x [expr {$x(4) + $bank_width + $pair_channel}] up]
-set x(6) [snap_x [expr {$x(5) + $bank_width}] up]
+set x(6) [snap_x [expr {$x(5) + $bank_width + $back_gap}] up]
 set x(7) [snap_x [expr {$x(6) + $bank_width + $pair_channel}] up]
 if {$x(0) < $margin_x || $x(7) + $bank_width > $margin_x + $core_width} {
   error "the bank row does not fit the core"
