@@ -1,0 +1,110 @@
+# Clock arrival, skew and port-register skew of a routed DEF, one corner a run
+
+source flow/settings.tcl
+set_thread_count 8
+read_physical
+set def_file $layout_dir/final.def
+if {[info exists ::env(DEF)]} {
+  set def_file $::env(DEF)
+}
+read_def $def_file
+
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+foreach lib $corner_libs($corner) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_parasitics
+
+# Parasitics written by extract.tcl from the same DEF
+set spef_file $layout_dir/final.spef
+if {[info exists ::env(SPEF)]} {
+  set spef_file $::env(SPEF)
+}
+read_spef $spef_file
+
+# Window
+# A port register may sit 5% of the period, or 30 ps if that is more, from
+# the mean arrival of its clock. Both numbers can be overridden to test the
+# check.
+set window_share 0.05
+if {[info exists ::env(SKEW_WINDOW_SHARE)]} {
+  set window_share $::env(SKEW_WINDOW_SHARE)
+}
+set window_floor 30.0
+if {[info exists ::env(SKEW_WINDOW_FLOOR)]} {
+  set window_floor $::env(SKEW_WINDOW_FLOOR)
+}
+
+# Port registers
+# Those that the stream and AXI4-Lite ports reach through no other register,
+# by the first register after an input and the last before an output.
+set port_patterns {fill_* task_* res_* axil_*}
+set port_inputs [get_ports -filter "direction == input" $port_patterns]
+set port_outputs [get_ports -filter "direction == output" $port_patterns]
+set port_registers [dict create]
+foreach cell [concat \
+    [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to $port_outputs -flat -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+# Arrivals
+# Late arrival at every register and macro clock pin, with the SDC's derates.
+set failed 0
+set report_file $layout_dir/reports/clock_$corner.rpt
+if {[info exists ::env(REPORT)]} {
+  set report_file $::env(REPORT)
+}
+set report [open $report_file w]
+puts $report "corner $corner, [file tail $def_file]"
+puts $report [format "%-9s %6s %8s %8s %8s %7s %6s %9s %7s  %s" clock sinks "min ps" "mean ps" "max ps" \
+  "skew ps" ports "worst ps" "bar ps" "worst port register"]
+foreach clock {core_clk cfg_clk} {
+  set period [get_property [get_clocks $clock] period]
+  set bar [expr {max($window_share * $period, $window_floor)}]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  if {[llength $values] == 0} {
+    puts $report "$clock reaches no register"
+    incr failed
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+
+  set ports 0
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin arrival} $arrivals {
+    if {![dict exists $port_registers [file dirname $pin]]} {
+      continue
+    }
+    incr ports
+    set apart [expr {abs($arrival - $mean)}]
+    if {$apart >= $worst} {
+      set worst $apart
+      set worst_pin $pin
+    }
+  }
+  puts $report [format "%-9s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %7.1f  %s" $clock [llength $values] \
+    $earliest $mean $latest [expr {$latest - $earliest}] $ports $worst $bar $worst_pin]
+  if {$ports == 0 || $worst > $bar} {
+    incr failed
+  }
+}
+close $report
+puts [read [open $report_file]]
+
+if {$failed > 0} {
+  puts "Clock report: $failed clocks outside the port-register window at $corner"
+  exit 1
+}

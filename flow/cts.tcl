@@ -1,0 +1,190 @@
+# hga_tile clock trees and repair behind them
+
+source flow/settings.tcl
+set_thread_count 8
+read_db $layout_dir/placed.odb
+read_timing
+read_sdc $sdc_file
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Clock wires
+# Trunks and branches stay on M4 to M7, where a micron costs 12 to 20 mohm
+# against 46 on M2, and the estimate takes M5 (set_parasitics). Only the last
+# hop to the register pins comes down to M2 and M3. The upper half of the tree
+# gets double spacing, so that neighbours couple less into it, and the nets at
+# the registers keep the default rule to leave M2 and M3 tracks to the pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own, balanced apart from the
+# registers, and such a tree can clock an SRAM well ahead of the flops that
+# launch into it, which costs hold buffers on every SRAM input. The pins are
+# unhooked here and put on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
+
+# Skew window
+# Registers on the port paths must lie within 5% of the period, or 30 ps if
+# that is more, of the mean clock arrival at every corner. The bound on the
+# whole tree is kept below the window so that routing may take some. The
+# bound and the slew target reach the tree builder through PRE_CTS_TCL, where
+# it takes them.
+set core_period [get_property [get_clocks core_clk] period]
+set skew_window [expr {max(0.05 * $core_period, 30.0)}]
+set skew_bound [expr {0.6 * $skew_window}]
+# Typical-corner limit on clock slew at the register pins is 60 ps, and SS
+# slews run about a third higher.
+set clock_slew_target 70.0
+
+# Clock trees
+# LVT buffers only, as for the flops. The sinks are clustered by 24 within
+# 30 um so that a leaf net stays short on M2 and M3.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_args [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30 -apply_ndr half]
+if {[info exists ::env(PRE_CTS_TCL)]} {
+  source $::env(PRE_CTS_TCL)
+}
+clock_tree_synthesis {*}$cts_args
+
+# SRAM clock pins onto the register tree
+# Each macro takes the leaf net of the nearest register that no clock gate
+# stands ahead of, so it is clocked with the logic around it. Its 25 fF clock
+# pin makes that leaf some 40 ps slower than the others.
+proc free_running {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc nearest_leaf_net {x y} {
+  set best ""
+  set best_distance 1e30
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [free_running $net]} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+foreach {pin old_net} $sram_clock_pins {
+  set box [$pin getBBox]
+  set leaf [nearest_leaf_net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$leaf eq ""} {
+    error "no free-running leaf of the tree for [[$pin getInst] getName]"
+  }
+  $pin connect $leaf
+  puts [format "Clock tree: %-24s on %s" [[$pin getInst] getName] [$leaf getName]]
+}
+
+# cfg_clk delayed to core_clk
+# The two clocks are related and every crossing is timed as a synchronous
+# path, but the small cfg_clk tree ends about half a core_clk tree earlier.
+# Each crossing into the core would then need hold buffers, so buffers are
+# added at the cfg_clk root until the mean arrivals agree.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc arrival_gap {} {
+  expr {[lindex [clock_arrivals core_clk] 1] - [lindex [clock_arrivals cfg_clk] 1]}
+}
+
+set delay_buffers 0
+estimate_parasitics -placement
+set gap [arrival_gap]
+while {$gap > 10.0 && $delay_buffers < 12} {
+  set root_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
+  insert_buffer -net $root_net -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name cfg_clk_delay_$delay_buffers -net_name cfg_clk_delay_net_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+  set gap [arrival_gap]
+}
+puts [format "Clock tree: %d buffers at the cfg_clk root, mean arrivals %.1f ps apart" $delay_buffers $gap]
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+set report_dir $layout_dir/reports
+report_clock_skew > $report_dir/cts_skew_before_repair.rpt
+report_clock_latency >> $report_dir/cts_skew_before_repair.rpt
+
+# Repair behind the tree
+# The SRAM inputs need 50 ps of hold and their timing view is typical only,
+# so hold is aimed a little past zero everywhere. scan_en is lifted from its
+# case for the electrical repair, as at placement.
+set scan_case [get_ports scan_en]
+unset_case_analysis $scan_case
+repair_design
+set_case_analysis 0 $scan_case
+set hold_margin 5.0
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+# Tree and slack
+estimate_parasitics -placement
+set timing_report $report_dir/cts_timing.rpt
+set report [open $timing_report w]
+foreach corner {slow fast} {
+  puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
+  puts $report [format "%-6s hold  WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+puts $report ""
+puts $report "Late arrival at the register and SRAM clock pins, worst corner (ps)"
+puts $report [format "%-9s %8s %8s %8s %8s" clock min mean max skew]
+foreach clock {core_clk cfg_clk} {
+  lassign [clock_arrivals $clock] earliest mean latest
+  puts $report [format "%-9s %8.1f %8.1f %8.1f %8.1f" $clock $earliest $mean $latest [expr {$latest - $earliest}]]
+}
+close $report
+report_clock_skew >> $timing_report
+report_clock_skew -hold >> $timing_report
+report_clock_latency >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $timing_report
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $timing_report
+report_cts -out_file $report_dir/cts.rpt
+
+write_db $layout_dir/cts.odb
+write_def $layout_dir/cts.def
