@@ -1,0 +1,103 @@
+# Layout stages: laypnr runs the flow scripts, OpenROAD draws the pictures
+# Sources enter through the Makefile's content stamps (src), so a stage reruns only on a real edit.
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+PNR ?= laypnr -no_init -no_splash -exit -threads 4
+OPENROAD ?= openroad -no_init -exit -threads 4
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/hga_tile.v
+LAYOUT_SDC ?= constraints/func.sdc
+
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+
+$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(call src,flow/floorplan.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_NETLIST)
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
+
+$(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl) $(LAYOUT_DIR)/floorplan.odb
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/scan_swap.log flow/scan_swap.tcl
+
+$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl) $(LAYOUT_DIR)/scan.odb
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
+
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
+
+$(LAYOUT_DIR)/layout.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/placed.def
+	DEF=$(LAYOUT_DIR)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_DIR)/picture.log flow/picture.tcl
+
+.PHONY: floorplan place layout-picture check-floorplan test-check-floorplan
+floorplan: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/placed.def
+layout-picture: $(LAYOUT_DIR)/layout.png
+
+check-floorplan: $(LAYOUT_DIR)/placed.def
+	DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl
+
+# The check must fail on a flipped macro and on a moved pin
+test-check-floorplan: $(LAYOUT_DIR)/placed.def
+	$(LAYOUT_ENV) $(OPENROAD) tests/floorplan/bad_floorplan.tcl
+	for bad in macro_flipped pin_moved; do \
+	  if DEF=$(LAYOUT_DIR)/bad/$$bad.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl; then \
+	    echo "floorplan check passed $$bad.def"; exit 1; \
+	  fi; \
+	done
+
+# Clock tree, routing, fill and GDS, each session on eight threads
+ROUTE_PNR ?= laypnr -no_init -no_splash -exit -threads 8
+ROUTE_OPENROAD ?= openroad -no_init -exit -threads 8
+PYTHON_EXE ?= /opt/eda/bin/python
+
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(call src,flow/cts.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/placed.odb
+	PRE_CTS_TCL=tools/hooks/pre_cts.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/global_route.def &: $(call src,flow/route.tcl flow/reroute.tcl) $(LAYOUT_DIR)/cts.odb
+	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
+
+$(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/global_route.def
+	DEF=$(LAYOUT_DIR)/global_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/congestion.log flow/congestion.tcl
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(call src,flow/finish.tcl) $(LAYOUT_DIR)/routed.odb
+	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl
+
+$(LAYOUT_DIR)/final.gds: $(call src,flow/gds.py) $(LAYOUT_DIR)/final.def
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/gds.py
+
+$(LAYOUT_DIR)/final.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/final.def
+	DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_DIR)/final_picture.log flow/picture.tcl
+
+$(LAYOUT_DIR)/final.spef: $(call src,flow/extract.tcl) $(LAYOUT_DIR)/final.def
+	DEF=$(LAYOUT_DIR)/final.def SPEF=$@ $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/extract.log flow/extract.tcl
+
+# The ECO passes the database on unchanged when nothing fails
+$(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.tcl flow/reroute.tcl) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(LAYOUT_DIR)/eco
+	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
+
+.PHONY: cts route finish gds extract eco congestion-picture final-picture clock-report test-clock-report
+cts: $(LAYOUT_DIR)/cts.def
+route: $(LAYOUT_DIR)/routed.def
+finish: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
+extract: $(LAYOUT_DIR)/final.spef
+eco: $(LAYOUT_DIR)/eco/final.def
+congestion-picture: $(LAYOUT_DIR)/congestion.png
+final-picture: $(LAYOUT_DIR)/final.png
+
+clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	for corner in slow fast; do \
+	  CORNER=$$corner DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef $(LAYOUT_ENV) $(ROUTE_OPENROAD) \
+	    -log $(LAYOUT_DIR)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+
+# The report must fail when the window is tightened to 1 ps
+test-clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	if CORNER=slow SKEW_WINDOW_SHARE=0 SKEW_WINDOW_FLOOR=1 REPORT=$(LAYOUT_DIR)/reports/clock_tight.rpt \
+	    DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef $(LAYOUT_ENV) \
+	    $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/clock_tight.log flow/clock_report.tcl; then \
+	  echo "clock report passed a 1 ps window"; exit 1; \
+	fi
