@@ -132,11 +132,12 @@ module hga_tile_tb;
 
   // With k and m the first edges that sample a reset pin low and high again, the domain's
   // handshake outputs must read low at every edge from k+3 to m+3. Outputs are not judged
-  // before the third edge, because the first reset has not reached them yet.
+  // before the fifth edge: from a random start the first reset needs three edges to reach
+  // them through the synchronizer.
   wire core_quiet = !core_reset_history[2] || !core_reset_history[3];
   wire cfg_quiet = !cfg_reset_history[2] || !cfg_reset_history[3];
-  wire core_judged = core_cycle >= 2;
-  wire cfg_judged = cfg_cycle >= 2;
+  wire core_judged = core_cycle >= 4;
+  wire cfg_judged = cfg_cycle >= 4;
 
   // Pass and fail
   bit failed = 1'b0;
