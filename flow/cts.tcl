@@ -154,7 +154,9 @@ set scan_case [get_ports scan_en]
 unset_case_analysis $scan_case
 repair_design
 set_case_analysis 0 $scan_case
-set hold_margin 5.0
+# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
+# estimate on the first routed pass, so hold is aimed 12 ps past zero.
+set hold_margin 12.0
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

@@ -17,15 +17,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# A via stack straight from M5 to the wide M8 straps leaves M6 and M7 pads as tall as the
+# strap, past the deck's 640 nm limit for M6. Narrow M6 and M7 straps under the mesh carry
+# the current between them instead.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.456 -pitch 10.8 -offset 1.656
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 
 # Vias
-# The cut pitches keep V6 and V7 at the deck's spacing in the M5 to M8 stacks
-# and V8 clear of the M9 wire rule. pdngen's default arrays break both.
+# The cut pitches keep V6 at the deck's spacing and V8 clear of the M9 wire rule.
+# pdngen's default arrays break both.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply stripes
