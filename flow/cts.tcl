@@ -103,7 +103,13 @@ foreach {pin old_net} $sram_clock_pins {
     error "no free-running leaf of the tree for [[$pin getInst] getName]"
   }
   $pin connect $leaf
-  puts [format "Clock tree: %-24s on %s" [[$pin getInst] getName] [$leaf getName]]
+
+  # A buffer beside the macro takes the long wire and the 25 fF pin off the leaf, whose
+  # registers would otherwise see a clock slew over the sign-off limit.
+  set sram [[$pin getInst] getName]
+  insert_buffer -load_pins [get_pins $sram/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${sram}_clk_buffer -net_name ${sram}_clk
+  puts [format "Clock tree: %-24s on %s through %s" $sram [$leaf getName] ${sram}_clk_buffer]
 }
 
 # cfg_clk delayed to core_clk
