@@ -69,8 +69,17 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 set core_rows [expr {round(sqrt($core_area_target / $target_aspect) / $row_height)}]
+set core_sites [expr {round($target_aspect * $core_rows * $row_height / $site_width)}]
+
+# Since RTL freeze the outline is fixed, and the count above only shows how far the
+# netlist has moved from it.
+if {[info exists frozen_core_rows]} {
+  puts [format "Floorplan: the netlist alone gives %d rows of %d sites, frozen at %d of %d" \
+    $core_rows $core_sites $frozen_core_rows $frozen_core_sites]
+  set core_rows $frozen_core_rows
+  set core_sites $frozen_core_sites
+}
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($target_aspect * $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 
 set margin_y [expr {$core_margin_rows * $row_height}]

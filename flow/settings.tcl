@@ -92,6 +92,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Floorplan
+# The outline is frozen at RTL freeze: 394 rows of 6,895 sites make the core
+# 372.330 x 106.380 um and the die 379.890 x 108.540 um, which 46% gave then.
+set frozen_core_rows 394
+set frozen_core_sites 6895
 set target_utilization 0.46
 set target_aspect 3.5
 # Core margin in rows at the north and south edges. The west and east margins
