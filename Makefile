@@ -27,6 +27,7 @@ FORCE:
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc
 CONFIG := signoff/hga_tile.toml
+LAYOUT_DIR ?= build/layout
 
 include tools/tools.mk
 include tools/layout.mk
@@ -36,7 +37,7 @@ SIGNOFF := signoff run $(CONFIG)
 
 # Everything from committed files
 .PHONY: all
-all: gds layout-picture views
+all: gds layout-picture final-picture congestion-picture views eco
 
 # Model and cases
 .PHONY: model cases
@@ -90,11 +91,17 @@ test-check-placed: $(LAYOUT_DIR)/placed.def
 	  echo "placed check passed overlapping macros"; exit 1; fi
 	@echo "placed check fails on all three bad inputs"
 
+# The README's picture of the finished layout, generated from the final DEF
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/final.def
+	DEF=$(LAYOUT_DIR)/final.def IMAGE=doc/hga_tile_layout.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(LAYOUT_DIR)/doc_picture.log flow/picture.tcl
+
 # Whole sign-off from a clean build
 .PHONY: signoff signoff-clean
 signoff-clean:
 	rm -rf build/synth build/layout build/signoff
 signoff: signoff-clean
 	$(MAKE) all
-	$(MAKE) own-checks
+	$(MAKE) own-checks test-own-checks clock-report test-clock-report CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)

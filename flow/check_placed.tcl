@@ -29,8 +29,6 @@ proc verdict {name ok text} {
 # A name that matches nothing is only a warning to the timer, so the make rule also fails on
 # the timer's "not found" warnings in this session's log.
 read_sdc $sdc_file
-set_parasitics
-estimate_parasitics -placement
 sta::with_output_to_variable setup_text { check_setup -verbose }
 set setup_text [string trim $setup_text]
 verdict constrained [expr {$setup_text eq ""}] \
@@ -74,33 +72,37 @@ verdict macros [expr {[llength $macro_faults] == 0}] \
   [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "[llength $macros] macros placed, inside the core, on grid, apart"}]
 
 # Supplies
-set loose 0
-set first_loose ""
+# Every POWER and GROUND pin of every instance must sit on VDD or VSS, so the pins on
+# each net are counted against the supply pins that the instances' masters have.
+set expected(POWER) 0
+set expected(GROUND) 0
 foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ne "POWER" && $type ne "GROUND"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
-      incr loose
-      if {$first_loose eq ""} {
-        set first_loose "[$inst getName]/[[$iterm getMTerm] getName]"
+  set master [$inst getMaster]
+  if {![info exists supply_pins($master)]} {
+    set supply_pins($master) {0 0}
+    foreach mterm [$master getMTerms] {
+      switch [$mterm getSigType] {
+        POWER { lset supply_pins($master) 0 [expr {[lindex $supply_pins($master) 0] + 1}] }
+        GROUND { lset supply_pins($master) 1 [expr {[lindex $supply_pins($master) 1] + 1}] }
       }
     }
   }
+  incr expected(POWER) [lindex $supply_pins($master) 0]
+  incr expected(GROUND) [lindex $supply_pins($master) 1]
 }
-verdict supply_pins [expr {$loose == 0}] \
-  [expr {$loose ? "$loose supply pins off their net, first $first_loose" : "every supply pin on its supply net"}]
+foreach net_name {VDD VSS} type {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set found [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+  verdict supply_pins_$net_name [expr {$found == $expected($type)}] \
+    "$found of $expected($type) $type pins on $net_name"
+}
 
+# Block pins of the supplies; the power grid stage has already traced each net's shapes
+# with check_power_grid, which stops the flow on a disconnected piece.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterms [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
   verdict grid_$net_name [expr {$bterms > 0}] "$bterms block pins"
-  if {$bterms > 0} {
-    check_power_grid -net $net_name
-  }
 }
 
 puts "$failed failed"

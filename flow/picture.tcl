@@ -22,4 +22,8 @@ set image_file $layout_dir/layout.png
 if {[info exists ::env(IMAGE)]} {
   set image_file $::env(IMAGE)
 }
-save_image -width 2400 $image_file
+set image_width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
+save_image -width $image_width $image_file

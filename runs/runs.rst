@@ -58,3 +58,23 @@ um. A dash means the stage did not reach that figure.
      - -
      - 10,522, die 379.89 x 108.54
      - placed-timing.rst, floorplan-check.rst
+   * - first whole sign-off, 16 lanes
+     - 1f15704 (flow c8051de)
+     - GDS, whole sign-off
+     - +35.9
+     - 0
+     - -4.1 (FF)
+     - 0
+     - 385 (deck), 0 (router)
+     - 11,810, 77,073 placed cells
+     - first-signoff.rst
+   * - slack, clocks and DRC after the fixes
+     - 1f15704 (flow 52c7a8f)
+     - GDS, sign-off slack, clocks, drc
+     - +23.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - -
+     - first-signoff.rst

@@ -1,0 +1,24 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 1f15704. Since then every RTL change needs a reason from a report,
+a review or a failing test.
+
+At freeze the bench passes all eleven runs, coverage is 98.9% of lines and 98.4% of branches,
+mutants are caught at 26 of 30 over all modules and 20 of 20 in control logic, and the routed
+design meets setup and hold in both modes at every corner (see first-signoff.rst).
+
+The outline that 46% starting utilization gives at the frozen RTL (63,431 synthesized cells,
+10,522 um2 of cells, 7,525 um2 of macros and about 140 um2 of taps) is fixed in
+flow/settings.tcl:
+
+=====================  ==================================
+die                    379.890 x 108.540 um (41,233 um2)
+core                   372.330 x 106.380 um, 394 rows of 6,895 sites
+aspect                 3.500
+utilization            45.91% at the floorplan
+=====================  ==================================
+
+The floorplan stage still computes the outline from the netlist and prints it beside the frozen
+one, so a change of the netlist shows as a change of utilization, which the floorplan check
+holds to 46% +/- 0.5.
