@@ -18,10 +18,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # A via stack straight from M5 to the wide M8 straps leaves M6 and M7 pads as tall as the
-# strap, past the deck's 640 nm limit for M6. Narrow M6 and M7 straps under the mesh carry
-# the current between them instead.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.456 -pitch 10.8 -offset 1.656
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 4.528
+# strap, past the deck's 640 nm limit for M6. M6 and M7 straps under the mesh carry the
+# current between them instead, at 544 nm, an odd multiple of half the minimum width as the
+# deck wants. With M6 at 288 nm and M7 every 21.6 um the drop on VSS at the adjacency ring
+# was 3.1%, so both stand every 10.8 um.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.528
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 
