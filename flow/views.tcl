@@ -1,0 +1,37 @@
+# Hand-off views of the finished block: abstract LEF, and the timing model of one corner
+
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set views_dir $layout_dir/views
+file mkdir $views_dir
+read_physical
+read_def $layout_dir/final.def
+
+# One corner a session, so the view holds that corner's delays alone
+set tags {slow SS typical TT fast FF}
+set tag [dict get $tags $corner]
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $layout_dir/final.spef
+write_timing_model -library_name hga_tile_$corner $views_dir/hga_tile_$corner.lib
+
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/hga_tile.lef
+  write_verilog $views_dir/hga_tile.v
+  file copy -force $layout_dir/final.spef $views_dir/hga_tile.spef
+  file copy -force $layout_dir/final.gds $views_dir/hga_tile.gds
+  foreach sdc [glob constraints/*.sdc] {
+    file copy -force $sdc $views_dir/[file tail $sdc]
+  }
+}
