@@ -101,3 +101,13 @@ test-clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	    $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/clock_tight.log flow/clock_report.tcl; then \
 	  echo "clock report passed a 1 ps window"; exit 1; \
 	fi
+
+# Hand-off views: a timing model for each corner in a session of its own, then the LEF,
+# netlist, parasitics, GDS and constraints beside them
+VIEW_CORNERS := slow typical fast
+$(LAYOUT_DIR)/views/hga_tile_%.lib: $(call src,flow/views.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(LAYOUT_DIR)/views
+	VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/views/$*.log flow/views.tcl
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/hga_tile_$(corner).lib)

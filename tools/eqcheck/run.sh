@@ -43,7 +43,7 @@ gatesyn ref --top hga_tile "${lib_words[@]}" -G "LANES=$lanes" --remove-port sca
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${sources[@]}"
 
 # Netlist copy with scan_out as an inner wire, as in the reference
-perl -0pe 's/^(module hga_tile\(.*?)\s*,\s*scan_out\s*\)/$1)/ms; s/^\s*output \[8:0\] scan_out;/  wire [8:0] scan_out;/m' \
+perl -0pe 's/^(module hga_tile\s*\((?:(?!\);).)*?)\bscan_out\s*,\s*/$1/ms; s/^(module hga_tile\s*\((?:(?!\);).)*?),\s*scan_out\s*\)/$1)/ms; s/^\s*output \[8:0\] scan_out;/  wire [8:0] scan_out;/m' \
     "$netlist" > "$work/in/hga_tile.v"
 grep -q "^  wire \[8:0\] scan_out;" "$work/in/hga_tile.v"
 cp -r "$stages" "$work/in/stages"
