@@ -27,6 +27,7 @@ Port              Dir  Width  Clock     Function
 ``fill_valid``    in   1      core_clk  Fill row valid
 ``fill_ready``    out  1      core_clk  Fill row taken
 ``fill_first``    in   1      core_clk  Row is the first row of a load
+``fill_restart``  in   1      core_clk  Beat is the restart marker, not a row
 ``fill_data``     in   256    core_clk  Fill row
 ``task_valid``    in   1      core_clk  Descriptor valid
 ``task_ready``    out  1      core_clk  Descriptor taken
@@ -85,20 +86,34 @@ A fill row carries no address. It belongs to the load that is open, that is,
 the oldest LOAD_FEAT, LOAD_WEIGHT or LOAD_ADJ that has issued and has not yet
 taken all its rows. Only one load is open at a time. ``fill_ready`` is high
 while a load is open and the two-row fill input buffer has room, and during
-the drop phase after a core reset. Rows sent before their load has issued
+the restart phase after a core reset. Rows sent before their load has issued
 wait.
 
-``fill_first`` marks the first row of each load. It lets the tile find the
-start of a load again after a core reset, and it is checked as follows:
+``fill_first`` marks the first row of each load, and ``fill_restart`` marks a
+beat that is not a row but the restart marker. ``fill_data`` of a marker beat
+is ignored. The beats are handled as follows:
 
-* After a core reset, rows without ``fill_first`` are taken and dropped,
-  whether or not a load is open. The first row with ``fill_first`` ends this
-  drop phase and becomes the first row of the open load, or of the next load
-  to open.
+* After a core reset the fill stream is in the restart phase. Every beat is
+  taken and dropped until one with ``fill_restart`` high, which ends the
+  phase and is dropped too. ``fill_first`` has no effect in this phase.
+* Outside the restart phase, a beat with ``fill_restart`` high is taken and
+  dropped while a load is open, writes nothing, and sets ERROR.FILL_FIRST.
 * A row with ``fill_first`` that is not the first row of the open load sets
   ERROR.FILL_FIRST and is otherwise taken as the next row of that load.
-* A first row without ``fill_first`` outside the drop phase is taken without
-  any error.
+* A first row without ``fill_first`` is taken without any error.
+
+Restart phase
+~~~~~~~~~~~~~
+
+Every core reset, the power-on reset included, puts both streams into the
+restart phase. On the task stream, descriptors are taken and dropped without
+error until a RESTART descriptor (opcode 6), which ends the phase. On the fill
+stream, beats are dropped until the marker beat. After releasing the core
+reset the host sends one RESTART descriptor and one marker beat before any new
+work, so that everything the router still holds from before the reset is
+dropped. STATUS.RESTART reads 1 until both markers have been taken. The tile
+specification (section *Restart after a core reset*) shows why ``fill_first``
+alone cannot find the start of the next load.
 
 Fill row formats
 ~~~~~~~~~~~~~~~~
@@ -179,7 +194,7 @@ Address  Name         Access  Reset       Fields
 =======  ===========  ======  ==========  ===========================================================================
 0x000    ID           RO      see fields  [31:16] 0x4847, [15:8] version 0x01, [7:0] LANES (0x10)
 0x004    CONTROL      WO      0           [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS and MAX_LATENCY. Reads 0.
-0x008    STATUS       RO      0           [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET
+0x008    STATUS       RO      see text    [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART
 0x00C    ERROR        W1C     0           [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
 0x010    SLOPE        RW      0x33        [7:0] LeakyReLU slope for negative scores, unsigned, in units of 1/256
 0x014    SCORE        RW      0x08        [4:0] score shift
@@ -197,7 +212,9 @@ Address  Name         Access  Reset       Fields
 ID reads 0x48470110. STATUS.BUSY is 1 while a descriptor waits in the task
 input buffer or for its turn to issue, while a load is open, or while an
 issued task has not yet passed its last result row to the result output
-stage. STATUS.LOAD_OPEN is 1 while a load is open.
+stage. STATUS.LOAD_OPEN is 1 while a load is open. STATUS.RESTART is 1 while
+the task stream waits for its RESTART descriptor or the fill stream for its
+marker beat.
 
 NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
 MAX_LATENCY belong to the core domain and are cleared by a core reset and by
@@ -225,6 +242,7 @@ Unknown opcode, or a field outside its valid range    BAD_DESC       Descriptor 
 VERTEX with more entries than the ring has unclaimed  BAD_DESC       Same as above. The ring is left as it was.
 LOAD_ADJ that could never fit in the ring             RING_OVERFILL  Issues in drop mode once no load is open. Its ceil(E/24) rows are taken and dropped.
 ``fill_first`` inside an open load                    FILL_FIRST     Row taken as the next row of the load
+``fill_restart`` outside the restart phase            FILL_FIRST     Beat taken and dropped while a load is open
 Misaligned or unmapped AXI4-Lite address              AXI_ERROR      SLVERR, as under *AXI4-Lite port*
 ====================================================  =============  ====================================================================================
 
@@ -340,9 +358,9 @@ Afterwards the feature rows, the weight rows and the attention vectors are
 undefined, because a load may have been cut short and the attention unit's
 copies of its vectors belong to the core domain. The host loads them again
 before it sends tasks that use them. The register file is unchanged. After the
-reset the fill stream is in the drop phase described under *Fill stream*, so
-rows that the router still sends for the interrupted load are taken and
-dropped until the first row of a new load arrives.
+reset both streams are in the restart phase described under *Fill stream*,
+so descriptors and rows that the router still sends from before the reset
+are taken and dropped until the host's RESTART descriptor and marker beat.
 
 A read takes its data at the edge at which ``axil_rvalid`` rises. If that is
 a core edge from k+3 to m+2, STATUS.CORE_RESET reads 1 and the core registers

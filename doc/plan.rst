@@ -71,6 +71,7 @@ LOAD_WEIGHT  2     first row A [5:0], count N [22:16]             1 <= N and A +
 LOAD_ADJ     3     entry count E [25:16]                          Always. E = 0 takes no rows and does nothing.
 VERTEX       4     half [8], target row T [7:0], count E [23:16]  E <= 128 and E <= unclaimed ring entries at issue
 PROJECT      5     half [8], first row A [7:0], count N [24:16]   1 <= N and A + N <= 256
+RESTART      6     none                                           Always
 ===========  ====  =============================================  =================================================
 
 Any other opcode, or a descriptor that is not valid, is dropped when it
@@ -84,7 +85,8 @@ writes weight buffer rows A to A+N-1. LOAD_ADJ appends E entries, 24 to a fill
 row, to the adjacency ring. VERTEX gathers the next E entries of the ring for
 target row T and gives one result row. PROJECT multiplies each of the source
 rows A to A+N-1 by the matrix in weight rows 0 to 31 and gives one result row
-for each.
+for each. RESTART gives no row and only ends the restart phase that follows a
+core reset (see *Restart after a core reset*).
 
 
 Ordering of loads and tasks
@@ -135,11 +137,49 @@ issues (unclaimed becomes 512). For the second, unclaimed + E is 1,024, so it
 runs in drop mode, its 22 rows are taken and dropped, and RING_OVERFILL is
 set. The LOAD_FEAT and the VERTEX then run normally on the first 512 entries.
 
-**Fill recovery.** A core reset alone can cut a load short while the router
-keeps sending the rest of it. Because the ``fill_first`` bit marks the first
-row of each load, the tile drops rows after a core reset until one carries
-``fill_first``, and the leftover rows cannot shift into later loads. A
-``fill_first`` inside an open load sets ERROR.FILL_FIRST.
+**Missing entries.** A VERTEX whose E is larger than the unclaimed entries at
+its issue can never be served, so it is dropped with ERROR.BAD_DESC and gives
+no row, and the ring is left as it was. This also covers a VERTEX that counted
+on the entries of a dropped LOAD_ADJ. For example, the host sends LOAD_ADJ
+480, LOAD_ADJ 480, ten VERTEX tasks of E = 96 and a LOAD_FEAT of the same
+half. The second LOAD_ADJ runs in drop mode. The first five vertices claim the
+480 entries and give their rows, the other five find no unclaimed entries and
+are dropped, and the LOAD_FEAT issues once the fifth vertex has made its last
+read. The fetcher never waits for an entry that no accepted load will write.
+
+Restart after a core reset
+--------------------------
+
+Fill rows carry no address, so the tile and the host must agree where the
+rows of each load start. A core reset breaks that agreement. It drops the
+descriptors the tile had taken, but the router still holds their fill rows,
+and it may also hold descriptors that the tile had not yet taken. Take loads A
+and B of 8 rows each, both taken, with three rows of A written when the core
+reset comes. The router still sends five rows of A and eight of B. If the tile
+resynchronized on the next ``fill_first``, the first row of B would become the
+first row of the next load C, and every later load would be one load behind,
+with no error seen.
+
+After every core reset, the power-on reset included, the tile is therefore in
+the restart phase on both streams, and the host ends it with two markers that
+it sends only after the reset:
+
+* The task stream drops every descriptor until a RESTART descriptor, which is
+  dropped too. Descriptors that were waiting in the router when the reset came
+  are thus dropped without error.
+* The fill stream takes and drops every beat until one with ``fill_restart``
+  high. That beat is the marker and is not a row. The rows of A and B in the
+  router arrive before it and are dropped.
+
+The two streams leave the phase independently. A load that issues before the
+fill marker arrives waits for its rows, because they come after the marker.
+STATUS.RESTART is set while either stream is still in the phase.
+
+Outside the restart phase, a RESTART descriptor does nothing, and a marker
+beat is taken and dropped without writing a row and sets ERROR.FILL_FIRST.
+``fill_first`` marks the first row of each load and is checked only. A row
+with ``fill_first`` that is not the first row of the open load sets
+ERROR.FILL_FIRST and is taken as the next row of the load.
 
 
 Feature banks and arbitration
@@ -246,7 +286,19 @@ credit**. It is a counter in the fetcher that keeps the last request of a run,
 an EMPTY and a PROJ_ROW each at least 8 cycles after the previous one of
 these.
 
-The drain never stalls, which is why a counter is enough. It writes only into
+A counter is enough, with no credit returned by the fusion unit, because every
+stage from a fired request to the shadow move has a fixed latency and the
+drain never stalls. A run end therefore reaches the shadow copy exactly as
+many cycles after the previous run end as its last request fired after the
+previous one. Take a relation of degree 32 followed by one of degree 4 and one
+of degree 1 at 16 lanes. The second run's five requests take 10 cycles, so its
+end comes 10 cycles after the first and finds the first drain done. The third
+run has two requests, 4 cycles, so the counter holds its last request for 4
+more cycles, and its end comes 8 cycles after the second. The counter costs
+throughput only for runs of fewer than four requests, and the throughput
+figures below include it.
+
+The drain never stalls. It writes only into
 the 32 FP32 vertex sums inside the fusion unit, except for the last run of a
 vertex, which writes the requantized row into the result assembly register.
 That register is guaranteed free by the **result credit**. There are two
@@ -464,8 +516,8 @@ after release comes four cycles after the release is sampled.
 
 A core reset alone drops all work in the core domain, including the ring's
 contents, the counters and the core error bits, and leaves the register file
-as it was. After it the fill stream is in the drop phase until a row with
-``fill_first`` arrives. A cfg reset alone returns the register file to its
+as it was. After it both streams are in the restart phase until the host's
+RESTART descriptor and fill marker arrive (see *Restart after a core reset*). A cfg reset alone returns the register file to its
 reset values while the core keeps computing with its configuration copies.
 Where the reset values differ from the copies, the next VERTEX or PROJECT
 waits for the tasks in flight under the configuration rule and then copies
@@ -491,6 +543,15 @@ using it as written would put the edges 1 ps apart and break the cross-clock
 paths. Each crossing is timed as one core cycle, for example a core register
 launched at the core edge in the middle of a cfg cycle and captured at the
 next cfg edge.
+
+The clocks come from outside the tile on different edges, so they reach the
+two pins at different times. The tile allows the two pins to differ by up to
+30 ps at every corner, and the accelerator's clock tree must keep to that. The
+constraints add these 30 ps to the uncertainty of every path between the two
+clocks, which is then 58 ps for setup and 38 ps for hold, so the crossings are
+signed off with the skew included. The Liberty views time only the ports, so
+this limit does not show in them, and the integration notes give the check
+that the accelerator's timing must run.
 
 A one-cycle event in the register domain, such as CONTROL[0] or the clearing
 of a core error bit, would be seen on two core edges. It is therefore sent as
