@@ -35,6 +35,7 @@ module hga_ctrl #(
   input  logic         fill_valid,
   output logic         fill_ready,
   input  logic         fill_first,
+  input  logic         fill_restart,
   input  logic [255:0] fill_data,
   input  logic         task_valid,
   output logic         task_ready,
@@ -82,6 +83,7 @@ module hga_ctrl #(
   localparam logic [3:0] OP_LOAD_ADJ    = 4'd3;
   localparam logic [3:0] OP_VERTEX      = 4'd4;
   localparam logic [3:0] OP_PROJECT     = 4'd5;
+  localparam logic [3:0] OP_RESTART     = 4'd6;
 
   // Fill row kinds
   localparam logic [1:0] FILL_FEAT   = 2'd0;
@@ -124,6 +126,7 @@ module hga_ctrl #(
   // Core-domain values read over the bus
   logic        core_busy;
   logic        load_open;
+  logic        restart_wait;
   logic        error_bad_desc;
   logic        error_ring_overfill;
   logic        error_fill_first;
@@ -351,7 +354,8 @@ module hga_ctrl #(
     case (read_index)
       REG_ID:          read_value = {16'h4847, 8'h01, 8'(LANES)};
       REG_CONTROL:     read_value = '0;
-      REG_STATUS:      read_value = {29'd0, ~core_up, core_up & load_open, core_up & core_busy};
+      REG_STATUS:      read_value = {28'd0, core_up & restart_wait, ~core_up, core_up & load_open,
+                                     core_up & core_busy};
       REG_ERROR:       read_value = {28'd0, error_axi,
                                      {error_fill_first, error_ring_overfill, error_bad_desc} & {3{core_up}}};
       REG_SLOPE:       read_value = {24'd0, reg_slope};
@@ -491,6 +495,7 @@ module hga_ctrl #(
       OP_LOAD_WEIGHT:           head_bad = (head_count[6:0] == 7'd0) || (head_weight_end > 8'd64);
       OP_LOAD_ADJ:              head_bad = 1'b0;
       OP_VERTEX:                head_bad = head_count[7:0] > 8'(MAX_VERTEX_E);
+      OP_RESTART:               head_bad = 1'b0;
       default:                  head_bad = 1'b1;
     endcase
   end
@@ -503,6 +508,7 @@ module hga_ctrl #(
   logic       desc_adj;
   logic       desc_vertex;
   logic       desc_project;
+  logic       desc_restart;
   logic       desc_half;
   logic [7:0] desc_row;
   logic [9:0] desc_count;
@@ -519,6 +525,7 @@ module hga_ctrl #(
       desc_adj     <= 1'b0;
       desc_vertex  <= 1'b0;
       desc_project <= 1'b0;
+      desc_restart <= 1'b0;
       desc_half    <= 1'b0;
       desc_row     <= '0;
       desc_count   <= '0;
@@ -530,6 +537,7 @@ module hga_ctrl #(
       desc_adj     <= ~head_bad & (head_op == OP_LOAD_ADJ);
       desc_vertex  <= ~head_bad & (head_op == OP_VERTEX);
       desc_project <= ~head_bad & (head_op == OP_PROJECT);
+      desc_restart <= head_op == OP_RESTART;
       desc_half    <= head_half;
       desc_row     <= head_row;
       case (head_op)
@@ -588,9 +596,15 @@ module hga_ctrl #(
   assign task_blocked = half_loading | (load_open & (load_kind == FILL_WEIGHT)) | ~task_room
                       | (config_moved & (tasks_in_flight != 5'd0));
 
-  assign drop_desc  = desc_valid & (desc_bad | (desc_vertex & vertex_short) | (desc_adj & adj_empty));
-  assign issue_task = desc_valid & ((desc_vertex & ~vertex_short) | desc_project) & ~task_blocked;
-  assign issue_load = desc_valid & ~load_open & (
+  // Until its RESTART after a core reset, the task stream is dropped whole
+  logic task_restart_wait;
+  logic desc_live;
+
+  assign desc_live  = desc_valid & ~task_restart_wait;
+  assign drop_desc  = desc_valid & (task_restart_wait | desc_restart | desc_bad | (desc_vertex & vertex_short)
+                                    | (desc_adj & adj_empty));
+  assign issue_task = desc_live & ((desc_vertex & ~vertex_short) | desc_project) & ~task_blocked;
+  assign issue_load = desc_live & ~load_open & (
                         (desc_feat & (reads_pending[desc_half] == 4'd0)) |
                         (desc_weight & (tasks_in_flight == 5'd0)) |
                         (desc_adj & ~adj_empty & (adj_fits | adj_never_fits)));
@@ -681,9 +695,11 @@ module hga_ctrl #(
   // Fill skid buffer
   logic         fill_head_valid;
   logic         fill_head_first;
+  logic         fill_head_restart;
   logic [255:0] fill_head;
   logic         fill_skid_valid;
   logic         fill_skid_first;
+  logic         fill_skid_restart;
   logic [255:0] fill_skid;
   logic         fill_accept;
   logic         fill_pop;
@@ -728,17 +744,20 @@ module hga_ctrl #(
   );
 
   always_ff @(posedge fill_head_clk) begin
-    fill_head_first <= fill_skid_valid ? fill_skid_first : fill_first;
+    fill_head_first   <= fill_skid_valid ? fill_skid_first : fill_first;
+    fill_head_restart <= fill_skid_valid ? fill_skid_restart : fill_restart;
     fill_head       <= fill_skid_valid ? fill_skid : fill_data;
   end
 
   always_ff @(posedge fill_skid_clk) begin
-    fill_skid_first <= fill_first;
+    fill_skid_first   <= fill_first;
+    fill_skid_restart <= fill_restart;
     fill_skid       <= fill_data;
   end
 
   // Rows are taken only while a load is open or while the post-reset drop phase runs
   logic drop_phase;
+  logic stray_marker;
 
   always_ff @(posedge core_clk) begin
     if (!core_live) begin
@@ -753,8 +772,10 @@ module hga_ctrl #(
   logic drop_row;
   logic row_taken;
 
-  assign route_row = ~drop_phase & fill_head_valid & load_feeding;
-  assign drop_row  = drop_phase & fill_head_valid & ~fill_head_first;
+  // A marker beat is never a row, and one outside the drop phase is a framing error
+  assign route_row    = ~drop_phase & fill_head_valid & ~fill_head_restart & load_feeding;
+  assign drop_row     = fill_head_valid & (drop_phase | fill_head_restart);
+  assign stray_marker = ~drop_phase & fill_head_valid & fill_head_restart;
   assign row_taken = route_row & (load_drop | fr_ready);
   assign fill_pop  = drop_row | row_taken;
 
@@ -768,8 +789,16 @@ module hga_ctrl #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       drop_phase <= 1'b1;
-    end else if (drop_phase && fill_head_valid && fill_head_first) begin
+    end else if (drop_phase && fill_head_valid && fill_head_restart) begin
       drop_phase <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      task_restart_wait <= 1'b1;
+    end else if (desc_valid && desc_restart) begin
+      task_restart_wait <= 1'b0;
     end
   end
 
@@ -815,9 +844,9 @@ module hga_ctrl #(
   logic set_ring_overfill;
   logic set_fill_first;
 
-  assign set_bad_desc      = drop_desc & ~(desc_adj & adj_empty);
+  assign set_bad_desc      = drop_desc & ~task_restart_wait & ~desc_restart & ~(desc_adj & adj_empty);
   assign set_ring_overfill = issue_load & desc_adj & ~adj_fits;
-  assign set_fill_first    = row_taken & fill_head_first & ~load_first;
+  assign set_fill_first    = (row_taken & fill_head_first & ~load_first) | stray_marker;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -834,9 +863,11 @@ module hga_ctrl #(
   // Status
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_busy <= 1'b0;
+      core_busy    <= 1'b0;
+      restart_wait <= 1'b1;
     end else begin
-      core_busy <= task_head_valid | desc_valid | load_open | (tasks_in_flight != 5'd0);
+      core_busy    <= task_head_valid | desc_valid | load_open | (tasks_in_flight != 5'd0);
+      restart_wait <= task_restart_wait | drop_phase;
     end
   end
 

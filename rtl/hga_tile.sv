@@ -10,6 +10,7 @@ module hga_tile #(
   input  logic         fill_valid,
   output logic         fill_ready,
   input  logic         fill_first,
+  input  logic         fill_restart,
   input  logic [255:0] fill_data,
 
   input  logic         task_valid,
@@ -205,6 +206,7 @@ module hga_tile #(
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_first     (fill_first),
+    .fill_restart   (fill_restart),
     .fill_data      (fill_data),
     .task_valid     (task_valid),
     .task_ready     (task_ready),
