@@ -14,6 +14,14 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 # Clock margins
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# The accelerator may deliver the two clocks up to 30 ps apart at the pins (integration notes),
+# so every path between them carries that skew on top of the margins
+set pin_skew 30
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {28 + $pin_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_skew}]
+}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -21,8 +21,22 @@ foreach master $macro_masters {
   read_liberty $lib_dir/$master.lib
 }
 
+# The views leave the input drive to the accelerator's netlist, because a driving cell on the
+# clock ports would be counted into every arc
+set sdc_in [open $sdc_file]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set view_sdc $views_dir/view_$corner.sdc
+set sdc_out [open $view_sdc w]
+foreach line [split $sdc_text \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $view_sdc
 read_spef $layout_dir/final.spef
 write_timing_model -library_name hga_tile_$corner $views_dir/hga_tile_$corner.lib
 
