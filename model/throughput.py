@@ -17,7 +17,7 @@ RUN_END_SPACING = 8
 PROJECT_SPACING = 32
 AGING_LIMIT = 16
 RESULT_CREDITS = 2
-TASK_QUEUE = 2
+TASK_QUEUE = 8
 ENTRY_BUFFER = 6
 # Cycles from a task's last request to its row leaving the output register (4 gather,
 # about 8 attention, 2 accumulate and shadow, 8 drain and 4 to the output register)
@@ -71,7 +71,7 @@ def decode(descriptors, fill):
 
 
 class Pipeline:
-    def __init__(self, tasks, lanes, fill_rate, seed, segment_rows=1):
+    def __init__(self, tasks, lanes, fill_rate, seed, segment_rows=2):
         self.waiting = deque(tasks)
         self.segment_rows = segment_rows
         self.issued = []
@@ -319,7 +319,7 @@ class Pipeline:
         return self
 
 
-def simulate(case, lanes, fill_rate, segment_rows=1, seed=1):
+def simulate(case, lanes, fill_rate, segment_rows=2, seed=1):
     tasks = decode(case.tasks, case.fill)
     return Pipeline(tasks, lanes, fill_rate, seed, segment_rows).run()
 
@@ -339,7 +339,7 @@ def main():
     parser.add_argument("--fill-rate", type=float, default=1.0,
                         help="probability that a fill row is offered in a cycle")
     parser.add_argument("--phases", type=int, default=50, help="phases of four vertices a mix")
-    parser.add_argument("--segment-rows", type=int, default=1,
+    parser.add_argument("--segment-rows", type=int, default=2,
                         help="feature rows the fill segment buffer holds")
     arguments = parser.parse_args()
 
