@@ -498,7 +498,10 @@ Gather latency (MAX_LATENCY)          4 cycles                      5 cycles
 ====================================  ========  ==================  ===========
 
 The measured rates are 3 to 5% under the fetch-rule figures, which leave out
-the loads.
+the loads. The cycle estimate ``python3 model/throughput.py``, which follows
+the issue rules, the eight-task queue, the two-row segment buffer and the
+spacing counters, gives 0.462 for the workload case at 16 lanes (NEIGHBORS /
+CYCLES) and 0.885 at 32.
 
 
 Resets
@@ -594,7 +597,8 @@ nearer the planned 52,000 cells.
 Cells                  32 lanes  16 lanes
 =====================  ========  ========
 First synthesis        71,272    62,106
-Current RTL            71,792    62,712
+RTL freeze             71,792    63,431
+Current RTL                      62,916
 =====================  ========  ========
 
 LANES is 16. Its count is still 21% over the plan. Most of the excess is in
@@ -605,14 +609,14 @@ scan-ready flop has only a QN output and each register needs an inverter.
 =====================  ===========  ===============  ===================
 Unit                   Requirement  This plan        Synthesis, 16 lanes
 =====================  ===========  ===============  ===================
-Neighbor fetcher       5,000        5,000            2,186
-Gather crossbar        6,000        6,000            4,700
-MAC array              20,000       22,000           20,772
-Attention unit         12,000       12,000           9,202
-Fusion accumulator     7,000        11,000           21,472
-Control and registers  2,000        2,400            4,351
-Other                                                29
-Total                  52,000       58,400           62,712
+Neighbor fetcher       5,000        5,000            2,173
+Gather crossbar        6,000        6,000            4,699
+MAC array              20,000       22,000           21,006
+Attention unit         12,000       12,000           9,186
+Fusion accumulator     7,000        11,000           21,485
+Control and registers  2,000        2,400            4,330
+Other                                                37
+Total                  52,000       58,400           62,916
 =====================  ===========  ===============  ===================
 
 The requirement and plan figures of the MAC array are for 32 lanes. The plan
@@ -642,13 +646,13 @@ about 0.15 um^2 each (scan flops included), or 7,800 um^2. The core then
 needed (7,800 + 7,525) / 0.46 = 33,315 um^2, which at 3.5:1 is 97.6 x
 341.5 um, and the estimate was an outline of 343 x 98 um.
 
-The outline in force comes from the synthesized netlist of 62,712 cells. The
-core is 371.41 x 106.11 um (39,410 um^2) and the die 378.97 x 108.27 um, with
-a margin of four rows (1.08 um) at the north and south edges and 3.78 um at
-the east and west edges, so the aspect is 3.50. Utilization is 45.93% at the
-floorplan, which puts cells and taps at about 10,580 um^2 (0.169 um^2 a cell
-with the taps), and 46.86% after placement, whose buffers bring the count to
-66,048 placed cells. The outline is frozen later, at RTL freeze.
+The outline was frozen at RTL freeze, from the netlist of 63,431 cells. The
+core is 372.33 x 106.38 um (394 rows of 6,895 sites) and the die 379.89 x
+108.54 um, with a margin of four rows (1.08 um) at the north and south edges
+and 3.78 um at the east and west edges, so the aspect is 3.50. The current
+netlist of 62,916 cells (10,457 um^2) fills 45.75% at the floorplan, and about
+46.7% after placement, whose buffers bring the count to about 66,200 placed
+cells.
 
 The standard cells fill only about a third of the area outside the macros.
 That room goes to the crossbar's wiring, the hold buffers at the SRAM inputs
@@ -763,7 +767,10 @@ Signals use M1 to M7, and M8 and M9 carry power.
 Layer  Direction   Use
 =====  ==========  ====================================================================
 M1/M2  Horizontal  Followpin rails on each row
-M5     Vertical    Straps joining the rails, and crossing the macros' M4 supply stripes
+M5     Vertical    Straps every 5.4 um joining the rails, and crossing the macros' M4
+                   supply stripes
+M6     Horizontal  Straps of 544 nm every 10.8 um, carrying the current from M5 up
+M7     Vertical    Straps of 544 nm every 10.8 um, carrying the current to M8
 M8     Horizontal  Mesh
 M9     Vertical    Mesh, and the block's VDD and VSS pins
 =====  ==========  ====================================================================
