@@ -57,6 +57,7 @@
       "+test=project",
       "+test=halfswap",
       "+test=edges",
+      "+test=shadow",
       "+test=overfill",
       "+test=errors",
       "+test=stalls",

@@ -297,6 +297,53 @@ def halfswap():
     case.write(os.path.join(CASES, "halfswap"))
 
 
+def shadow():
+    case = Case("shadow")
+    case.set_defaults()
+    case.set(model.ADDR_REQUANT, 2 | 8 << 8)
+    case.set(model.ADDR_BETA[0], fp32_word(0.5))
+    case.set(model.ADDR_BETA[1], fp32_word(1.25))
+    case.set(model.ADDR_BETA[2], fp32_word(-2.0))
+    case.set(model.ADDR_BETA[3], fp32_word(0.75))
+    rng = case.rng
+    window = list(range(64))
+    case.load_weight(32, attention_rows(rng))
+    case.load_weight(0, matrix_rows(rng))
+    case.load_feat(0, 0, [random_row(rng) for _ in window])
+
+    def runs(*pairs):
+        return [(rng.choice(window), relation) for relation, degree in pairs for _ in range(degree)]
+
+    # Short runs right behind long ones, inside a vertex and across vertices. The long vertex
+    # in front lets the whole adjacency load land before the short runs are fetched.
+    single = [(relation, 1) for relation in (2, 3, 2, 3, 0, 1, 0, 1)]
+    vertices = [
+        runs((0, 32), (1, 32), (2, 32), (3, 32)),
+        runs((0, 32), (1, 4), (2, 1)),
+        runs((0, 32), (1, 1), (2, 1), (3, 1)),
+        runs((0, 1), (1, 1), (2, 1), (3, 1)),
+        runs(*single),
+        runs((1, 1), (3, 32), (0, 1), (2, 1)),
+        runs((3, 32)),
+        runs((0, 1)),
+        runs((2, 1)),
+        [],
+        runs((1, 1)),
+        runs((2, 32)),
+        [],
+        runs((3, 1)),
+        runs((0, 1)),
+        runs((1, 4), (2, 1), (3, 1)),
+    ]
+    case.load_adj([e for entries in vertices for e in entries])
+    for index, entries in enumerate(vertices):
+        if index == 14:
+            # PROJ_ROW between single-entry vertices
+            case.project(0, rng.randrange(60), 2)
+        case.vertex(0, rng.choice(window), len(entries))
+    case.write(os.path.join(CASES, "shadow"))
+
+
 def exact_mean_beta():
     """BETA0 for which beta * R[0] * 2^-24 rounds to exactly 1.0."""
     recip = np.float32(math.ldexp(model.RECIPROCAL_TABLE[0], -24))
@@ -928,6 +975,7 @@ def main():
     project()
     halfswap()
     edges()
+    shadow()
     overfill()
     errors()
     stalls()

@@ -906,7 +906,7 @@ module hga_tile_tb;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload", "skewed": begin
+      "workload", "skewed", "shadow": begin
         task_gap_percent = 2;
         fill_gap_percent = 2;
         longest_gap = 2;
@@ -939,7 +939,7 @@ module hga_tile_tb;
         check_id();
         check_counter_clear();
       end
-      "project", "halfswap", "edges", "overfill", "stalls": begin
+      "project", "halfswap", "edges", "shadow", "overfill", "stalls": begin
         run_traffic(main_part);
         check_end_state(main_part.error, main_part.error == 0, 0, task_count);
         check_counter_clear();
