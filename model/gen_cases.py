@@ -538,7 +538,39 @@ def overfill():
     case.vertex(0, 30, 0)
     case.load_adj([(5, 1), (6, 1), (7, 2)])
     case.vertex(0, 31, 3)
-    case.write(os.path.join(CASES, "overfill"), expect_error=model.RING_OVERFILL)
+    folder = os.path.join(CASES, "overfill")
+    tile = case.write(folder, expect_error=model.RING_OVERFILL)
+
+    # Ten vertices count on a LOAD_ADJ that runs in drop mode, and a reload of their half follows
+    after = Case("overfill/after")
+    rng = after.rng
+    tile.error = 0
+    after.load_adj(sorted_in_blocks([(rng.choice(window), rng.randrange(4)) for _ in range(480)], 96))
+    after.load_adj([(rng.choice(window), rng.randrange(4)) for _ in range(480)])
+    for _ in range(10):
+        after.vertex(0, rng.choice(window), 96)
+    after.load_feat(0, 0, [random_row(rng) for _ in window])
+
+    # Ordinary work on both halves
+    vertices = []
+    for half in (0, 1, 0, 0, 1):
+        rows = range(16) if half else window
+        vertices.append((half, rows, sorted_entries(rng, [rng.randint(1, 12) for _ in range(4)], rows)))
+    after.load_adj([e for _, _, entries in vertices for e in entries])
+    after.load_feat(1, 0, [random_row(rng) for _ in range(16)])
+    for half, rows, entries in vertices:
+        after.vertex(half, rng.choice(rows), len(entries))
+    after.write(os.path.join(folder, "after"), tile, expect_error=model.RING_OVERFILL | model.BAD_DESC)
+    write_readme(folder, "Ring overfill", """
+The files in this folder fill the adjacency ring up to its limit and send LOAD_ADJ
+descriptors that can never fit, which run in drop mode. after/ is sent once every row of
+this part has been taken and ERROR has been cleared. It starts with two LOAD_ADJ of 480
+entries and ten VERTEX of 96 entries, all reading half 0, then a LOAD_FEAT that rewrites
+the rows of half 0 that those vertices read. The second LOAD_ADJ runs in drop mode, the
+first five vertices give their rows, and the other five are dropped as bad descriptors. The
+reload may only start after the fifth vertex has made its last read. The rest of after/ is
+ordinary work on both halves, to show that both streams still move.
+""")
 
 
 def sorted_in_blocks(entries, block):

@@ -548,9 +548,13 @@ def main(folders):
         problems, tile = check_case(folder)
         after = os.path.join(folder, "after")
         if os.path.isdir(after):
-            # A cfg reset keeps the core state, a core reset keeps the register file
-            if os.path.basename(os.path.normpath(folder)) == "reset_cfg":
+            # A cfg reset keeps the core state, a core reset keeps the register file, and
+            # overfill goes on with ERROR cleared
+            name = os.path.basename(os.path.normpath(folder))
+            if name == "reset_cfg":
                 tile.config = Config()
+            elif name == "overfill":
+                tile.error = 0
             else:
                 tile = Tile(tile.config)
             more, _ = check_case(after, tile)

@@ -925,7 +925,7 @@ module hga_tile_tb;
     endcase
 
     load_case({"tests/cases/", test_name, "/"}, main_part);
-    if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig")
+    if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig" || test_name == "overfill")
       load_case({"tests/cases/", test_name, "/after/"}, after_part);
     cycle_limit = 40000 + 16 * (task_count + fill_count) + 300 * row_count;
     expected_error = main_part.error;
@@ -939,9 +939,19 @@ module hga_tile_tb;
         check_id();
         check_counter_clear();
       end
-      "project", "halfswap", "edges", "shadow", "overfill", "stalls": begin
+      "project", "halfswap", "edges", "shadow", "stalls": begin
         run_traffic(main_part);
         check_end_state(main_part.error, main_part.error == 0, 0, task_count);
+        check_counter_clear();
+      end
+      "overfill": begin
+        run_traffic(main_part);
+        check_end_state(main_part.error, 1'b0, 0, main_part.tasks);
+        write_register(ADDR_ERROR, main_part.error);
+        expect_register(ADDR_ERROR, 32'h0, "ERROR cleared between the parts");
+        check_counter_clear();
+        run_traffic(after_part);
+        check_end_state(after_part.error, 1'b0, after_part.first_task, task_count);
         check_counter_clear();
       end
       "errors": begin
