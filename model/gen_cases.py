@@ -48,6 +48,7 @@ RESERVED = {
     model.LOAD_ADJ: (0x3FFFFFFFF << 26) | 0xFFFF,
     model.VERTEX: (0xFFFFFFFFF << 24) | (0x7F << 9),
     model.PROJECT: (0xFFFFFFFFF << 25) | (0x7F << 9),
+    model.RESTART: (1 << 60) - 1,
 }
 
 
@@ -86,7 +87,14 @@ class Case:
 
     def rows(self, rows):
         for i, data in enumerate(rows):
-            self.fill.append((1 if i == 0 else 0, data))
+            self.fill.append((model.FLAG_FIRST if i == 0 else 0, data))
+
+    def marker(self, index=None, first=False):
+        beat = (model.FLAG_RESTART | (model.FLAG_FIRST if first else 0), self.rng.getrandbits(256))
+        self.fill.insert(len(self.fill) if index is None else index, beat)
+
+    def restart(self, index=None):
+        self.tasks.insert(len(self.tasks) if index is None else index, model.RESTART << 60)
 
     def load_feat(self, half, first, rows):
         self.task(load_feat_descriptor(half, first, len(rows)))
@@ -588,7 +596,7 @@ def errors():
     window = list(range(64))
     bad = [
         0x0 << 60 | rng.getrandbits(60),
-        0x6 << 60 | rng.getrandbits(60),
+        0x8 << 60 | rng.getrandbits(60),
         0x7 << 60 | rng.getrandbits(60),
         0xF << 60 | rng.getrandbits(60),
         load_feat_descriptor(0, 10, 0),
@@ -709,7 +717,21 @@ def reset_core():
     for half, entries in vertices:
         after.vertex(half, rng.randrange(32), len(entries))
     after.project(1, 60, 3)
-    after.write(os.path.join(folder, "after"), model.Tile(settings))
+
+    # Markers: RESTART and a marker beat end the restart phase, and the others come outside it
+    feature_rows = 32 + 8
+    adjacency_rows = feature_rows + 64 + 32
+    if len(after.fill) - adjacency_rows > 1:
+        after.marker(adjacency_rows + 1)
+    after.marker(feature_rows + 64, first=True)
+    after.marker(feature_rows + 20)
+    after.marker(0, first=rng.getrandbits(1))
+    after.restart(len(after.tasks) - 1)
+    after.restart(0)
+    after.restart(0)
+    after.write(os.path.join(folder, "after"), model.Tile(settings, restarting=True),
+                expect_error=model.FILL_FIRST)
+
     interrupted = len(case.fill) - 64
     write_readme(folder, "Core reset during a load", """
 The files in this folder are the traffic up to the reset. Its last descriptor is a LOAD_FEAT
@@ -718,13 +740,17 @@ while the vertices of half 0 are gathered, the last of them with 120 entries. Th
 core_rst_n low while that load is open and its rows are flowing, so that fill segments wait
 for banks that the gather reads. The rows of this part that are not yet delivered at the
 reset are dropped, and the bench checks only those delivered before it. The fill stream keeps
-sending the rest of fill.hex (none of those rows carries fill_first), which the tile must
-drop. The first descriptor of after/ is valid from the reset on, and it is taken in the first
-cycle that task_ready can be high. fill_valid is high in that cycle too, but with a remaining
-row of the cut load, so the first row of after/ (the one with fill_first) follows those rows.
-after/ reloads the rows of half 1 that the cut load was writing and reads them. It has no
-register writes because a core reset keeps the register file, and its expected rows use the
-configuration written by config.hex of this folder.
+sending the rest of fill.hex, as the router would, and the tile must drop those rows in its
+restart phase.
+
+after/ is the host's traffic after the reset. It starts with the RESTART descriptor, which is
+valid from the reset on and is taken in the first cycle that task_ready can be high. Its fill
+starts with the marker beat, which follows the remaining rows of the cut load. after/ reloads
+the rows of half 1 that the cut load was writing and reads them. Two more RESTART descriptors
+and three more marker beats come outside the restart phase. The descriptors do nothing, and
+the beats are dropped without being written and set FILL_FIRST, so ERROR reads FILL_FIRST at
+the end. after/ has no register writes because a core reset keeps the register file, and its
+expected rows use the configuration written by config.hex of this folder.
 """ % (interrupted, interrupted + 63))
 
 

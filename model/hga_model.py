@@ -14,6 +14,11 @@ LOAD_WEIGHT = 2
 LOAD_ADJ = 3
 VERTEX = 4
 PROJECT = 5
+RESTART = 6
+
+# Flags of a fill beat, the first digit of a fill.hex line
+FLAG_FIRST = 1
+FLAG_RESTART = 2
 
 # ERROR register bits
 BAD_DESC = 1
@@ -347,11 +352,15 @@ class Tile:
     """Every descriptor completes before the next one issues.
 
     The issue rules of the tile keep loads and the tasks that read them apart, so the
-    results equal those of the overlapped hardware.
+    results equal those of the overlapped hardware. A tile made with restarting set is in
+    the restart phase that follows a core reset, and drops descriptors up to a RESTART and
+    fill beats up to a marker beat.
     """
 
-    def __init__(self, config=None):
+    def __init__(self, config=None, restarting=False):
         self.config = config or Config()
+        self.task_restart = restarting
+        self.fill_restart = restarting
         self.features = [None] * (2 * HALF_ROWS)
         self.weights = [None] * WEIGHT_ROWS
         self.ring = deque()
@@ -364,14 +373,29 @@ class Tile:
     # Fill stream
 
     def take_rows(self, count):
-        if self.fill_position + count > len(self.fill):
-            raise ModelError("fill stream ends inside a load")
-        rows = self.fill[self.fill_position:self.fill_position + count]
-        self.fill_position += count
-        for first, _ in rows[1:]:
-            if first:
+        rows = []
+        while len(rows) < count:
+            if self.fill_position >= len(self.fill):
+                raise ModelError("fill stream ends inside a load")
+            flags, data = self.fill[self.fill_position]
+            self.fill_position += 1
+            if flags & FLAG_RESTART:
                 self.error |= FILL_FIRST
-        return [data for _, data in rows]
+                self.stats["stray_marker"] += 1
+                continue
+            if flags & FLAG_FIRST and rows:
+                self.error |= FILL_FIRST
+            rows.append(data)
+        return rows
+
+    def skip_to_marker(self):
+        for position in range(self.fill_position, len(self.fill)):
+            if self.fill[position][0] & FLAG_RESTART:
+                self.stats["restart_drop_beat"] += position - self.fill_position
+                self.fill_position = position + 1
+                self.fill_restart = False
+                return
+        raise ModelError("fill stream in its restart phase has no marker beat")
 
     # Descriptors
 
@@ -383,10 +407,14 @@ class Tile:
             LOAD_ADJ: self.load_adj,
             VERTEX: self.vertex,
             PROJECT: self.project,
+            RESTART: self.restart,
         }.get(opcode)
         if handler is None or not handler(descriptor):
             self.error |= BAD_DESC
             self.stats["bad_descriptor"] += 1
+
+    def restart(self, descriptor):
+        return True
 
     def load_feat(self, descriptor):
         half = descriptor >> 8 & 1
@@ -492,7 +520,13 @@ class Tile:
         self.fill = list(fill)
         self.fill_position = 0
         self.results = []
+        if self.fill_restart:
+            self.skip_to_marker()
         for descriptor in descriptors:
+            if self.task_restart:
+                self.task_restart = descriptor >> 60 & 0xF != RESTART
+                self.stats["restart_drop_descriptor"] += self.task_restart
+                continue
             self.issue(descriptor)
         return self.results, self.error
 
@@ -542,23 +576,36 @@ def check_case(folder, tile=None):
     return problems, tile
 
 
+# Later parts of a case, in the order the testbench sends them
+PARTS = ("after",)
+
+
+def next_part(name, tile):
+    """The tile as the next part of a case finds it.
+
+    A cfg reset keeps the core and resets the register file. A core reset keeps the
+    register file and starts the restart phase. Otherwise the tile goes on, and the
+    testbench clears ERROR between the parts.
+    """
+    if name == "reset_cfg":
+        tile.config = Config()
+        return tile
+    if name == "reset_core":
+        return Tile(tile.config, restarting=True)
+    tile.error = 0
+    return tile
+
+
 def main(folders):
     failed = False
     for folder in folders:
         problems, tile = check_case(folder)
-        after = os.path.join(folder, "after")
-        if os.path.isdir(after):
-            # A cfg reset keeps the core state, a core reset keeps the register file, and
-            # overfill goes on with ERROR cleared
-            name = os.path.basename(os.path.normpath(folder))
-            if name == "reset_cfg":
-                tile.config = Config()
-            elif name == "overfill":
-                tile.error = 0
-            else:
-                tile = Tile(tile.config)
-            more, _ = check_case(after, tile)
-            problems += ["after: " + text for text in more]
+        name = os.path.basename(os.path.normpath(folder))
+        for part in PARTS:
+            path = os.path.join(folder, part)
+            if os.path.isdir(path):
+                more, tile = check_case(path, next_part(name, tile))
+                problems += [part + ": " + text for text in more]
         print("%-12s %s" % (os.path.basename(os.path.normpath(folder)),
                             "; ".join(problems) if problems else "ok"))
         failed |= bool(problems)

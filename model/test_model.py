@@ -149,5 +149,56 @@ class HandWorkedVertex(unittest.TestCase):
         self.assertEqual(len(self.tile.ring), 768)
 
 
+class Restart(unittest.TestCase):
+    """Restart phase after a core reset, with the vertex of HandWorkedVertex."""
+
+    def setUp(self):
+        worked = HandWorkedVertex()
+        worked.setUp()
+        self.tasks = worked.tasks
+        self.fill = worked.fill
+        self.expected = [[3, 126, -127] + [0] * 29]
+
+    def test_restart_descriptor_does_nothing(self):
+        tasks = [descriptor(model.RESTART, 0xAB, 0x1FF, 1)] + self.tasks[:3]
+        tasks += [descriptor(model.RESTART)] + self.tasks[3:]
+        rows, error = model.Tile().run(tasks, self.fill)
+        self.assertEqual(error, 0)
+        self.assertEqual(rows, self.expected)
+
+    def test_phase_drops_stale_descriptors_and_beats(self):
+        stale_tasks = [descriptor(model.LOAD_FEAT, 0, 2), descriptor(model.VERTEX, 0, 9), descriptor(0)]
+        stale_fill = [(model.FLAG_FIRST, 2 ** 256 - 1), (0, 12345), (model.FLAG_FIRST, 0)]
+        marker = [(model.FLAG_RESTART | model.FLAG_FIRST, 2 ** 255)]
+        tile = model.Tile(restarting=True)
+        rows, error = tile.run(stale_tasks + [descriptor(model.RESTART)] + self.tasks,
+                               stale_fill + marker + self.fill)
+        self.assertEqual(error, 0)
+        self.assertEqual(rows, self.expected)
+        self.assertEqual(tile.stats["restart_drop_descriptor"], 3)
+        self.assertEqual(tile.stats["restart_drop_beat"], 3)
+
+    def test_phase_needs_a_marker_beat(self):
+        with self.assertRaises(model.ModelError):
+            model.Tile(restarting=True).run([descriptor(model.RESTART)] + self.tasks, self.fill)
+
+    def test_marker_outside_the_phase_is_not_a_row(self):
+        fill = list(self.fill)
+        fill.insert(3, (model.FLAG_RESTART, 2 ** 256 - 1))
+        fill.insert(2, (model.FLAG_RESTART | model.FLAG_FIRST, 7))
+        tile = model.Tile()
+        rows, error = tile.run(self.tasks, fill)
+        self.assertEqual(error, model.FILL_FIRST)
+        self.assertEqual(rows, self.expected)
+        self.assertEqual(tile.stats["stray_marker"], 2)
+
+    def test_other_unknown_opcodes_stay_bad(self):
+        for opcode in (0, 7, 8, 15):
+            _, error = model.Tile().run([descriptor(opcode)], [])
+            self.assertEqual(error, model.BAD_DESC)
+        _, error = model.Tile().run([descriptor(model.RESTART, 0xFF, 0x3FF, 1)], [])
+        self.assertEqual(error, 0)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=1)

@@ -29,11 +29,16 @@ module hga_tile_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  localparam logic [31:0] ERROR_BAD_DESC = 32'h1;
   localparam logic [31:0] AXI_ERROR = 32'h8;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_LOAD_OPEN = 32'h2;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
+  localparam logic [31:0] STATUS_RESTART = 32'h8;
 
   localparam int GATHER_LATENCY = 4;
   localparam logic [63:0] EMPTY_VERTEX = 64'h4000_0000_0000_0000;
+  localparam logic [3:0] OP_RESTART = 4'd6;
 
   // Watchdog limits, in core cycles except AXI_TIMEOUT (cfg cycles)
   localparam int STALL_LIMIT = 5000;
@@ -45,6 +50,8 @@ module hga_tile_tb;
   localparam int STREAM_RESULT = 2;
   localparam int STREAM_AXI = 3;
   localparam int STREAM_DATA = 4;
+  localparam int STREAM_RESTART = 5;
+  localparam int STREAMS = 6;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -56,6 +63,7 @@ module hga_tile_tb;
   logic         fill_valid = 1'b0;
   logic         fill_ready;
   logic         fill_first = 1'b0;
+  logic         fill_restart = 1'b0;
   logic [255:0] fill_data = '0;
   logic         task_valid = 1'b0;
   logic         task_ready;
@@ -159,7 +167,7 @@ module hga_tile_tb;
   endfunction
 
   // Random numbers
-  logic [31:0] random_state [5];
+  logic [31:0] random_state [STREAMS];
 
   function automatic logic [31:0] draw(int stream);
     logic [31:0] x = random_state[stream];
@@ -171,7 +179,7 @@ module hga_tile_tb;
   endfunction
 
   function automatic void seed_streams();
-    for (int stream = 0; stream < 5; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
       random_state[stream] = (seed + 1) * 32'h9E37_79B9 ^ (stream + 1) * 32'h7F4A_7C15;
       if (random_state[stream] == 0)
         random_state[stream] = 32'h1234_5678;
@@ -290,14 +298,14 @@ module hga_tile_tb;
 
   // Handshake rules, checked on every channel in both directions
   logic         channel_waiting [8];
-  logic [256:0] channel_held [8];
+  logic [257:0] channel_held [8];
 
   initial
     foreach (channel_waiting[index])
       channel_waiting[index] = 1'b0;
 
   function automatic void check_channel(int id, string name, bit enable, logic valid, logic ready,
-                                        logic [256:0] payload);
+                                        logic [257:0] payload);
     if (enable && channel_waiting[id]) begin
       assert (valid === 1'b1)
         else fail({name, " valid fell before ready"});
@@ -314,9 +322,10 @@ module hga_tile_tb;
       assert (fill_ready === 1'b0 && task_ready === 1'b0 && res_valid === 1'b0)
         else fail($sformatf("core domain in reset but fill_ready %b task_ready %b res_valid %b",
                             fill_ready, task_ready, res_valid));
-    check_channel(0, "fill", core_judged && !core_quiet, fill_valid, fill_ready, {fill_first, fill_data});
-    check_channel(1, "task", core_judged && !core_quiet, task_valid, task_ready, 257'(task_data));
-    check_channel(2, "res", core_judged && !core_quiet, res_valid, res_ready, 257'(res_data));
+    check_channel(0, "fill", core_judged && !core_quiet, fill_valid, fill_ready,
+                  {fill_restart, fill_first, fill_data});
+    check_channel(1, "task", core_judged && !core_quiet, task_valid, task_ready, 258'(task_data));
+    check_channel(2, "res", core_judged && !core_quiet, res_valid, res_ready, 258'(res_data));
   end
 
   always @(posedge cfg_clk) begin
@@ -325,11 +334,11 @@ module hga_tile_tb;
               axil_bvalid === 1'b0 && axil_rvalid === 1'b0)
         else fail($sformatf("cfg domain in reset but awready %b wready %b arready %b bvalid %b rvalid %b",
                             axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
-    check_channel(3, "axil aw", cfg_judged && !cfg_quiet, axil_awvalid, axil_awready, 257'(axil_awaddr));
-    check_channel(4, "axil w", cfg_judged && !cfg_quiet, axil_wvalid, axil_wready, 257'({axil_wstrb, axil_wdata}));
-    check_channel(5, "axil b", cfg_judged && !cfg_quiet, axil_bvalid, axil_bready, 257'(axil_bresp));
-    check_channel(6, "axil ar", cfg_judged && !cfg_quiet, axil_arvalid, axil_arready, 257'(axil_araddr));
-    check_channel(7, "axil r", cfg_judged && !cfg_quiet, axil_rvalid, axil_rready, 257'({axil_rresp, axil_rdata}));
+    check_channel(3, "axil aw", cfg_judged && !cfg_quiet, axil_awvalid, axil_awready, 258'(axil_awaddr));
+    check_channel(4, "axil w", cfg_judged && !cfg_quiet, axil_wvalid, axil_wready, 258'({axil_wstrb, axil_wdata}));
+    check_channel(5, "axil b", cfg_judged && !cfg_quiet, axil_bvalid, axil_bready, 258'(axil_bresp));
+    check_channel(6, "axil ar", cfg_judged && !cfg_quiet, axil_arvalid, axil_arready, 258'(axil_araddr));
+    check_channel(7, "axil r", cfg_judged && !cfg_quiet, axil_rvalid, axil_rready, 258'({axil_rresp, axil_rdata}));
   end
 
   // Result rows, in order
@@ -436,6 +445,7 @@ module hga_tile_tb;
         core_cycles(1);
       fill_valid = 1'b1;
       fill_first = fill_words[index][256];
+      fill_restart = fill_words[index][257];
       fill_data = fill_words[index][255:0];
       do begin
         @(posedge core_clk);
@@ -444,6 +454,7 @@ module hga_tile_tb;
       end while (!taken);
       fill_sent++;
       fill_valid = 1'b0;
+      fill_restart = 1'b0;
       fill_first = draw(STREAM_DATA) % 2 == 1;
       for (int word = 0; word < 8; word++)
         fill_data[32 * word +: 32] = draw(STREAM_DATA);
@@ -648,6 +659,49 @@ module hga_tile_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     cfg_cycles(3);
+    expect_register(ADDR_STATUS, STATUS_RESTART, "STATUS after power-on reset");
+    send_restart();
+  endtask
+
+  // RESTART descriptor and marker beat, with random bits wherever the tile must ignore them
+  task automatic send_restart();
+    bit descriptor_taken = 1'b0;
+    bit marker_taken = 1'b0;
+
+    task_valid = 1'b1;
+    task_data = {OP_RESTART, 28'(draw(STREAM_RESTART)), draw(STREAM_RESTART)};
+    fill_valid = 1'b1;
+    fill_restart = 1'b1;
+    fill_first = draw(STREAM_RESTART) % 2 == 1;
+    for (int word = 0; word < 8; word++)
+      fill_data[32 * word +: 32] = draw(STREAM_RESTART);
+    while (!(descriptor_taken && marker_taken)) begin
+      @(posedge core_clk);
+      descriptor_taken |= task_valid && task_ready === 1'b1;
+      marker_taken |= fill_valid && fill_ready === 1'b1;
+      @(negedge core_clk);
+      task_valid = !descriptor_taken;
+      fill_valid = !marker_taken;
+      fill_restart = !marker_taken;
+    end
+  endtask
+
+  // Releases core_rst_n with a descriptor and a fill beat held valid, which must both be taken
+  // at the fourth edge after the release
+  task automatic release_core_reset();
+    int release_cycle;
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    release_cycle = core_cycle;
+    repeat (4)
+      @(posedge core_clk);
+    if (task_ready !== 1'b1 || fill_ready !== 1'b1)
+      fail($sformatf("no transfer at the fourth edge after core reset exit: task_ready %b fill_ready %b",
+                     task_ready, fill_ready));
+    $display("core reset exit at edge %0d, first transfers at edge %0d", release_cycle, core_cycle);
+    @(negedge core_clk);
+    tasks_sent++;
+    task_valid = 1'b0;
   endtask
 
   // Common run: configuration, traffic, results, final state
@@ -925,7 +979,8 @@ module hga_tile_tb;
     endcase
 
     load_case({"tests/cases/", test_name, "/"}, main_part);
-    if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig" || test_name == "overfill")
+    if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig" ||
+        test_name == "overfill")
       load_case({"tests/cases/", test_name, "/after/"}, after_part);
     cycle_limit = 40000 + 16 * (task_count + fill_count) + 300 * row_count;
     expected_error = main_part.error;
@@ -975,7 +1030,6 @@ module hga_tile_tb;
     logic [63:0] last_load;
     int load_rows;
     int cut;
-    int release_cycle;
 
     write_config(main_part);
     rows_expected = main_part.rows;
@@ -992,7 +1046,7 @@ module hga_tile_tb;
 
     fork
       send_tasks(0, main_part.tasks);
-      send_fill(0, fill_count);
+      send_fill(0, after_part.first_fill + after_part.fill);
       begin
         while (fill_sent < cut || rows_received < main_part.rows - 1)
           core_cycles(1);
@@ -1024,30 +1078,21 @@ module hga_tile_tb;
         if (fill_valid !== 1'b1 || fill_sent >= main_part.fill)
           fail("testbench: no row of the cut load left to send through the reset");
 
-        // First part-two descriptor waits with the remaining fill rows
+        // The RESTART that starts part two waits with the remaining fill rows
+        if (task_words[after_part.first_task][63:60] != OP_RESTART)
+          fail("testbench: reset_core/after does not start with RESTART");
         task_valid = 1'b1;
         task_data = task_words[after_part.first_task];
         rows_expected = after_part.first_row + after_part.rows;
-        core_rst_n = 1'b1;
-        @(posedge core_clk);
-        release_cycle = core_cycle;
-        repeat (4)
-          @(posedge core_clk);
-        if (task_ready !== 1'b1 || fill_ready !== 1'b1)
-          fail($sformatf("no transfer at the fourth edge after core reset exit: task_ready %b fill_ready %b",
-                         task_ready, fill_ready));
-        $display("core reset exit at edge %0d, first transfers at edge %0d", release_cycle, core_cycle);
-        @(negedge core_clk);
-        tasks_sent++;
-        task_valid = 1'b0;
+        release_core_reset();
         send_tasks(after_part.first_task + 1, after_part.first_task + after_part.tasks);
       end
     join
     wait_rows(rows_expected);
-    if (fill_sent != fill_count)
-      fail($sformatf("%0d fill rows taken, %0d sent", fill_sent, fill_count));
+    if (fill_sent != after_part.first_fill + after_part.fill)
+      fail($sformatf("%0d fill rows taken, %0d sent", fill_sent, after_part.first_fill + after_part.fill));
 
-    check_end_state(after_part.error, after_part.error == 0, after_part.first_task,
+    check_end_state(after_part.error, (after_part.error & ERROR_BAD_DESC) == 0, after_part.first_task,
                     after_part.first_task + after_part.tasks);
     expect_settings("register file after core reset");
   endtask
