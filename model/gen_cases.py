@@ -732,25 +732,57 @@ def reset_core():
     after.write(os.path.join(folder, "after"), model.Tile(settings, restarting=True),
                 expect_error=model.FILL_FIRST)
 
+    # Loads A and B taken, with three rows of A written at the second reset. The router still
+    # holds descriptors D and E and the rows of A, B and D, and C then loads A's rows again.
+    stale = Case("reset_core/stale")
+    rng = stale.rng
+    stale.load_feat(1, 0, [random_row(rng) for _ in range(8)])
+    stale.load_feat(1, 8, [random_row(rng) for _ in range(8)])
+    stale.load_feat(1, 16, [random_row(rng) for _ in range(8)])
+    stale.vertex(1, 3, 5)
+    stale.restart()
+    stale.marker(first=rng.getrandbits(1))
+    stale.load_feat(1, 0, [random_row(rng) for _ in range(8)])
+    stale.load_weight(32, attention_rows(rng))
+    stale.load_weight(0, matrix_rows(rng))
+    vertices = [sorted_entries(rng, [rng.randint(1, 6) for _ in range(4)], range(8)) for _ in range(3)]
+    stale.load_adj([e for entries in vertices for e in entries])
+    for entries in vertices:
+        stale.vertex(1, rng.randrange(8), len(entries))
+    stale.project(1, 0, 8)
+    stale.write(os.path.join(folder, "stale"), model.Tile(settings, restarting=True))
+
     interrupted = len(case.fill) - 64
-    write_readme(folder, "Core reset during a load", """
-The files in this folder are the traffic up to the reset. Its last descriptor is a LOAD_FEAT
-of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). It is sent
-while the vertices of half 0 are gathered, the last of them with 120 entries. The bench pulls
-core_rst_n low while that load is open and its rows are flowing, so that fill segments wait
-for banks that the gather reads. The rows of this part that are not yet delivered at the
+    write_readme(folder, "Core resets during loads", """
+The files in this folder are the traffic up to the first reset. Its last descriptor is a
+LOAD_FEAT of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). It is
+sent while the vertices of half 0 are gathered, the last of them with 120 entries. The bench
+pulls core_rst_n low while that load is open and its rows are flowing, so that fill segments
+wait for banks that the gather reads. The rows of this part that are not yet delivered at the
 reset are dropped, and the bench checks only those delivered before it. The fill stream keeps
 sending the rest of fill.hex, as the router would, and the tile must drop those rows in its
 restart phase.
 
-after/ is the host's traffic after the reset. It starts with the RESTART descriptor, which is
+after/ is the host's traffic after that reset. It starts with the RESTART descriptor, which is
 valid from the reset on and is taken in the first cycle that task_ready can be high. Its fill
 starts with the marker beat, which follows the remaining rows of the cut load. after/ reloads
 the rows of half 1 that the cut load was writing and reads them. Two more RESTART descriptors
 and three more marker beats come outside the restart phase. The descriptors do nothing, and
 the beats are dropped without being written and set FILL_FIRST, so ERROR reads FILL_FIRST at
-the end. after/ has no register writes because a core reset keeps the register file, and its
-expected rows use the configuration written by config.hex of this folder.
+the end. The bench then clears it.
+
+stale/ is sent around a second core reset. Its first two descriptors, LOAD_FEAT A and B of 8
+rows each, and the first three rows of A are taken before the reset. Descriptors D (a third
+LOAD_FEAT) and E (a VERTEX that the empty ring could not serve) are sent after it, as
+descriptors the router still held, and so are the last five rows of A and the rows of B and
+D. The tile drops all of them, without an error, until the RESTART descriptor and the marker
+beat. LOAD_FEAT C then writes the rows of half 1 that A was writing, and the vertices and the
+projection read them. While the fill stream waits before its marker, the bench checks that
+STATUS shows only RESTART, and then that C issues and waits for its rows with RESTART still
+shown. ERROR must read 0 at the end.
+
+after/ and stale/ have no register writes, because a core reset keeps the register file, and
+their expected rows use the configuration written by config.hex of this folder.
 """ % (interrupted, interrupted + 63))
 
 

@@ -577,7 +577,7 @@ def check_case(folder, tile=None):
 
 
 # Later parts of a case, in the order the testbench sends them
-PARTS = ("after",)
+PARTS = ("after", "stale")
 
 
 def next_part(name, tile):

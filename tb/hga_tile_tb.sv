@@ -951,6 +951,7 @@ module hga_tile_tb;
   // Main sequence
   part_t main_part;
   part_t after_part;
+  part_t stale_part;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -982,6 +983,8 @@ module hga_tile_tb;
     if (test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reconfig" ||
         test_name == "overfill")
       load_case({"tests/cases/", test_name, "/after/"}, after_part);
+    if (test_name == "reset_core")
+      load_case({"tests/cases/", test_name, "/stale/"}, stale_part);
     cycle_limit = 40000 + 16 * (task_count + fill_count) + 300 * row_count;
     expected_error = main_part.error;
     start_up();
@@ -1095,6 +1098,66 @@ module hga_tile_tb;
     check_end_state(after_part.error, (after_part.error & ERROR_BAD_DESC) == 0, after_part.first_task,
                     after_part.first_task + after_part.tasks);
     expect_settings("register file after core reset");
+    write_register(ADDR_ERROR, after_part.error);
+    expect_register(ADDR_ERROR, 32'h0, "ERROR cleared after part two");
+
+    run_stale_reset();
+    expect_settings("register file after the second core reset");
+  endtask
+
+  // Second core reset, with loads A and B taken and three rows of A written. Descriptors D and
+  // E and the other rows of A, B and D still come from the router after the reset.
+  task automatic run_stale_reset();
+    int marker;
+    int restart;
+
+    marker = stale_part.first_fill;
+    while (marker < stale_part.first_fill + stale_part.fill && !fill_words[marker][257])
+      marker++;
+    restart = stale_part.first_task;
+    while (restart < stale_part.first_task + stale_part.tasks && task_words[restart][63:60] != OP_RESTART)
+      restart++;
+    if (marker - stale_part.first_fill < 4 || restart - stale_part.first_task < 4)
+      fail("testbench: reset_core/stale has no stale traffic before its markers");
+    rows_expected = stale_part.first_row + stale_part.rows;
+
+    fork
+      send_tasks(stale_part.first_task, stale_part.first_task + 2);
+      send_fill(stale_part.first_fill, stale_part.first_fill + 3);
+    join
+    expect_register(ADDR_STATUS, STATUS_BUSY | STATUS_LOAD_OPEN, "STATUS with load A open and B waiting");
+    core_rst_n = 1'b0;
+    $display("second core reset with loads A and B taken and three rows of A written");
+
+    // D waits in the router until the tile leaves reset
+    core_cycles(3);
+    task_valid = 1'b1;
+    task_data = task_words[stale_part.first_task + 2];
+    fork
+      send_fill(stale_part.first_fill + 3, marker);
+      begin
+        cfg_cycles(2);
+        release_core_reset();
+        send_tasks(stale_part.first_task + 3, restart);
+      end
+    join
+    core_cycles(4);
+    expect_register(ADDR_STATUS, STATUS_RESTART, "STATUS with the stale traffic dropped");
+    expect_register(ADDR_ERROR, 32'h0, "ERROR with the stale traffic dropped");
+
+    // C issues before the fill marker and waits for its rows
+    send_tasks(restart, restart + 2);
+    core_cycles(4);
+    expect_register(ADDR_STATUS, STATUS_RESTART | STATUS_LOAD_OPEN | STATUS_BUSY,
+                    "STATUS with C open before the fill marker");
+
+    fork
+      send_tasks(restart + 2, stale_part.first_task + stale_part.tasks);
+      send_fill(marker, stale_part.first_fill + stale_part.fill);
+    join
+    wait_rows(rows_expected);
+    check_end_state(stale_part.error, (stale_part.error & ERROR_BAD_DESC) == 0, restart,
+                    stale_part.first_task + stale_part.tasks);
   endtask
 
   // Configuration reset while a vertex is gathered and an AXI4-Lite read and write are open
