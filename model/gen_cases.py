@@ -145,6 +145,7 @@ def write_lines(path, lines):
 
 def write_readme(folder, title, text):
     with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(".. " + HEADER[3:] + "\n")
         handle.write(title + "\n" + "=" * len(title) + "\n\n" + text.strip() + "\n")
 
 
