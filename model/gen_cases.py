@@ -48,6 +48,7 @@ RESERVED = {
     model.LOAD_ADJ: (0x3FFFFFFFF << 26) | 0xFFFF,
     model.VERTEX: (0xFFFFFFFFF << 24) | (0x7F << 9),
     model.PROJECT: (0xFFFFFFFFF << 25) | (0x7F << 9),
+    model.RESTART: (1 << 60) - 1,
 }
 
 
@@ -86,7 +87,14 @@ class Case:
 
     def rows(self, rows):
         for i, data in enumerate(rows):
-            self.fill.append((1 if i == 0 else 0, data))
+            self.fill.append((model.FLAG_FIRST if i == 0 else 0, data))
+
+    def marker(self, index=None, first=False):
+        beat = (model.FLAG_RESTART | (model.FLAG_FIRST if first else 0), self.rng.getrandbits(256))
+        self.fill.insert(len(self.fill) if index is None else index, beat)
+
+    def restart(self, index=None):
+        self.tasks.insert(len(self.tasks) if index is None else index, model.RESTART << 60)
 
     def load_feat(self, half, first, rows):
         self.task(load_feat_descriptor(half, first, len(rows)))
@@ -137,6 +145,7 @@ def write_lines(path, lines):
 
 def write_readme(folder, title, text):
     with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(".. " + HEADER[3:] + "\n")
         handle.write(title + "\n" + "=" * len(title) + "\n\n" + text.strip() + "\n")
 
 
@@ -295,6 +304,53 @@ def halfswap():
                 half, target, entries = item
                 case.vertex(half, target, len(entries))
     case.write(os.path.join(CASES, "halfswap"))
+
+
+def shadow():
+    case = Case("shadow")
+    case.set_defaults()
+    case.set(model.ADDR_REQUANT, 2 | 8 << 8)
+    case.set(model.ADDR_BETA[0], fp32_word(0.5))
+    case.set(model.ADDR_BETA[1], fp32_word(1.25))
+    case.set(model.ADDR_BETA[2], fp32_word(-2.0))
+    case.set(model.ADDR_BETA[3], fp32_word(0.75))
+    rng = case.rng
+    window = list(range(64))
+    case.load_weight(32, attention_rows(rng))
+    case.load_weight(0, matrix_rows(rng))
+    case.load_feat(0, 0, [random_row(rng) for _ in window])
+
+    def runs(*pairs):
+        return [(rng.choice(window), relation) for relation, degree in pairs for _ in range(degree)]
+
+    # Short runs right behind long ones, inside a vertex and across vertices. The long vertex
+    # in front lets the whole adjacency load land before the short runs are fetched.
+    single = [(relation, 1) for relation in (2, 3, 2, 3, 0, 1, 0, 1)]
+    vertices = [
+        runs((0, 32), (1, 32), (2, 32), (3, 32)),
+        runs((0, 32), (1, 4), (2, 1)),
+        runs((0, 32), (1, 1), (2, 1), (3, 1)),
+        runs((0, 1), (1, 1), (2, 1), (3, 1)),
+        runs(*single),
+        runs((1, 1), (3, 32), (0, 1), (2, 1)),
+        runs((3, 32)),
+        runs((0, 1)),
+        runs((2, 1)),
+        [],
+        runs((1, 1)),
+        runs((2, 32)),
+        [],
+        runs((3, 1)),
+        runs((0, 1)),
+        runs((1, 4), (2, 1), (3, 1)),
+    ]
+    case.load_adj([e for entries in vertices for e in entries])
+    for index, entries in enumerate(vertices):
+        if index == 14:
+            # PROJ_ROW between single-entry vertices
+            case.project(0, rng.randrange(60), 2)
+        case.vertex(0, rng.choice(window), len(entries))
+    case.write(os.path.join(CASES, "shadow"))
 
 
 def exact_mean_beta():
@@ -491,7 +547,39 @@ def overfill():
     case.vertex(0, 30, 0)
     case.load_adj([(5, 1), (6, 1), (7, 2)])
     case.vertex(0, 31, 3)
-    case.write(os.path.join(CASES, "overfill"), expect_error=model.RING_OVERFILL)
+    folder = os.path.join(CASES, "overfill")
+    tile = case.write(folder, expect_error=model.RING_OVERFILL)
+
+    # Ten vertices count on a LOAD_ADJ that runs in drop mode, and a reload of their half follows
+    after = Case("overfill/after")
+    rng = after.rng
+    tile.error = 0
+    after.load_adj(sorted_in_blocks([(rng.choice(window), rng.randrange(4)) for _ in range(480)], 96))
+    after.load_adj([(rng.choice(window), rng.randrange(4)) for _ in range(480)])
+    for _ in range(10):
+        after.vertex(0, rng.choice(window), 96)
+    after.load_feat(0, 0, [random_row(rng) for _ in window])
+
+    # Ordinary work on both halves
+    vertices = []
+    for half in (0, 1, 0, 0, 1):
+        rows = range(16) if half else window
+        vertices.append((half, rows, sorted_entries(rng, [rng.randint(1, 12) for _ in range(4)], rows)))
+    after.load_adj([e for _, _, entries in vertices for e in entries])
+    after.load_feat(1, 0, [random_row(rng) for _ in range(16)])
+    for half, rows, entries in vertices:
+        after.vertex(half, rng.choice(rows), len(entries))
+    after.write(os.path.join(folder, "after"), tile, expect_error=model.RING_OVERFILL | model.BAD_DESC)
+    write_readme(folder, "Ring overfill", """
+The files in this folder fill the adjacency ring up to its limit and send LOAD_ADJ
+descriptors that can never fit, which run in drop mode. after/ is sent once every row of
+this part has been taken and ERROR has been cleared. It starts with two LOAD_ADJ of 480
+entries and ten VERTEX of 96 entries, all reading half 0, then a LOAD_FEAT that rewrites
+the rows of half 0 that those vertices read. The second LOAD_ADJ runs in drop mode, the
+first five vertices give their rows, and the other five are dropped as bad descriptors. The
+reload may only start after the fifth vertex has made its last read. The rest of after/ is
+ordinary work on both halves, to show that both streams still move.
+""")
 
 
 def sorted_in_blocks(entries, block):
@@ -509,7 +597,7 @@ def errors():
     window = list(range(64))
     bad = [
         0x0 << 60 | rng.getrandbits(60),
-        0x6 << 60 | rng.getrandbits(60),
+        0x8 << 60 | rng.getrandbits(60),
         0x7 << 60 | rng.getrandbits(60),
         0xF << 60 | rng.getrandbits(60),
         load_feat_descriptor(0, 10, 0),
@@ -630,22 +718,72 @@ def reset_core():
     for half, entries in vertices:
         after.vertex(half, rng.randrange(32), len(entries))
     after.project(1, 60, 3)
-    after.write(os.path.join(folder, "after"), model.Tile(settings))
+
+    # Markers: RESTART and a marker beat end the restart phase, and the others come outside it
+    feature_rows = 32 + 8
+    adjacency_rows = feature_rows + 64 + 32
+    if len(after.fill) - adjacency_rows > 1:
+        after.marker(adjacency_rows + 1)
+    after.marker(feature_rows + 64, first=True)
+    after.marker(feature_rows + 20)
+    after.marker(0, first=rng.getrandbits(1))
+    after.restart(len(after.tasks) - 1)
+    after.restart(0)
+    after.restart(0)
+    after.write(os.path.join(folder, "after"), model.Tile(settings, restarting=True),
+                expect_error=model.FILL_FIRST)
+
+    # Loads A and B taken, with three rows of A written at the second reset. The router still
+    # holds descriptors D and E and the rows of A, B and D, and C then loads A's rows again.
+    stale = Case("reset_core/stale")
+    rng = stale.rng
+    stale.load_feat(1, 0, [random_row(rng) for _ in range(8)])
+    stale.load_feat(1, 8, [random_row(rng) for _ in range(8)])
+    stale.load_feat(1, 16, [random_row(rng) for _ in range(8)])
+    stale.vertex(1, 3, 5)
+    stale.restart()
+    stale.marker(first=rng.getrandbits(1))
+    stale.load_feat(1, 0, [random_row(rng) for _ in range(8)])
+    stale.load_weight(32, attention_rows(rng))
+    stale.load_weight(0, matrix_rows(rng))
+    vertices = [sorted_entries(rng, [rng.randint(1, 6) for _ in range(4)], range(8)) for _ in range(3)]
+    stale.load_adj([e for entries in vertices for e in entries])
+    for entries in vertices:
+        stale.vertex(1, rng.randrange(8), len(entries))
+    stale.project(1, 0, 8)
+    stale.write(os.path.join(folder, "stale"), model.Tile(settings, restarting=True))
+
     interrupted = len(case.fill) - 64
-    write_readme(folder, "Core reset during a load", """
-The files in this folder are the traffic up to the reset. Its last descriptor is a LOAD_FEAT
-of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). It is sent
-while the vertices of half 0 are gathered, the last of them with 120 entries. The bench pulls
-core_rst_n low while that load is open and its rows are flowing, so that fill segments wait
-for banks that the gather reads. The rows of this part that are not yet delivered at the
+    write_readme(folder, "Core resets during loads", """
+The files in this folder are the traffic up to the first reset. Its last descriptor is a
+LOAD_FEAT of 64 rows to half 1, which takes rows %d to %d of fill.hex (counted from 0). It is
+sent while the vertices of half 0 are gathered, the last of them with 120 entries. The bench
+pulls core_rst_n low while that load is open and its rows are flowing, so that fill segments
+wait for banks that the gather reads. The rows of this part that are not yet delivered at the
 reset are dropped, and the bench checks only those delivered before it. The fill stream keeps
-sending the rest of fill.hex (none of those rows carries fill_first), which the tile must
-drop. The first descriptor of after/ is valid from the reset on, and it is taken in the first
-cycle that task_ready can be high. fill_valid is high in that cycle too, but with a remaining
-row of the cut load, so the first row of after/ (the one with fill_first) follows those rows.
-after/ reloads the rows of half 1 that the cut load was writing and reads them. It has no
-register writes because a core reset keeps the register file, and its expected rows use the
-configuration written by config.hex of this folder.
+sending the rest of fill.hex, as the router would, and the tile must drop those rows in its
+restart phase.
+
+after/ is the host's traffic after that reset. It starts with the RESTART descriptor, which is
+valid from the reset on and is taken in the first cycle that task_ready can be high. Its fill
+starts with the marker beat, which follows the remaining rows of the cut load. after/ reloads
+the rows of half 1 that the cut load was writing and reads them. Two more RESTART descriptors
+and three more marker beats come outside the restart phase. The descriptors do nothing, and
+the beats are dropped without being written and set FILL_FIRST, so ERROR reads FILL_FIRST at
+the end. The bench then clears it.
+
+stale/ is sent around a second core reset. Its first two descriptors, LOAD_FEAT A and B of 8
+rows each, and the first three rows of A are taken before the reset. Descriptors D (a third
+LOAD_FEAT) and E (a VERTEX that the empty ring could not serve) are sent after it, as
+descriptors the router still held, and so are the last five rows of A and the rows of B and
+D. The tile drops all of them, without an error, until the RESTART descriptor and the marker
+beat. LOAD_FEAT C then writes the rows of half 1 that A was writing, and the vertices and the
+projection read them. While the fill stream waits before its marker, the bench checks that
+STATUS shows only RESTART, and then that C issues and waits for its rows with RESTART still
+shown. ERROR must read 0 at the end.
+
+after/ and stale/ have no register writes, because a core reset keeps the register file, and
+their expected rows use the configuration written by config.hex of this folder.
 """ % (interrupted, interrupted + 63))
 
 
@@ -928,6 +1066,7 @@ def main():
     project()
     halfswap()
     edges()
+    shadow()
     overfill()
     errors()
     stalls()
