@@ -8,7 +8,7 @@ below is part of the tile specification. Findings that turned out to be one
 fault are listed once and referred to from the other id.
 
 Bench runs are named by their plusarg (``test=NAME``). Flow runs are the
-records in ``runs/``. Besides the ten bench runs in the table, the bench has
+records in ``runs/``. Besides the runs named in the tables, the bench has
 ``test=reconfig``, which writes the configuration registers while tasks are in
 flight and checks that every task uses the values present at its issue.
 
@@ -106,9 +106,9 @@ flight and checks that every task uses the values present at its issue.
      - A core reset during a 64-row load dropped the load while the router sent
        the 24 remaining rows, which then fed the next loads and shifted every
        later fill.
-     - ``fill_first`` marks the first row of each load. After a core reset rows
-       are dropped until one carries it, and one inside an open load sets
-       FILL_FIRST.
+     - ``fill_first`` marks the first row of each load, and one inside an open
+       load sets FILL_FIRST. Resynchronizing on it after a core reset proved
+       not enough (S2), so the streams now restart on markers.
      - ``test=reset_core``
    * - L5
      - serious
@@ -154,7 +154,7 @@ flight and checks that every task uses the values present at its issue.
        M6's 656 tracks over 42 um, with M1 to M4 blocked.
      - A horizontal channel of about 10 um between the bank row and the lanes,
        and M6 over the banks planned at 60% at most.
-     - ``runs/first-route.rst`` (congestion and overflow)
+     - ``runs/first-route.rst`` (congestion, overflow and M6 use)
    * - B5
      - minor
      - 52,000 cells at 0.15 um^2 need 7,800 um^2, not 7,600, so the 340 x 97 um
@@ -176,3 +176,64 @@ consistent. It could not check the IR drop or the SRAM derate, since the plan
 then gave no strap pitch or access time. Both are now derived in the
 specification (*Power grid* and *Timing budgets*) and are judged by the
 sign-off IR and timing checks.
+
+
+Second review
+-------------
+
+A second review worked four more cases through the plan after RTL freeze.
+Each held against the plan as first written. Two were already closed by the
+specification, and two needed changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - With a shadow credit returned after the drain, a relation waits about 13
+       cycles for it, and degree 18 runs at 0.60. With two credits and no
+       spacing, degree 32 followed by degree 4 moves the second relation to the
+       shadow copy while the first is still draining.
+     - Already closed. The shadow credit is a counter that keeps run ends at
+       least 8 cycles apart, and every stage from request to shadow copy has a
+       fixed latency, so no credit returns and no drain is overwritten. The
+       throughput figures include the spacing.
+     - ``test=shadow``
+   * - S2
+     - serious
+     - Two LOAD_FEATs of 8 rows were taken and three rows of the first written
+       when a core reset came. The router still sent 5 + 8 rows, and the
+       second load's first row, with ``fill_first``, became the first row of
+       the next load after the reset. Every later load was one load behind,
+       with no error.
+     - After every core reset both streams are in a restart phase. Descriptors
+       are dropped until a RESTART descriptor and fill beats until a
+       ``fill_restart`` marker, both sent by the host after the reset.
+       STATUS.RESTART shows the phase. Fixed in the RTL after freeze.
+     - ``test=reset_core`` (second core reset, with two loads and a
+       waiting descriptor dropped), ``runs/review-cases.rst``
+   * - S3
+     - serious
+     - The two clocks enter on different edges, and the accelerator can deliver
+       them 30 ps apart while the tile's crossings had 8 ps of hold
+       uncertainty. The Liberty views do not show these paths, so the
+       accelerator's timing would not see the failure.
+     - The pins may differ by 30 ps. The constraints add it to the uncertainty
+       between the clocks (58 ps setup, 38 ps hold), and the integration notes
+       give the check the accelerator must run.
+     - Sign-off timing, both modes (``runs/third-signoff.rst``)
+   * - S4
+     - serious
+     - LOAD_ADJ 480, LOAD_ADJ 480 (dropped), ten VERTEX tasks of E = 96 and a
+       LOAD_FEAT of the same half. The sixth vertex has no entries, and a
+       fetcher waiting for them would stop both streams.
+     - Already closed. A VERTEX with more entries than are unclaimed at issue
+       is dropped with BAD_DESC and gives no row, so the fetcher only waits
+       for entries that an accepted load will write.
+     - ``test=overfill`` (second part)

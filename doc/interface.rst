@@ -90,14 +90,15 @@ the restart phase after a core reset. Rows sent before their load has issued
 wait.
 
 ``fill_first`` marks the first row of each load, and ``fill_restart`` marks a
-beat that is not a row but the restart marker. ``fill_data`` of a marker beat
-is ignored. The beats are handled as follows:
+beat that is not a row but the restart marker. ``fill_data`` and
+``fill_first`` of a marker beat are ignored. The beats are handled as follows:
 
 * After a core reset the fill stream is in the restart phase. Every beat is
   taken and dropped until one with ``fill_restart`` high, which ends the
   phase and is dropped too. ``fill_first`` has no effect in this phase.
 * Outside the restart phase, a beat with ``fill_restart`` high is taken and
   dropped while a load is open, writes nothing, and sets ERROR.FILL_FIRST.
+  Sent while no load is open, it waits for the next load.
 * A row with ``fill_first`` that is not the first row of the open load sets
   ERROR.FILL_FIRST and is otherwise taken as the next row of that load.
 * A first row without ``fill_first`` is taken without any error.

@@ -157,8 +157,8 @@ and it may also hold descriptors that the tile had not yet taken. Take loads A
 and B of 8 rows each, both taken, with three rows of A written when the core
 reset comes. The router still sends five rows of A and eight of B. If the tile
 resynchronized on the next ``fill_first``, the first row of B would become the
-first row of the next load C, and every later load would be one load behind,
-with no error seen.
+first row of the next load C, and every later load would be one load behind.
+Where the loads have equal sizes no error bit is set.
 
 After every core reset, the power-on reset included, the tile is therefore in
 the restart phase on both streams, and the host ends it with two markers that
@@ -177,6 +177,8 @@ STATUS.RESTART is set while either stream is still in the phase.
 
 Outside the restart phase, a RESTART descriptor does nothing, and a marker
 beat is taken and dropped without writing a row and sets ERROR.FILL_FIRST.
+Such a marker is taken only while a load is open, so one sent between loads
+waits for the next load.
 ``fill_first`` marks the first row of each load and is checked only. A row
 with ``fill_first`` that is not the first row of the open load sets
 ERROR.FILL_FIRST and is taken as the next row of the load.

@@ -22,3 +22,18 @@ utilization            45.91% at the floorplan
 The floorplan stage still computes the outline from the netlist and prints it beside the frozen
 one, so a change of the netlist shows as a change of utilization, which the floorplan check
 holds to 46% +/- 0.5.
+
+Changes after freeze
+--------------------
+
+==========  ==============================================================  =========================
+Commit      Change                                                          Reason
+==========  ==============================================================  =========================
+c6b4ca3     Restart phase on both streams after a core reset, ended by a    Failing directed test of
+            RESTART descriptor and a ``fill_restart`` marker beat, and      review case S2
+            STATUS.RESTART                                                  (review-cases.rst)
+==========  ==============================================================  =========================
+
+The change adds one input port on the south edge and a few flops in the control unit. The
+outline stays frozen. The netlist after it has 62,916 cells and fills 45.75% of the core at
+the floorplan, inside the floorplan check's 46% +/- 0.5.

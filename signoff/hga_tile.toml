@@ -49,3 +49,16 @@ reason = "asynchronous reset pins, each taken into a two-flop synchronizer in it
 what = "unread_input"
 names = ["task_data[9]", "task_data[10]", "task_data[11]", "task_data[12]", "task_data[13]", "task_data[14]", "task_data[15]", "task_data[26]", "task_data[27]", "task_data[28]", "task_data[29]", "task_data[30]", "task_data[31]", "task_data[32]", "task_data[33]", "task_data[34]", "task_data[35]", "task_data[36]", "task_data[37]", "task_data[38]", "task_data[39]", "task_data[40]", "task_data[41]", "task_data[42]", "task_data[43]", "task_data[44]", "task_data[45]", "task_data[46]", "task_data[47]", "task_data[48]", "task_data[49]", "task_data[50]", "task_data[51]", "task_data[52]", "task_data[53]", "task_data[54]", "task_data[55]", "task_data[56]", "task_data[57]", "task_data[58]", "task_data[59]"]
 reason = "reserved descriptor fields, which the specification says the tile ignores"
+
+# Faults special to this design, each caught by the bench
+[[fault]]
+patch = "tests/faults/restart_on_fill_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_drain_spacing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/vertex_without_entries.patch"
+fails = "bench"
