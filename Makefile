@@ -37,7 +37,7 @@ SIGNOFF := signoff run $(CONFIG)
 
 # Everything from committed files
 .PHONY: all
-all: gds layout-picture final-picture congestion-picture views eco
+all: gds layout-picture final-picture congestion-picture views test-pin-skew eco
 
 # Model and cases
 .PHONY: model cases
@@ -105,3 +105,17 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)
+
+# Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
+# A view without the check prints neither and fails.
+PIN_SKEW_STA = VIEW=$(LAYOUT_DIR)/views/hga_tile_$(1).lib SKEW=$(2) sta -no_init -exit tests/cases/pin_skew/check.tcl
+
+.PHONY: test-pin-skew
+test-pin-skew: views
+	@for corner in slow typical fast; do \
+	  $(call PIN_SKEW_STA,$$corner,25) | grep -q "slack (MET)" \
+	    || { echo "pin skew check of the $$corner view not met at 25 ps"; exit 1; }; \
+	  $(call PIN_SKEW_STA,$$corner,35) | grep -q "slack (VIOLATED)" \
+	    || { echo "pin skew check of the $$corner view not violated at 35 ps"; exit 1; }; \
+	done
+	@echo "pin skew check: met at 25 ps and violated at 35 ps in every view"

@@ -225,9 +225,11 @@ specification, and two needed changes.
        uncertainty. The Liberty views do not show these paths, so the
        accelerator's timing would not see the failure.
      - The pins may differ by 30 ps. The constraints add it to the uncertainty
-       between the clocks (58 ps setup, 38 ps hold), and the integration notes
-       give the check the accelerator must run.
-     - Sign-off timing, both modes (``runs/third-signoff.rst``)
+       between the clocks (58 ps setup, 38 ps hold), and the timing views
+       carry a max_skew check between the clock pins for the accelerator's
+       timing.
+     - Sign-off timing, both modes (``runs/third-signoff.rst``),
+       ``make test-pin-skew``
    * - S4
      - serious
      - LOAD_ADJ 480, LOAD_ADJ 480 (dropped), ten VERTEX tasks of E = 96 and a

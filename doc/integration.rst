@@ -29,7 +29,8 @@ File                      Contents
 
 Each timing model is written in a session with that corner alone, and without
 a driving cell on the inputs, so the accelerator's own drivers and clock tree
-set the port slews. The SRAMs have typical views only, so every figure that
+set the port slews. Each also carries the clock pin skew check described under
+*Clocks*. The SRAMs have typical views only, so every figure that
 passes through them is an estimate.
 
 
@@ -64,22 +65,19 @@ no synchronizer and are timed as synchronous paths of one core cycle.
 The two clock pins of each tile may differ by at most 30 ps, at every corner,
 after the accelerator's clock tree. The tile's constraints add these 30 ps to
 the uncertainty of every path between the clocks (58 ps for setup and 38 ps
-for hold), and the tile signs off with it. The Liberty models have no arc
-between the two clock pins, so the accelerator's timing does not see these
-paths and must check the pin skew itself, with the accelerator's clock tree
-propagated, at SS and at FF. In OpenSTA the rising-edge arrivals at both pins
-of a tile are reported by
+for hold), and the tile signs off with it. The Liberty models have no path
+between the two clocks, so each carries a max_skew check on each clock pin
+against the other, of 30 ps. The accelerator's timing must run it with the
+clock tree propagated, at SS and at FF. In OpenSTA:
 
 ::
 
-    report_arrival -scene slow [get_pins tile_0_0/core_clk]
-    report_arrival -scene slow [get_pins tile_0_0/cfg_clk]
+    report_check_types -max_skew -violators
 
-which print the earliest and latest arrival of each clock edge (``r min:max``).
-The check passes when, for every tile and both corners, the latest rising
-arrival at either pin is at most 30 ps after the earliest at the other. A
-tile outside that window can lose configuration or status bits at the
-crossing, although the accelerator's timing reports no violation.
+A tile whose pins are further apart can lose configuration or status bits at
+the crossing, and without that check the accelerator's timing would report no
+violation. ``make test-pin-skew`` shows the check met with ``cfg_clk`` 25 ps
+after ``core_clk`` and violated at 35 ps, in every view.
 
 
 Resets

@@ -554,9 +554,10 @@ two pins at different times. The tile allows the two pins to differ by up to
 30 ps at every corner, and the accelerator's clock tree must keep to that. The
 constraints add these 30 ps to the uncertainty of every path between the two
 clocks, which is then 58 ps for setup and 38 ps for hold, so the crossings are
-signed off with the skew included. The Liberty views time only the ports, so
-this limit does not show in them, and the integration notes give the check
-that the accelerator's timing must run.
+signed off with the skew included. The Liberty views have no path between
+the clocks, so each carries a max_skew check between the two clock pins, which
+the accelerator's timing reports (Tahiti-HGA tile integration notes, section
+*Clocks*).
 
 A one-cycle event in the register domain, such as CONTROL[0] or the clearing
 of a core error bit, would be seen on two core edges. It is therefore sent as

@@ -38,7 +38,30 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $layout_dir/final.spef
-write_timing_model -library_name hga_tile_$corner $views_dir/hga_tile_$corner.lib
+set lib_file $views_dir/hga_tile_$corner.lib
+write_timing_model -library_name hga_tile_$corner $lib_file
+
+# Skew checks between the clock pins
+# The model has no path between the two clocks, so the accelerator's timing would not see the
+# crossings. A max_skew check on each clock pin against the other holds the pins within the
+# skew that the constraints allow (pin_skew, in ps like the model).
+set lib_in [open $lib_file]
+set lib_text [read $lib_in]
+close $lib_in
+foreach {pin reference} {cfg_clk core_clk core_clk cfg_clk} {
+  set pin_start [string first "pin(\"$pin\") \{" $lib_text]
+  set transition [string first "max_transition" $lib_text $pin_start]
+  if {$pin_start < 0 || $transition < 0} {
+    error "views: no pin $pin with a max_transition in $lib_file"
+  }
+  set line_end [string first "\n" $lib_text $transition]
+  set arc "      timing() \{\n        related_pin : \"$reference\";\n        timing_type : skew_rising;\n"
+  append arc "        rise_constraint(scalar) \{\n          values (\"$::pin_skew\");\n        \}\n      \}"
+  set lib_text [string replace $lib_text $line_end $line_end "\n$arc\n"]
+}
+set lib_out [open $lib_file w]
+puts -nonewline $lib_out $lib_text
+close $lib_out
 
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/hga_tile.lef

@@ -48,7 +48,11 @@ sign-off command's faults check (``tests/faults/restart_on_fill_first.patch``).
 S3 is a constraint. The 30 ps of pin skew is added to the uncertainty between the clocks in
 both modes, and the layout of flow commit ef811ae met it in the sign-off timing (setup +24.6
 ps and hold +11.3 ps at the worst endpoints of all paths, with 38 ps of hold uncertainty on
-the crossings).
+the crossings). The Liberty views had no path between the clocks, which is how the accelerator
+would have missed the fault. Each view now carries a max_skew check of 30 ps on each clock pin
+against the other. In a one-tile top read by OpenSTA it reads +5 ps of slack with cfg_clk 25
+ps late and -5 ps at 35 ps, and a view without the arcs reports neither
+(``make test-pin-skew``).
 
 Bench figures before and after the RTL change. Before it, the bench had the S1 and S4
 sequences and the old start-up without markers.
