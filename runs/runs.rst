@@ -78,3 +78,33 @@ um. A dash means the stage did not reach that figure.
      - 0
      - -
      - first-signoff.rst
+   * - second whole sign-off, 16 lanes
+     - 1f15704 (flow 52c7a8f)
+     - GDS, whole sign-off (ir failed, 3.10% on VSS)
+     - +23.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 81,213 placed cells
+     - second-signoff.rst
+   * - review cases S1 to S4, bench
+     - 4cacb91 and c6b4ca3
+     - bench (S2 failed before the fix)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - review-cases.rst
+   * - routing, M6 over the macros
+     - c6b4ca3 (flow ef811ae)
+     - detailed route
+     - +19.6 (flow's timer)
+     - 0
+     - +11.4 (fast)
+     - 0
+     - 0
+     - M6 62 to 70% over banks 3, 4 and the ring
+     - first-route.rst
