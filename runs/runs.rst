@@ -108,3 +108,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - M6 62 to 70% over banks 3, 4 and the ring
      - first-route.rst
+   * - third whole sign-off, 16 lanes
+     - c6b4ca3 (flow ef811ae)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 12,366, 83,534 placed cells
+     - third-signoff.rst
