@@ -85,9 +85,10 @@ class Case:
             descriptor |= self.rng.getrandbits(64) & RESERVED.get(descriptor >> 60, 0)
         self.tasks.append(descriptor)
 
-    def rows(self, rows):
+    def rows(self, rows, late=False):
         for i, data in enumerate(rows):
-            self.fill.append((model.FLAG_FIRST if i == 0 else 0, data))
+            flags = model.FLAG_FIRST if i == 0 else (model.FLAG_LATE if late else 0)
+            self.fill.append((flags, data))
 
     def marker(self, index=None, first=False):
         beat = (model.FLAG_RESTART | (model.FLAG_FIRST if first else 0), self.rng.getrandbits(256))
@@ -104,9 +105,9 @@ class Case:
         self.task(load_weight_descriptor(first, len(rows)))
         self.rows([model.bytes_row(row) for row in rows])
 
-    def load_adj(self, entries):
+    def load_adj(self, entries, late=False):
         self.task(load_adj_descriptor(len(entries)))
-        self.rows(adjacency_rows(entries, self.rng))
+        self.rows(adjacency_rows(entries, self.rng), late)
 
     def vertex(self, half, target, count):
         self.task(vertex_descriptor(half, target, count))
@@ -457,15 +458,19 @@ def edges():
     vertices.append((1, 16, [(16 + i, 1) for i in range(3)]))
     vertices.append((1, 17, [(20, 0), (21, 0), (22, 1), (23, 3)]))
 
-    # Relation changes on both sides of adjacency row boundaries, where the fetcher catches up
-    # with the ring while the rows arrive slowly
+    # Relation changes on both sides of adjacency row boundaries, and runs that go on across
+    # them. Every row after the first comes late, so the fetcher drains the ring and holds a
+    # single entry when the row ends. Relation 1 is left out of the later lists, because its
+    # infinite weight would saturate the row and hide a wrong run.
     for runs in ([(0, 23), (1, 1), (2, 24), (3, 1)], [(1, 22), (2, 2), (0, 23), (1, 1), (3, 20)],
                  [(2, 1), (3, 1), (0, 1), (1, 21), (2, 1), (0, 24), (3, 2), (1, 1)],
-                 [(3, 24), (0, 24), (2, 24)], [(0, 1), (1, 1)] * 12):
+                 [(3, 24), (0, 24), (2, 24)], [(0, 1), (1, 1)] * 12,
+                 [(2, 24), (3, 24), (0, 2)], [(2, 23), (3, 25)], [(3, 10), (0, 38)],
+                 [(0, 5), (2, 45)], [(3, 70)]):
         entries = []
         for relation, degree in runs:
             entries += [(rng.choice(everything), relation) for _ in range(degree)]
-        flush_batch(case, [(0, rng.randrange(256), entries)])
+        flush_batch(case, [(0, rng.randrange(256), entries)], late=True)
 
     # Ring loads of odd sizes, each followed by its vertices
     pending = []
@@ -505,8 +510,8 @@ def split(rng, count):
     return degrees
 
 
-def flush_batch(case, vertices):
-    case.load_adj([e for _, _, entries in vertices for e in entries])
+def flush_batch(case, vertices, late=False):
+    case.load_adj([e for _, _, entries in vertices for e in entries], late)
     for half, target, entries in vertices:
         case.vertex(half, target, len(entries))
 

@@ -19,6 +19,9 @@ RESTART = 6
 # Flags of a fill beat, the first digit of a fill.hex line
 FLAG_FIRST = 1
 FLAG_RESTART = 2
+# The testbench holds a late beat back for a while before it sends it. The tile never sees
+# this flag, and the model ignores it.
+FLAG_LATE = 4
 
 # ERROR register bits
 BAD_DESC = 1

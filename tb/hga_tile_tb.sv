@@ -44,6 +44,9 @@ module hga_tile_tb;
   localparam int STALL_LIMIT = 5000;
   localparam int AXI_TIMEOUT = 300;
 
+  // Core cycles a fill row flagged late in its case is held back
+  localparam int LATE_ROW_GAP = 200;
+
   // Random streams
   localparam int STREAM_TASK = 0;
   localparam int STREAM_FILL = 1;
@@ -443,6 +446,8 @@ module hga_tile_tb;
       core_cycles(pick_gap(STREAM_FILL, fill_gap_percent));
       while (index == fill_hold_at && rows_received < fill_hold_rows)
         core_cycles(1);
+      if (fill_words[index][258])
+        core_cycles(LATE_ROW_GAP);
       fill_valid = 1'b1;
       fill_first = fill_words[index][256];
       fill_restart = fill_words[index][257];
