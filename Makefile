@@ -43,7 +43,7 @@ all: gds layout-picture final-picture congestion-picture views test-pin-skew eco
 .PHONY: model cases
 model:
 	python3 model/test_model.py
-	python3 model/hga_model.py tests/cases/*
+	python3 model/hga_model.py $(dir $(wildcard tests/cases/*/tasks.hex))
 
 cases:
 	python3 model/gen_cases.py
