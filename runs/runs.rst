@@ -118,3 +118,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 12,366, 83,534 placed cells
      - third-signoff.rst
+   * - mutant survivors, bench
+     - c6b4ca3
+     - bench, coverage, mutants (27 of 30, 20 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutant-survivors.rst
