@@ -64,3 +64,9 @@ the same make run.
 
 Coverage is 98.89% of lines and 98.36% of branches. Mutants: 26 of 30 over all modules and
 20 of 20 in control logic were caught; the four survivors are listed in the README.
+
+Repeat from a clean checkout. ``make signoff`` in a fresh clone of commit 7f2d108, with an
+empty HOME, rebuilt synthesis, layout, views and the own checks and ran the whole sign-off in
+27 min 45 s of wall time. It ended in SIGNOFF PASS with every recorded figure equal to the
+ones above (record, 22 of 22), so the build repeats exactly. The lock check was not
+applicable there, since the clone stands alone.

@@ -56,7 +56,8 @@ on a bad input. RTL was frozen at commit 1f15704 with the outline. One change fo
 its failing test: the restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
 
 The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS
-(runs/third-signoff.rst), and the project's own checks pass on the same layout.
+(runs/third-signoff.rst), and the project's own checks pass on the same layout. `make signoff`
+in a clean clone of commit 7f2d108 repeated it with the same figures.
 
 Open or noted:
 
