@@ -810,4 +810,6 @@ Outline                                   3.5:1 at 46% utilization         Floor
 Static IR drop                            3% per rail                      Sign-off IR analysis
 SLVT share                                at most 28% of cells             Project script on the routed netlist
 Signal layers                             M1 to M7                         Floorplan check and sign-off
+Clock pin skew allowed at the tile        30 ps, core_clk to cfg_clk       Sign-off timing of the crossings,
+                                                                           ``make test-pin-skew`` for the views
 ========================================  ===============================  ====================================
