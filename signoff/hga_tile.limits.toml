@@ -85,3 +85,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 3.45
 max = 3.55
+
+# Outline frozen at RTL freeze: 379.89 x 108.54 um from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 41232
+max = 41234
