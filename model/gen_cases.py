@@ -242,6 +242,56 @@ def skewed():
     case.write(os.path.join(CASES, "skewed"))
 
 
+def conflicts():
+    folder = os.path.join(CASES, "conflicts")
+    case = Case("conflicts")
+    case.set_defaults()
+    rng = case.rng
+    case.load_weight(32, attention_rows(rng))
+    case.load_feat(0, 0, [random_row(rng) for _ in range(model.HALF_ROWS)])
+
+    # Long runs whose rows all start in one bank keep four banks read in every cycle, while the
+    # other half loads and its segments wait for those banks
+    def long_vertices(half, first_bank):
+        rows = list(range(first_bank, model.HALF_ROWS, 8))
+        runs = ([(0, 128)], [(2, 128)], [(3, 64), (1, 64)])
+        vertices = []
+        for pairs in runs:
+            entries = [(rng.choice(rows), relation) for relation, degree in pairs for _ in range(degree)]
+            vertices.append((half, rng.choice(rows), entries))
+        return vertices
+
+    # One neighbor a vertex, so every row of the half just loaded comes back almost unchanged
+    def readback_vertices(half):
+        offsets = list(range(model.HALF_ROWS))
+        rng.shuffle(offsets)
+        return [(half, rng.randrange(model.HALF_ROWS), [(offset, rng.randrange(4))]) for offset in offsets]
+
+    # The load goes last, so it issues while the long vertices are gathered
+    phases = [(0, 0, None), (1, 5, 1), (0, 3, 0), (None, None, 1)]
+    for gathered, first_bank, read_back in phases:
+        vertices = readback_vertices(read_back) if read_back is not None else []
+        if gathered is not None:
+            vertices += long_vertices(gathered, first_bank)
+        flush_batch(case, vertices)
+        if gathered is not None:
+            case.load_feat(1 - gathered, 0, [random_row(rng) for _ in range(model.HALF_ROWS)])
+    case.write(folder)
+    write_readme(folder, "Fill writes and gather reads on the same banks", """
+This case is run on the 32-lane build only, where a row request can fire in every cycle. Each
+of three phases gathers three long vertices (runs of 128, 128 and 64 + 64 entries) whose rows
+all start in the same bank, 0, 5 and then 3, so that four banks are read in every cycle.
+Meanwhile all 256 rows of the other half are loaded. Every fill row has at least one segment
+in those four banks except the rows that start four banks away, so the segments wait until
+the aging rule holds a request and writes them, and CONFLICTS counts the held cycles.
+
+The next phase first reads back every row of the half just loaded, one vertex of a single
+neighbor for each row in shuffled order, so a segment written to a wrong word or lost while
+waiting changes a result row. The last part reads back the third load. The bench requires
+CONFLICTS to be above zero and refuses to run the case on a build of another lane count.
+""")
+
+
 def project():
     case = Case("project")
     case.set_defaults()
@@ -1068,6 +1118,7 @@ does not have, and sends three empty vertices, whose rows are all zeros.
 def main():
     workload()
     skewed()
+    conflicts()
     project()
     halfswap()
     edges()
