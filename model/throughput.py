@@ -334,6 +334,22 @@ def uniform_phases(rng, count):
     return [[[rng.randint(4, 32) for _ in range(4)] for _ in range(4)] for _ in range(count)]
 
 
+class CaseFiles:
+    def __init__(self, folder):
+        self.tasks, self.fill = model.read_case(folder)[:2]
+
+
+def estimate_cases(arguments):
+    print("%-12s %5s %9s %8s %10s %9s" % ("case", "lanes", "neighbors", "busy", "rate", "conflicts"))
+    for folder in arguments.case:
+        case = CaseFiles(folder)
+        for lanes in (32, 16):
+            tile = simulate(case, lanes, arguments.fill_rate, arguments.segment_rows)
+            print("%-12s %5d %9d %8d %10.4f %9d"
+                  % (os.path.basename(os.path.normpath(folder)), lanes, tile.neighbors,
+                     tile.busy_cycles, tile.neighbors / tile.busy_cycles, tile.conflicts))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fill-rate", type=float, default=1.0,
@@ -341,7 +357,11 @@ def main():
     parser.add_argument("--phases", type=int, default=50, help="phases of four vertices a mix")
     parser.add_argument("--segment-rows", type=int, default=2,
                         help="feature rows the fill segment buffer holds")
+    parser.add_argument("--case", action="append", default=[], metavar="FOLDER",
+                        help="estimate this case folder of tests/cases instead of the mixes")
     arguments = parser.parse_args()
+    if arguments.case:
+        return estimate_cases(arguments)
 
     rng = random.Random(gen_cases.SEED)
     mixes = [
