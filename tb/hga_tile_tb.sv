@@ -720,6 +720,9 @@ module hga_tile_tb;
     wait_rows(rows_expected);
   endtask
 
+  // CONFLICTS as read at the end of the last run, -1 before any
+  int end_conflicts = -1;
+
   // Final ERROR, idle STATUS and counters; exact counts cover tasks first to last - 1
   task automatic check_end_state(logic [31:0] error, bit counters_exact, int first, int last);
     logic [31:0] neighbors;
@@ -736,6 +739,7 @@ module hga_tile_tb;
     read_register(ADDR_CONFLICTS, conflicts);
     read_register(ADDR_MAX_LATENCY, latency);
     run_cycles = core_cycle;
+    end_conflicts = int'(conflicts);
     $display("counters: %0d neighbors, %0d busy cycles, %0d conflict cycles, latency %0d",
              neighbors, cycles, conflicts, latency);
     if (cycles > run_cycles || neighbors > cycles || conflicts > cycles)
@@ -785,6 +789,19 @@ module hga_tile_tb;
       $display("FIGURE lanes %0d", id[7:0]);
       $display("FIGURE gather_latency_cycles %0d", latency);
     end
+  endtask
+
+  // Fill writes that wait for banks under a steady gather. Only at 32 lanes can requests come
+  // in consecutive cycles, so only there can a segment wait long enough to hold one.
+  task automatic check_conflicts();
+    logic [31:0] id;
+    read_register(ADDR_ID, id);
+    if (id[7:0] != 8'd32)
+      fail($sformatf("test conflicts needs the 32-lane build, ID reads 0x%08h", id));
+    if (end_conflicts <= 0)
+      fail("CONFLICTS stayed 0, so no fill segment ever held a request");
+    $display("FIGURE lanes %0d", id[7:0]);
+    $display("FIGURE conflict_cycles %0d", end_conflicts);
   endtask
 
   task automatic check_id();
@@ -966,7 +983,7 @@ module hga_tile_tb;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload", "skewed", "shadow": begin
+      "workload", "skewed", "shadow", "conflicts": begin
         task_gap_percent = 2;
         fill_gap_percent = 2;
         longest_gap = 2;
@@ -1000,6 +1017,12 @@ module hga_tile_tb;
         check_end_state(main_part.error, main_part.error == 0, 0, task_count);
         report_figures(test_name == "workload" ? "" : "skewed_");
         check_id();
+        check_counter_clear();
+      end
+      "conflicts": begin
+        run_traffic(main_part);
+        check_end_state(main_part.error, main_part.error == 0, 0, task_count);
+        check_conflicts();
         check_counter_clear();
       end
       "project", "halfswap", "edges", "shadow", "stalls": begin
