@@ -250,11 +250,13 @@ def conflicts():
     case.load_weight(32, attention_rows(rng))
     case.load_feat(0, 0, [random_row(rng) for _ in range(model.HALF_ROWS)])
 
-    # Long runs whose rows all start in one bank keep four banks read in every cycle, while the
-    # other half loads and its segments wait for those banks
-    def long_vertices(half, first_bank):
+    # Rows that all start in one bank keep four banks read in every cycle, while the other half
+    # loads and its segments wait for those banks. The many short vertices put vertex ends,
+    # and so last requests, among the held ones.
+    def gather_vertices(half, first_bank):
         rows = list(range(first_bank, model.HALF_ROWS, 8))
-        runs = ([(0, 128)], [(2, 128)], [(3, 64), (1, 64)])
+        runs = [[(0, 128)], [(3, 64), (1, 64)]]
+        runs += [[(rng.randrange(4), rng.randint(10, 22))] for _ in range(24)]
         vertices = []
         for pairs in runs:
             entries = [(rng.choice(rows), relation) for relation, degree in pairs for _ in range(degree)]
@@ -267,23 +269,28 @@ def conflicts():
         rng.shuffle(offsets)
         return [(half, rng.randrange(model.HALF_ROWS), [(offset, rng.randrange(4))]) for offset in offsets]
 
-    # The load goes last, so it issues while the long vertices are gathered
-    phases = [(0, 0, None), (1, 5, 1), (0, 3, 0), (None, None, 1)]
-    for gathered, first_bank, read_back in phases:
-        vertices = readback_vertices(read_back) if read_back is not None else []
+    # The load of the other half goes ahead of the gather's vertices, so it is open while they run
+    phases = [(None, 0, 0), (1, 1, 5), (0, 0, 3), (1, None, None)]
+    for read_back, gathered, first_bank in phases:
+        if read_back is not None:
+            flush_batch(case, readback_vertices(read_back))
         if gathered is not None:
-            vertices += long_vertices(gathered, first_bank)
-        flush_batch(case, vertices)
-        if gathered is not None:
+            vertices = gather_vertices(gathered, first_bank)
+            case.load_adj([e for _, _, entries in vertices for e in entries])
             case.load_feat(1 - gathered, 0, [random_row(rng) for _ in range(model.HALF_ROWS)])
+            for half, target, entries in vertices:
+                case.vertex(half, target, len(entries))
     case.write(folder)
     write_readme(folder, "Fill writes and gather reads on the same banks", """
 This case is run on the 32-lane build only, where a row request can fire in every cycle. Each
-of three phases gathers three long vertices (runs of 128, 128 and 64 + 64 entries) whose rows
-all start in the same bank, 0, 5 and then 3, so that four banks are read in every cycle.
-Meanwhile all 256 rows of the other half are loaded. Every fill row has at least one segment
-in those four banks except the rows that start four banks away, so the segments wait until
-the aging rule holds a request and writes them, and CONFLICTS counts the held cycles.
+of three phases gathers 26 vertices whose rows all start in the same bank, 0, 5 and then 3, so
+that four banks are read in almost every cycle. Two of them are long (one run of 128 entries,
+and two runs of 64), and 24 have one run of 10 to 22 entries. The LOAD_FEAT of all 256 rows of
+the other half is sent ahead of these vertices, so it is open while they are gathered. Every
+fill row has at least one segment in the four busy banks except the rows that start four banks
+away, so the segments wait until the aging rule holds a request and writes them, and CONFLICTS
+counts the held cycles. With a vertex end every 11 to 23 requests, some held requests are the
+last of their vertex.
 
 The next phase first reads back every row of the half just loaded, one vertex of a single
 neighbor for each row in shuffled order, so a segment written to a wrong word or lost while
