@@ -15,6 +15,7 @@ module hga_fill_monitor;
   wire       request_fired = hga_tile_tb.dut.u_fetch.rq_valid;
   wire [8:0] request_row = hga_tile_tb.dut.u_fetch.rq_row;
   wire [1:0] request_kind = hga_tile_tb.dut.u_fetch.rq_kind;
+  wire       request_last = hga_tile_tb.dut.u_fetch.rq_last;
 
   string test_name = "workload";
   bit aging_required;
@@ -26,6 +27,7 @@ module hga_fill_monitor;
 
   int cycle = 0;
   int held_cycles = 0;
+  int held_last = 0;
   int forced_writes = 0;
   int longest_wait = 0;
   bit failed = 1'b0;
@@ -83,6 +85,7 @@ module hga_fill_monitor;
 
       if (held) begin
         held_cycles++;
+        held_last += request_last === 1'b1;
         if (!justified)
           complain($sformatf("request for row %0d held with no segment of %0d cycles written to its banks",
                              request_row, LONGEST_WAIT));
@@ -98,6 +101,7 @@ module hga_fill_monitor;
   final begin
     $display("FIGURE held_cycles %0d", held_cycles);
     $display("FIGURE forced_writes %0d", forced_writes);
+    $display("FIGURE held_last_requests %0d", held_last);
     $display("FIGURE longest_segment_wait %0d", longest_wait);
     if (hga_tile_tb.end_conflicts >= 0 && held_cycles != hga_tile_tb.end_conflicts)
       complain($sformatf("%0d held cycles seen, CONFLICTS read %0d", held_cycles, hga_tile_tb.end_conflicts));
