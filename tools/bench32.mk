@@ -47,12 +47,13 @@ bench32: $(BENCH32_INPUTS)
 	fi; \
 	exit $$failed
 
-# Bad inputs: five planted faults in a copy of the RTL, each caught with its own message, the
+# Bad inputs: six planted faults in a copy of the RTL, each caught with its own message, the
 # conflicts case on the 16-lane build, and the workload rate against a bar above its figure
 BENCH32_RATE_TEST_BAR ?= 0.99
 BENCH32_FAULTS := aging_rule_off:not.written.17.cycles,CONFLICTS.stayed.0,never.held.a.request \
   aging_too_early:held.with.no.segment conflicts_miscount:held.cycles.seen \
-  aged_write_wrong_word:row.[0-9]+.expected shift_rewrites_segments:written.with.no.fill.segment
+  aged_write_wrong_word:row.[0-9]+.expected shift_rewrites_segments:written.with.no.fill.segment \
+  held_request_loses_last:row.[0-9]+.expected
 
 test-bench32: bench32
 	@for fault in $(BENCH32_FAULTS); do \
@@ -76,4 +77,4 @@ test-bench32: bench32
 	@if $(call BENCH32_RATE_MET,$(BENCH32_DIR)/workload.log,$(BENCH32_RATE_TEST_BAR)); then \
 	  echo "workload rate passed a bar of $(BENCH32_RATE_TEST_BAR)"; exit 1; \
 	fi
-	@echo "bench32 fails on all seven bad inputs"
+	@echo "bench32 fails on all eight bad inputs"
