@@ -32,6 +32,7 @@ LAYOUT_DIR ?= build/layout
 include tools/tools.mk
 include tools/layout.mk
 -include tools/checks.mk
+include tools/bench32.mk
 
 SIGNOFF := signoff run $(CONFIG)
 
