@@ -4,7 +4,7 @@ module hga_fill_monitor;
   import hga_pkg::*;
 
   // A segment is written at most this many cycles after its row is taken
-  localparam int LONGEST_WAIT = 17;
+  localparam int WAIT_LIMIT = 17;
 
   wire       clk = hga_tile_tb.dut.u_fetch.clk;
   wire       running = hga_tile_tb.dut.u_fetch.rst_n;
@@ -74,13 +74,13 @@ module hga_fill_monitor;
               longest_wait = waited;
             if (held && wanted[bank]) begin
               forced_writes++;
-              justified |= waited == LONGEST_WAIT;
+              justified |= waited == WAIT_LIMIT;
             end
           end
         end
-        if (taken[bank].size() != 0 && cycle - taken[bank][0] == LONGEST_WAIT)
+        if (taken[bank].size() != 0 && cycle - taken[bank][0] == WAIT_LIMIT)
           complain($sformatf("segment for bank %0d not written %0d cycles after its row was taken",
-                             bank, LONGEST_WAIT));
+                             bank, WAIT_LIMIT));
       end
 
       if (held) begin
@@ -88,7 +88,7 @@ module hga_fill_monitor;
         held_last += request_last === 1'b1;
         if (!justified)
           complain($sformatf("request for row %0d held with no segment of %0d cycles written to its banks",
-                             request_row, LONGEST_WAIT));
+                             request_row, WAIT_LIMIT));
       end
 
       if (row_taken === 1'b1)
