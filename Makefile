@@ -59,10 +59,11 @@ bench:
 early: $(LAYOUT_DIR)/placed.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def
 
-# CI: the bench, the flow through placement with its checks, equivalence of the placed
-# netlist, the early sign-off and the floorplan check, which must fail on a bad floorplan
+# CI: the bench, the bench at 32 lanes with its bad inputs, the flow through placement with
+# its checks, equivalence of the placed netlist, the early sign-off and the floorplan check,
+# which must fail on a bad floorplan
 .PHONY: ci
-ci: bench place place-checks equiv-placed early check-floorplan test-check-floorplan
+ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
