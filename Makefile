@@ -93,6 +93,12 @@ test-check-placed: $(LAYOUT_DIR)/placed.def
 	  echo "placed check passed overlapping macros"; exit 1; fi
 	@echo "placed check fails on all three bad inputs"
 
+# Placed cells by class, and hold buffers by the paths they serve
+.PHONY: cell-classes
+cell-classes: $(LAYOUT_DIR)/final.def
+	DEF=$(LAYOUT_DIR)/final.def LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(LAYOUT_DIR)/cell_classes.log flow/cell_classes.tcl
+	@cat $(LAYOUT_DIR)/reports/cell_classes.rpt
+
 # The README's picture of the finished layout, generated from the final DEF
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_DIR)/final.def
