@@ -46,6 +46,23 @@ proc clock_port {flop} {
   error "no clock port found for [$flop getName]"
 }
 
+# First clock gate ahead of a flop, or the clock port where none stands ahead of it
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return root
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -142,6 +159,32 @@ proc serpentine {flops} {
   return $order
 }
 
+# Clock gate groups
+# A link between flops behind different clock gates shares no clock path below
+# the gate, so on-chip variation and skew take its hold margin, and such links
+# took some 7,800 hold buffers (1.4 a link) where links inside one leaf took
+# 53. Each part of a chain therefore takes the flops of one gate at a time,
+# gates from west to east by their mean x, in a serpentine of their own.
+proc gate_serpentine {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate [lindex $flop 0]] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend keyed [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 1 $keyed] {
+    lappend order {*}[serpentine [dict get $groups [lindex $group 0]]]
+  }
+  return $order
+}
+
 # Core chains
 # The core_clk flops are cut into eight columns of equal count from west to
 # east, and chain i takes column i. A synchronizer's first stage is counted
@@ -172,11 +215,11 @@ lappend cuts $core_count
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set column [lrange $core_flops [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
-  lappend chains [insert_first_stages [serpentine [drop_first_stages $column]]]
+  lappend chains [insert_first_stages [gate_serpentine [drop_first_stages $column]]]
 }
 
 # The cfg_clk chain holds every cfg_clk flop, mostly the register file at the west end
-lappend chains [insert_first_stages [serpentine [drop_first_stages [dict get $domain_flops cfg_clk]]]]
+lappend chains [insert_first_stages [gate_serpentine [drop_first_stages [dict get $domain_flops cfg_clk]]]]
 
 set stitched 0
 foreach order $chains {
