@@ -112,11 +112,13 @@ foreach {pin old_net} $sram_clock_pins {
   puts [format "Clock tree: %-24s on %s through %s" $sram [$leaf getName] ${sram}_clk_buffer]
 }
 
-# cfg_clk delayed to core_clk
-# The two clocks are related and every crossing is timed as a synchronous
-# path, but the small cfg_clk tree ends about half a core_clk tree earlier.
-# Each crossing into the core would then need hold buffers, so buffers are
-# added at the cfg_clk root until the mean arrivals agree.
+# SRAM clock arrival
+# Behind its buffer on a leaf net, an SRAM was clocked about 80 ps (SS) after
+# the registers that launch into it, so each of its inputs took a string of
+# hold buffers against its 50 ps hold time. The buffer's input is moved up the
+# tree one level at a time until the SRAM is clocked no later than the
+# registers' mean arrival. Setup into the SRAM loses about what the
+# hold buffers at its pins no longer add, and its read paths gain.
 proc clock_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -126,6 +128,50 @@ proc clock_arrivals {clock} {
   list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]
 }
 
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    return ""
+  }
+  return $input_net
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [lindex [clock_arrivals core_clk] 1]
+foreach {pin old_net} $sram_clock_pins {
+  set sram [[$pin getInst] getName]
+  set sram_clock [get_pins $sram/clk]
+  set buffer_input [[[$pin getNet] getFirstOutput] getInst]
+  set buffer_input [$buffer_input findITerm A]
+  set levels 0
+  while {[get_property $sram_clock arrival_max_rise] > $register_mean} {
+    set parent [tree_parent [$buffer_input getNet]]
+    if {$parent eq ""} {
+      break
+    }
+    $buffer_input disconnect
+    $buffer_input connect $parent
+    incr levels
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: %-24s %d levels up, arrival %.1f ps against a register mean of %.1f ps" \
+    $sram $levels [get_property $sram_clock arrival_max_rise] $register_mean]
+}
+
+# cfg_clk delayed to core_clk
+# The two clocks are related and every crossing is timed as a synchronous
+# path, but the small cfg_clk tree ends about half a core_clk tree earlier.
+# Each crossing into the core would then need hold buffers, so buffers are
+# added at the cfg_clk root until the mean arrivals agree.
 proc arrival_gap {} {
   expr {[lindex [clock_arrivals core_clk] 1] - [lindex [clock_arrivals cfg_clk] 1]}
 }
