@@ -15,13 +15,13 @@ $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def &: $(call src,flow/floor
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl) $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl flow/settings.tcl) $(LAYOUT_DIR)/floorplan.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/scan_swap.log flow/scan_swap.tcl
 
-$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl) $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl flow/settings.tcl) $(LAYOUT_DIR)/scan.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 $(LAYOUT_DIR)/layout.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/placed.def
@@ -50,17 +50,20 @@ ROUTE_PNR ?= laypnr -no_init -no_splash -exit -threads 8
 ROUTE_OPENROAD ?= openroad -no_init -exit -threads 8
 PYTHON_EXE ?= /opt/eda/bin/python
 
-$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(call src,flow/cts.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(call src,flow/cts.tcl flow/settings.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/placed.odb
 	PRE_CTS_TCL=tools/hooks/pre_cts.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def $(LAYOUT_DIR)/global_route.def &: $(call src,flow/route.tcl flow/reroute.tcl) $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.def &: $(call src,flow/global_route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/cts.odb
+	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/global_route.log flow/global_route.tcl
+
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/global_route.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
 $(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/global_route.def
 	DEF=$(LAYOUT_DIR)/global_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/congestion.log flow/congestion.tcl
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(call src,flow/finish.tcl) $(LAYOUT_DIR)/routed.odb
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(call src,flow/finish.tcl flow/settings.tcl) $(LAYOUT_DIR)/routed.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl
 
 $(LAYOUT_DIR)/final.gds: $(call src,flow/gds.py) $(LAYOUT_DIR)/final.def
@@ -78,8 +81,9 @@ $(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.t
 	@mkdir -p $(LAYOUT_DIR)/eco
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
 
-.PHONY: cts route finish gds extract eco congestion-picture final-picture clock-report test-clock-report
+.PHONY: cts global-route route finish gds extract eco congestion-picture final-picture clock-report test-clock-report
 cts: $(LAYOUT_DIR)/cts.def
+global-route: $(LAYOUT_DIR)/global_route.def
 route: $(LAYOUT_DIR)/routed.def
 finish: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
