@@ -128,3 +128,63 @@ um. A dash means the stage did not reach that figure.
      - -
      - -
      - mutant-survivors.rst
+   * - bench at 32 lanes
+     - c6b4ca3 (bench 66e8136)
+     - bench32: workload 0.8522, skewed 0.6872, conflicts 163 held cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-32-lanes.rst
+   * - fourth whole sign-off, final limits
+     - c6b4ca3 (flow ef811ae)
+     - GDS, whole sign-off, SIGNOFF PASS with the outline goal
+     - +24.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 12,366, 83,534 placed cells
+     - fourth-signoff.rst
+   * - SRAM clocks up the tree
+     - c6b4ca3 (flow ef811ae with the clock change of 17b7965)
+     - detailed route
+     - +27.6 (flow's timer)
+     - 0
+     - +12.0 (fast, flow's timer)
+     - 0
+     - 0
+     - 80,012 placed cells, 12,958 hold buffers
+     - hold-buffers.rst
+   * - scan chains by clock gate and SRAM clocks
+     - c6b4ca3 (flow 7323a3e)
+     - detailed route, sign-off slack and clocks
+     - +28.2
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 71,542 placed cells, 4,719 hold buffers
+     - hold-buffers.rst
+   * - placer density 0.50
+     - c6b4ca3 (flow 7323a3e, density 0.50)
+     - detailed route
+     - +29.1 (flow's timer)
+     - 0
+     - +1.4 (fast, flow's timer)
+     - 0
+     - 0
+     - M6 64.6 to 70.3% over banks 3, 4 and the ring; not kept
+     - placement-centre.rst
+   * - fifth whole sign-off
+     - c6b4ca3 (flow 7323a3e)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 11,338, 71,542 placed cells
+     - hold-buffers.rst
