@@ -9,7 +9,10 @@ every relation into an FP32 vertex sum as soon as it ends, so only the finished 
 the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The core clock is
 1.06 GHz (943 ps); the AXI4-Lite register port runs on a related clock at half that rate.
 
-![Layout of hga_tile](doc/hga_tile_layout.png)
+![Floorplan of hga_tile: standard cells by unit, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
+
+The picture is the final layout without its routing, drawn by `make floorplan-picture`
+(flow/floorplan_picture.py) from the final DEF of the fifth whole sign-off run.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -19,30 +22,31 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-Figures come from the third whole sign-off run, on RTL of commit c6b4ca3 and the layout of
-flow commit ef811ae, recorded in [runs/signoff.csv](runs/signoff.csv) and
-[runs/third-signoff.rst](runs/third-signoff.rst), unless the run named says otherwise.
-Throughput and latency are measured by the bench's workload run at 16 lanes.
+Figures come from the fifth whole sign-off run, on RTL of commit c6b4ca3 and the layout of
+flow commit 7323a3e, recorded in [runs/signoff.csv](runs/signoff.csv) and
+[runs/hold-buffers.rst](runs/hold-buffers.rst), unless the run named says otherwise.
+Throughput and latency are measured by the bench's workload run, at 16 lanes in the sign-off
+bench and at 32 lanes by `make bench32` on the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +24.6 ps (func); shift +2.62 ns | sign-off 3 |
-| hold at SS and FF, 8 ps | slack >= 0 | +11.3 ps worst (FF) | sign-off 3 |
-| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk; 30 ps of pin skew added on the crossings, all met | sign-off 3 |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass; port skew 19.7 ps | sign-off 3 |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.3 ps / 19.7 ps | sign-off 3 |
-| modes | functional and scan shift at 5 ns | both timed at the slow and fast corners | sign-off 3 |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um, 3.50; 45.75% at the floorplan, 50.6% after routing | runs/rtl-freeze.rst, sign-off 3 |
-| layers | signals M1 to M7, power M8 and M9 | routing passes; M9 straps are the supply pins | sign-off 3 |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | sign-off 3 |
-| SLVT share | at most 28% of cells | 8.4% of 83,534 | own check on the final layout |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.916 (0.4579 measured at 16 lanes) | bench, test=workload |
-| gather latency, request to MAC operand | at most 5 cycles | 4 | bench, test=workload |
-| size | about 52,000 placed cells | 62,916 synthesized; 83,534 placed, of them 4,765 taps and about 15,900 tree, hold and repair buffers | sign-off 3 |
+| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps (func); shift +2.61 ns | sign-off 5 |
+| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps worst (FF), +23.8 ps at SS | sign-off 5 |
+| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk; 30 ps of pin skew added on the crossings, all met | sign-off 5 |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass; port skew 17.6 ps | sign-off 5 |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | sign-off 5 |
+| modes | functional and scan shift at 5 ns | both timed at the slow and fast corners | sign-off 5 |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2, the specification's goal), 3.50; 48.0% after routing | runs/rtl-freeze.rst, sign-off 5 |
+| layers | signals M1 to M7, power M8 and M9 | routing passes; M9 straps are the supply pins | sign-off 5 |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | sign-off 5 |
+| SLVT share | at most 28% of cells | 7.2% of 71,542 | own check on the final layout |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4579 at 16 lanes (0.916 scaled) | bench32 and bench, test=workload |
+| gather latency, request to MAC operand | at most 5 cycles | 4 at 16 and at 32 lanes | bench and bench32, test=workload |
+| size | about 52,000 placed cells | 62,916 synthesized; 71,542 placed, of them 4,719 hold buffers, 3,366 repair and 830 clock tree buffers (4,765 taps apart) | sign-off 5, `make cell-classes` |
 | full scan, gating in every unit | nine chains | 8 x 1,862 to 1,863 flops on core_clk, 263 on cfg_clk; shift simulation passes | own check on the final layout |
-| DRC, LVS | no class of error beyond a stock block | pass | sign-off 3 |
-| power on the workload | estimate | 122.2 mW, 90.4 mW of it the SRAM estimates | sign-off 3 |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | sign-off 3 (mutants: run of commit b0c7852) |
+| DRC, LVS | no class of error beyond a stock block | pass | sign-off 5 |
+| power on the workload | estimate | 121.0 mW, 90.4 mW of it the SRAM estimates | sign-off 5 |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | sign-off 5 |
 
 ## Closed and open
 
@@ -55,30 +59,42 @@ registers, floorplan and placed-design checks, the views' pin skew check), each 
 on a bad input. RTL was frozen at commit 1f15704 with the outline. One change followed, with
 its failing test: the restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
 
-The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS
-(runs/third-signoff.rst), and the project's own checks pass on the same layout. `make signoff`
-in a clean clone of commit 7f2d108 repeated it with the same figures.
+The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
+limits, which now include the frozen outline (runs/fourth-signoff.rst), and the project's own
+checks pass on the same layout. Hold repair was cut from 16,480 to 4,719 buffers by clocking
+the SRAMs no later than their registers and by stitching the scan chains one clock gate at a
+time (runs/hold-buffers.rst).
 
 Open or noted:
 
-- The tile has 62,916 synthesized cells, 21% over the 52,000 planned, and 83,534 placed.
+- The tile has 62,916 synthesized cells, 21% over the 52,000 planned, and 71,542 placed.
   LANES is 16 because that count is nearer than the 71,792 cells at 32 lanes; the fusion unit
   (21,500 cells against 7,000 to 11,000 planned) is the main cause, and no function was cut
   or padded.
+- About 1,050 hold buffers stay on the fill and task inputs, because the specification gives
+  them a minimum input delay of zero, and about 1,450 on paths between registers behind
+  different clock gates (runs/hold-buffers.rst).
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
   requirements' power estimates, so they are estimates.
-- Three mutants survive (27 of 30 caught over all modules, 20 of 20 in control logic): the
-  fetcher's reset of its pending fill segments, the clock gate of the configuration copies
-  during a core reset, and the request register's last flag while a request is held.
-  runs/mutant-survivors.rst shows from the specification, and by simulation with every port
-  logged, that none changes what the host sees. No formal proof backs that.
-- The aging rule of the fill segment buffer and the CONFLICTS counter are never exercised:
-  at 16 lanes requests are at least two cycles apart, so a waiting segment always finds its
-  bank free within a cycle. They serve 32 lanes, which no bench run builds.
-- M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, is 62 to 70% used
-  against the plan's 60% (runs/first-route.rst); the layout routes with no violation.
-- The skewed degree mix runs at 0.4394 neighbors a cycle (0.879 at the 32-lane scale) because
-  loads open one at a time in descriptor order.
+- Three mutants survive the sign-off run (27 of 30 caught over all modules, 20 of 20 in
+  control logic): the fetcher's reset of its pending fill segments, the clock gate of the
+  configuration copies during a core reset, and the request register's last flag while a
+  request is held. runs/mutant-survivors.rst shows from the specification, and by simulation
+  with every port logged, that none changes what the host sees. No formal proof backs that.
+  The last of them is caught at 32 lanes by the conflicts run, and `make test-bench32` plants
+  it.
+- The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes.
+  `make bench32` builds the tile at 32 lanes in the simulator, and its conflicts run holds 163
+  requests, each counted in CONFLICTS, with every row bit exact (runs/bench-32-lanes.rst). The
+  sign-off bench, coverage and mutants see only the 16-lane build.
+- The skewed degree mix runs at 0.4394 neighbors a cycle at 16 lanes and at 0.6872 at 32, not
+  the 0.879 that scaling promises, because loads open one at a time in descriptor order and at
+  32 lanes the short phases no longer cover the next phase's loads (runs/bench-32-lanes.rst).
+- M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, is 65 to 70% used
+  against the plan's 60%, because the inner banks' buses and the weight row cross them; the
+  layout routes with no violation. The east end of the core stays empty, since no pin or
+  macro draws cells there; a lower placer density filled it but did not lower M6 use
+  (runs/placement-centre.rst).
 - The ECO stage ran as a no-op, since nothing failed after routing.
 
 
@@ -92,9 +108,12 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test |
 | `make signoff` | a clean rebuild to GDS, the project's own checks, then the whole sign-off run |
 | `make model` | the reference model's self-tests and its replay of every bench case |
+| `make bench32` | the bench at 32 lanes (workload, skewed, conflicts) with the fill monitor; `make test-bench32` checks that it fails on six planted faults, the 16-lane build and a raised rate bar |
+| `make cell-classes` | placed cells by class and hold buffers by the paths they serve |
+| `make floorplan-picture` | the README's picture from the final DEF |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. `build/` holds every
 output; it may be a link to a cache folder.
