@@ -669,7 +669,7 @@ Floorplan
 
     north: res_* (centre third)
    +------+--------------------------------------------------------------+
-   | AXI  |  lanes 0-7 (MAC and attention)    FUSE   lanes 8-15           |
+   | AXI  |  fusion              attention         MAC lanes 0-15         |
    | regs |----------- channel, bank buses, about 10 um -----------------|
    |      | F0 | F1  F2 | F3  WB  fetch, xbar  ADJ  F4 | F5  F6 | F7     |
    +------+--------------------------------------------------------------+
@@ -697,10 +697,14 @@ the channel adds about 220 on M2, 210 on M4 and 155 on M6. We plan M6 over the
 banks at no more than 60% use and put the rest in the channel. M1 to M4 are
 blocked over the macros.
 
-The lanes take the north part. Each lane slice holds MAC lane j and attention
-multiplier j, both working on features 2j and 2j+1, so port s feeds lanes 4s
-to 4s+3. The lanes are fed from the middle of the array outward. The fusion unit sits at the north centre beside the result
-pins. The register file sits at the west end with the AXI4-Lite pins.
+The units of the north part are not fenced, and the placer puts them where
+their wires pull. Each lane slice holds MAC lane j and attention multiplier j,
+both working on features 2j and 2j+1, so port s feeds lanes 4s to 4s+3. In the
+layout the attention unit takes the north centre beside the result pins, the
+fusion unit the north-west, and the sixteen MAC lanes the east half, where the
+weight row reaches them over the ring and bank 4. The register file sits at the
+west end with the AXI4-Lite pins. The last 30 um of the east end stays empty,
+because no pin or macro draws cells there (runs/placement-centre.rst).
 
 ===============================  ===================  ====
 Ports                            Edge                 Pins
