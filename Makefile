@@ -119,3 +119,43 @@ test-pin-skew: views
 	    || { echo "pin skew check of the $$corner view not violated at 35 ps"; exit 1; }; \
 	done
 	@echo "pin skew check: met at 25 ps and violated at 35 ps in every view"
+
+# Hand-off views read back as chip integration reads them, from whatever LAYOUT_DIR holds
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
+
+# Constraints
+# Each mode's hand-off SDC must time the hand-off netlist and parasitics as the project's
+# constraints do, at the slow and fast corners, in fresh sessions: worst slacks and every
+# endpoint within 0.5 ps, and the same count of checked endpoints.
+HANDOFF_CASES := func_slow func_fast shift_slow shift_fast
+HANDOFF_TIMING = CORNER=$(2) TIMING_SDC=$(3) SUMMARY=$(VIEWS_CHECK_DIR)/$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -log $(VIEWS_CHECK_DIR)/$(1).log flow/handoff_timing.tcl > /dev/null 2>&1 \
+  && ! grep -E "^\[(WARNING|ERROR) STA-|^Error" $(VIEWS_CHECK_DIR)/$(1).log
+
+.PHONY: check-handoff-sdc test-check-handoff-sdc
+check-handoff-sdc:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; for case in $(HANDOFF_CASES); do \
+	  mode=$${case%_*}; corner=$${case#*_}; \
+	  $(call HANDOFF_TIMING,project_$$case,$$corner,constraints/$$mode.sdc) \
+	    || { echo "$$case: timing with constraints/$$mode.sdc failed"; failed=1; continue; }; \
+	  $(call HANDOFF_TIMING,handoff_$$case,$$corner,$(VIEWS_DIR)/hga_tile_$$case.sdc) \
+	    || { echo "$$case: timing with hga_tile_$$case.sdc failed"; failed=1; continue; }; \
+	  python3 flow/compare_timing.py $$case $(VIEWS_CHECK_DIR)/project_$$case.tsv \
+	    $(VIEWS_CHECK_DIR)/handoff_$$case.tsv || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a hand-off SDC whose res_data[0] output delay is 5 ps off
+test-check-handoff-sdc:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	python3 tests/views/bad_handoff_sdc.py $(VIEWS_DIR)/hga_tile_func_slow.sdc 'res_data[0]' \
+	  $(VIEWS_CHECK_DIR)/bad_func_slow.sdc
+	$(call HANDOFF_TIMING,project_func_slow,slow,constraints/func.sdc)
+	$(call HANDOFF_TIMING,bad_func_slow,slow,$(VIEWS_CHECK_DIR)/bad_func_slow.sdc)
+	if python3 flow/compare_timing.py bad_func_slow $(VIEWS_CHECK_DIR)/project_func_slow.tsv \
+	    $(VIEWS_CHECK_DIR)/bad_func_slow.tsv > $(VIEWS_CHECK_DIR)/bad_func_slow.txt; then \
+	  echo "hand-off SDC check passed a moved port delay"; exit 1; \
+	fi
+	cat $(VIEWS_CHECK_DIR)/bad_func_slow.txt
+	grep -q "endpoints differ, first res_data\[0\]" $(VIEWS_CHECK_DIR)/bad_func_slow.txt

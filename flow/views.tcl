@@ -8,17 +8,9 @@ read_physical
 read_def $layout_dir/final.def
 
 # One corner a session, so the view holds that corner's delays alone
-set tags {slow SS typical TT fast FF}
-set tag [dict get $tags $corner]
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+source flow/view_libs.tcl
+foreach lib [view_lib_files $corner] {
+  read_liberty $lib
 }
 
 # The views leave the input drive to the accelerator's netlist, because a driving cell on the
@@ -26,7 +18,7 @@ foreach master $macro_masters {
 set sdc_in [open $sdc_file]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set view_sdc $views_dir/view_$corner.sdc
+set view_sdc $layout_dir/view_$corner.sdc
 set sdc_out [open $view_sdc w]
 foreach line [split $sdc_text \n] {
   if {![string match "set_driving_cell *" $line]} {
@@ -68,7 +60,4 @@ if {$corner eq "typical"} {
   write_verilog $views_dir/hga_tile.v
   file copy -force $layout_dir/final.spef $views_dir/hga_tile.spef
   file copy -force $layout_dir/final.gds $views_dir/hga_tile.gds
-  foreach sdc [glob constraints/*.sdc] {
-    file copy -force $sdc $views_dir/[file tail $sdc]
-  }
 }
