@@ -159,3 +159,37 @@ test-check-handoff-sdc:
 	fi
 	cat $(VIEWS_CHECK_DIR)/bad_func_slow.txt
 	grep -q "endpoints differ, first res_data\[0\]" $(VIEWS_CHECK_DIR)/bad_func_slow.txt
+
+# Timing views
+# A few port arcs of each view, read in a small top, against the block timed flat at the same
+# corner. The table also shows each view under the accelerator's own 5% OCV. A missing arc fails.
+ARCS_DIR = $(VIEWS_CHECK_DIR)/arcs
+ARC_CORNERS := slow typical fast
+ARC_FIGURES = CORNER=$(1) FIGURES=$(2)/$(3)_$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR)
+ARC_FLAT = $(ARC_FIGURES) $(OPENROAD) -log $(2)/flat_$(1).log flow/arc_figures.tcl > /dev/null 2>&1
+ARC_VIEW = $(ARC_FIGURES) VIEW=$(4) sta -no_init -exit flow/arc_figures.tcl > $(2)/$(3)_$(1).log 2>&1
+
+.PHONY: check-timing-models test-check-timing-models
+check-timing-models:
+	@mkdir -p $(ARCS_DIR)
+	@for corner in $(ARC_CORNERS); do \
+	  view=$(VIEWS_DIR)/hga_tile_$$corner.lib; \
+	  $(call ARC_FLAT,$$corner,$(ARCS_DIR),flat) || { echo "flat timing at $$corner failed"; exit 1; }; \
+	  $(call ARC_VIEW,$$corner,$(ARCS_DIR),view,$$view) || { echo "$$view failed"; exit 1; }; \
+	  TOP_OCV=1 $(call ARC_VIEW,$$corner,$(ARCS_DIR),view_ocv,$$view) || { echo "$$view with OCV failed"; exit 1; }; \
+	done
+	@python3 flow/compare_arcs.py $(ARCS_DIR) $(ARC_CORNERS) > $(ARCS_DIR)/arcs.txt; status=$$?; \
+	  cat $(ARCS_DIR)/arcs.txt; exit $$status
+
+# The table must fail on a slow view without the setup arc of fill_data[0]
+test-check-timing-models:
+	@mkdir -p $(ARCS_DIR)/bad
+	python3 tests/views/drop_arc.py $(VIEWS_DIR)/hga_tile_slow.lib 'fill_data[0]' setup_rising \
+	  $(ARCS_DIR)/bad/hga_tile_slow.lib
+	$(call ARC_FLAT,slow,$(ARCS_DIR)/bad,flat)
+	$(call ARC_VIEW,slow,$(ARCS_DIR)/bad,view,$(ARCS_DIR)/bad/hga_tile_slow.lib)
+	TOP_OCV=1 $(call ARC_VIEW,slow,$(ARCS_DIR)/bad,view_ocv,$(ARCS_DIR)/bad/hga_tile_slow.lib)
+	if python3 flow/compare_arcs.py $(ARCS_DIR)/bad slow > $(ARCS_DIR)/bad/arcs.txt; then \
+	  echo "timing view table passed a view without a setup arc"; exit 1; \
+	fi
+	grep "^missing: slow view: fill_data\[0\] setup" $(ARCS_DIR)/bad/arcs.txt
