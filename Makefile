@@ -193,3 +193,31 @@ test-check-timing-models:
 	  echo "timing view table passed a view without a setup arc"; exit 1; \
 	fi
 	grep "^missing: slow view: fill_data\[0\] setup" $(ARCS_DIR)/bad/arcs.txt
+
+# Abstract and layout
+.PHONY: check-views test-check-views
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(VIEWS_CHECK_DIR)/lef.log flow/check_views.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|check:|Error" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py
+
+# The checks must fail on a LEF with res_data[0] on the south edge and on a GDS without its label
+test-check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/pin_moved.lef
+	if LEF=$(VIEWS_CHECK_DIR)/bad/pin_moved.lef LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) \
+	    -log $(VIEWS_CHECK_DIR)/bad/pin_moved.log flow/check_views.tcl > /dev/null 2>&1; then \
+	  echo "views check passed a pin on the wrong edge"; exit 1; \
+	fi
+	grep "^FAIL pin_edges: .*res_data\[0\] on south" $(VIEWS_CHECK_DIR)/bad/pin_moved.log
+	$(PYTHON_EXE) tests/views/drop_label.py $(VIEWS_DIR)/hga_tile.gds 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/label_dropped.gds
+	if GDS=$(VIEWS_CHECK_DIR)/bad/label_dropped.gds LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py \
+	    > $(VIEWS_CHECK_DIR)/bad/label_dropped.log; then \
+	  echo "GDS check passed a pin without its label"; exit 1; \
+	fi
+	grep "^FAIL pin_labels" $(VIEWS_CHECK_DIR)/bad/label_dropped.log
+
+.PHONY: handoff-checks
+handoff-checks: check-handoff-sdc test-check-handoff-sdc check-timing-models test-check-timing-models \
+  check-views test-check-views
