@@ -221,3 +221,10 @@ test-check-views:
 .PHONY: handoff-checks
 handoff-checks: check-handoff-sdc test-check-handoff-sdc check-timing-models test-check-timing-models \
   check-views test-check-views
+
+# Current of each M9 supply strap in a sign-off run's IR analysis
+SIGNOFF_IR_DIR ?= build/signoff/hga_tile/ir
+
+.PHONY: strap-currents
+strap-currents:
+	python3 flow/strap_currents.py $(VIEWS_DIR)/hga_tile.lef $(SIGNOFF_IR_DIR)
