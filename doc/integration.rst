@@ -13,25 +13,83 @@ Views
 
 ``make views`` writes the hand-off views into ``build/layout/views/``.
 
-========================  ====================================================================
-File                      Contents
-========================  ====================================================================
-``hga_tile.gds``          Layout, with the SRAM macros as references to the kit's views
-``hga_tile.lef``          Abstract: outline, pins, and obstructions on M1 to M7
-``hga_tile_slow.lib``     Timing model at SS, 0.63 V, 100 C
-``hga_tile_typical.lib``  Timing model at TT
-``hga_tile_fast.lib``     Timing model at FF
-``hga_tile.v``            Final netlist, with scan chains, fill and taps
-``hga_tile.spef``         Parasitics of the final layout
-``func.sdc``              Functional constraints, core_clk 943 ps and cfg_clk 1,886 ps
-``shift.sdc``             Scan shift constraints, both clocks at 5 ns
-========================  ====================================================================
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``hga_tile.gds``               Layout, with each SRAM as a reference to an empty cell of the
+                               kit's macro name
+``hga_tile.lef``               Abstract: outline, pins, and obstructions on M1 to M9
+``hga_tile_slow.lib``          Timing model at SS, 0.63 V, 100 C
+``hga_tile_typical.lib``       Timing model at TT
+``hga_tile_fast.lib``          Timing model at FF
+``hga_tile.v``                 Final netlist, with scan chains, fill and taps
+``hga_tile.spef``              Parasitics of the final layout
+``hga_tile_func_slow.sdc``     Functional constraints for SS, core_clk 943 ps and cfg_clk
+                               1,886 ps
+``hga_tile_func_fast.sdc``     Functional constraints for FF
+``hga_tile_shift_slow.sdc``    Scan shift constraints for SS, both clocks at 5 ns
+``hga_tile_shift_fast.sdc``    Scan shift constraints for FF
+=============================  ==============================================================
+
+The SPEF holds one extraction, by the kit's only set of RC rules, so it has no
+RC corner of its own. The SS and FF models and constraints were all made with
+that same SPEF. The SRAMs have typical views only, derated by 10% in the
+constraints, and every arc that passes through an SRAM is an estimate at every
+corner.
+
+The kit ships no layout for its fakeram SRAMs, only their LEF abstracts. The
+GDS therefore places the ten SRAMs as references to cells of the kit's macro
+names that hold no geometry, and DRC and LVS inside the SRAMs are not part of
+the tile's sign-off, which took them as black boxes with their LEF pins. The
+accelerator's GDS merge must supply those cells.
+
+
+Constraints
+-----------
+
+The tile's own constraints count every port budget from the mean clock
+arrival at the tile's registers, through a helper that only the sign-off
+machine has. The hand-off SDCs are written from them on the final layout, with
+every constraint in plain SDC: the clocks, their uncertainty with the 30 ps pin
+skew on the crossings, the derates, the case analysis on ``scan_en``, the reset
+exceptions, the drive and load that the tile was signed off with, and each
+port delay as a number against its clock at the clock port.
+
+That number holds the clock arrival at the register nearest the mean, which
+depends on the corner, so each mode has one file for SS and one for FF. On the
+fifth sign-off run's layout (flow commit 7323a3e) the core_clk register sees
+the clock 232.4 ps late (196.2 ps early) at SS and 137.6 ps (116.7 ps) at FF.
+The 380 ps budget of ``fill_data`` is therefore a maximum input delay of
+612.4 ps in the SS file and 517.6 ps in the FF file, and using the SS file at
+FF would take 95 ps from every port budget. The accelerator must read the file
+of the corner that it times. There is no TT file, because the tile is signed
+off at SS and FF only. The numbers change with every new layout, and
+``make views`` writes them afresh.
+
+The files keep the tile's own port environment (a BUFx4_ASAP7_75t_L driving
+every input, clocks included, and 5 fF on every output). When the accelerator
+times the tile flat it should drop those two lines for its own drivers and
+loads.
+
+
+Timing models
+-------------
 
 Each timing model is written in a session with that corner alone, and without
 a driving cell on the inputs, so the accelerator's own drivers and clock tree
 set the port slews. Each also carries the clock pin skew check described under
-*Clocks*. The SRAMs have typical views only, so every figure that
-passes through them is an estimate.
+*Clocks*.
+
+The setup and hold arcs of the models carry the tile's 5% OCV, but their
+delay arcs do not. On the fifth run's layout at SS, the clock to output of
+``res_data[0]`` is 347.7 ps in the model and 362.9 ps when the tile is timed
+flat, and its early value is 320.7 ps against 303.1 ps, so the model alone is
+15 ps optimistic for setup and 18 ps for hold at the next flop. The
+accelerator must therefore derate the tile instance's cell delays by its own
+5% OCV, as it does for its own cells (``set_timing_derate -early 0.95`` and
+``-late 1.05``, which leave cell checks alone), and must not take the tile out
+of that derate. With it, every compared arc is within 2.5 ps of the flat tile
+at SS, TT and FF.
 
 
 Pins and layers
@@ -39,8 +97,8 @@ Pins and layers
 
 Signals use M1 to M7 inside the tile. M8 and M9 carry only the supply, and the
 M9 straps (1.6 um wide, every 21.6 um) are the tile's ``VDD`` and ``VSS``
-pins. The accelerator's grid must connect to every M9 strap, and its own drop
-adds to the tile's, which is signed off at 3% per rail from those straps.
+pins. The accelerator's grid must connect to every M9 strap, as described
+under *Power and supply*.
 
 =================================  ===================  ==========================
 Ports                              Edge                 Faces
@@ -53,6 +111,12 @@ Ports                              Edge                 Faces
 Every port is registered at the pin. The stream ports have 380 ps of the core
 cycle outside the tile and the AXI4-Lite ports 1,030 ps of the cfg cycle,
 counted from the mean clock arrival at the tile's registers.
+
+The signal pins are 24 nm wide and stand on the die edge, on M5 at the south
+(327 pins) and north (258) and on M4 at the west (128). The LEF obstructs every
+metal from M1 to M9 over the whole outline, so the accelerator routes nothing
+across the tile, and only the Pad layer above M9 is open over it. The tile
+needs no routing keep-out outside its outline.
 
 
 Clocks
@@ -80,6 +144,59 @@ violation. ``make test-pin-skew`` shows the check met with ``cfg_clk`` 25 ps
 after ``core_clk`` and violated at 35 ps, in every view.
 
 
+Power and supply
+----------------
+
+The figures below come from the fifth whole sign-off run (flow commit
+7323a3e), the latest, for the bench's workload at core_clk 943 ps, at TT and
+0.7 V.
+
+========================================  ==========  ==========
+Power on the workload                     One tile    64 tiles
+========================================  ==========  ==========
+Standard cells                            30.6 mW     1.96 W
+SRAMs at the specification's figures      60.0 mW     3.84 W
+Tile, an estimate                         90.6 mW     5.80 W
+Current per rail at 0.7 V                 129 mA      8.3 A
+========================================  ==========  ==========
+
+The standard cells split into 5.4 mW of clock tree, 15.1 mW of flops and
+10.1 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
+9 mW for the weight buffer and 3 mW for the adjacency ring. The sign-off run
+added those figures to the 30.4 mW that the SRAMs' own Liberty models give, so
+its IR analysis drew 121.0 mW (172.8 mA per rail), and the currents and drops
+below are about a third higher than the estimate needs.
+
+Each rail enters the tile through its M9 straps, 17 for VDD and 18 for VSS,
+each 1.6 um wide and 106.4 um long. In the IR analysis they carry:
+
+=====  ======  ========  =======  ====================
+Rail   Straps  Total     Mean     Largest
+=====  ======  ========  =======  ====================
+VDD    17      172.8 mA  10.2 mA  17.6 mA (x = 256 um)
+VSS    18      172.8 mA  9.6 mA   19.2 mA (x = 224 um)
+=====  ======  ========  =======  ====================
+
+The straps over the middle of each half of the tile carry the most, and the
+ones at the east and west ends under 2 mA each. ``make strap-currents`` lists
+every strap.
+
+The tile's static drop from its M9 straps is 13.0 mV (1.86%) on VDD and
+10.1 mV (1.44%) on VSS. The specification allows 3% per rail (21 mV at 0.7 V)
+in all, and the accelerator's drop up to the straps adds to the tile's. The
+tile thus leaves the accelerator's grid 1.14% (8.0 mV) on VDD and 1.56%
+(10.9 mV) on VSS, and we suggest planning 8 mV for both rails. Note that the
+tile is signed off against the whole 3% at its own pins, so a new layout may
+take a larger share than this one.
+
+The analysis holds every strap at the supply along its whole length. The
+accelerator's grid must therefore feed each strap from above along its
+length, through V9 from the Pad layer or from bumps on the straps. A strap fed
+only at its two ends would drop about 52 mV at its middle with 17.6 mA,
+because M9 at the extraction rules' 0.36 ohm a square gives the strap 24 ohm
+(I R / 8). That is more than twice the whole budget.
+
+
 Resets
 ------
 
@@ -101,3 +218,51 @@ The tile has nine scan chains. Chains 0 to 7 (1,862 or 1,863 flops) are on
 chain of odd length returns its data inverted. The clock gates pass every edge
 while ``scan_en`` is high. Shift is signed off at 5 ns with 40% of the period
 outside the tile on the scan ports.
+
+
+How the views were checked
+--------------------------
+
+The views of the third and the fifth sign-off runs' layouts were read back as
+the accelerator reads them, each in a fresh session, and the run record
+*Hand-off views read back* has the tables. Each check was also seen to fail on
+its bad input (the ``test-`` target of the same name), and ``make
+handoff-checks`` runs them all in about 17 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Make target
+     - What is read
+     - Result
+   * - ``check-handoff-sdc``
+     - Hand-off netlist and SPEF, once with the project's SDC and once with
+       each hand-off SDC, both modes at SS and FF
+     - Worst setup and hold slack and the counts of checked endpoints equal,
+       and every endpoint's slack within 0.001 ps
+   * - ``check-timing-models``
+     - Each model in a small top, against the tile timed flat at the same
+       corner: setup and hold of ``fill_data[0]``, ``task_data[0]`` and
+       ``axil_wdata[0]``, clock to output of ``res_data[0]`` and
+       ``axil_rdata[0]``, the pin skew check
+     - Within 2.5 ps at SS, TT and FF, once the clock to output is derated by
+       the accelerator's 5% OCV (7 to 19 ps apart without it)
+   * - ``check-views``
+     - LEF with the kit's technology LEF, and the GDS
+     - Outline 379.89 x 108.54 um, 713 signal pins on their edges and layers,
+       ``VDD`` and ``VSS`` on M9 alone, M1 to M7 obstructed over the core;
+       GDS top cell ``hga_tile`` with the LEF's outline, the ten SRAM
+       references and a label on every pin
+
+Not checked:
+
+- The tile in the accelerator's own timing, with its clock tree and
+  drivers. Of the models, only the arcs above were compared, and not their
+  clock tree latency, minimum period, pulse width or power.
+- The hand-off SDCs in any timer but OpenSTA.
+- The function of the hand-off netlist. Equivalence with the RTL was proven on
+  the placed netlist.
+- The tile placed in the accelerator: DRC, LVS, and a V9 connection to the
+  straps under the LEF's M9 obstruction.
+- Any RC corner, and constraints at TT.
