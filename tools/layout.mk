@@ -105,14 +105,14 @@ test-clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 # Hand-off views: a timing model for each corner in a session of its own, then the LEF,
 # netlist, parasitics and GDS beside them
 VIEW_CORNERS := slow typical fast
-$(LAYOUT_DIR)/views/hga_tile_%.lib: $(call src,flow/views.tcl flow/view_libs.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.gds
+$(LAYOUT_DIR)/views/hga_tile_%.lib: $(call src,flow/views.tcl flow/view_libs.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(LAYOUT_DIR)/views
 	VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/views/$*.log flow/views.tcl
 
 # Hand-off constraints: each mode in plain SDC at the slow and fast corners, written by
 # OpenROAD from the project's SDC on the final layout
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(LAYOUT_DIR)/views/hga_tile_$(mode)_$(corner).sdc))
-$(LAYOUT_DIR)/views/hga_tile_%.sdc: $(call src,flow/handoff_sdc.tcl flow/view_libs.tcl $(SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+$(LAYOUT_DIR)/views/hga_tile_%.sdc: $(call src,flow/handoff_sdc.tcl flow/view_libs.tcl flow/settings.tcl $(SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(LAYOUT_DIR)/views
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) LAYOUT_DIR=$(LAYOUT_DIR) \
 	  $(OPENROAD) -log $(LAYOUT_DIR)/views/handoff_$*.log flow/handoff_sdc.tcl > /dev/null
