@@ -48,8 +48,8 @@ Constraints
 -----------
 
 The tile's own constraints count every port budget from the mean clock
-arrival at the tile's registers, through a helper that only the sign-off
-machine has. The hand-off SDCs are written from them on the final layout, with
+arrival at the tile's registers, through procedures that the sign-off command
+installs and other machines lack. The hand-off SDCs are written from them on the final layout, with
 every constraint in plain SDC: the clocks, their uncertainty with the 30 ps pin
 skew on the crossings, the derates, the case analysis on ``scan_en``, the reset
 exceptions, the drive and load that the tile was signed off with, and each

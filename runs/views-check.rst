@@ -14,10 +14,10 @@ check ran in fresh sessions.
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``shift.sdc`` source the sign-off command's own helper and take
-every port delay against the clock pin of a register that ``at_mean_arrival`` picks near the
-mean arrival. The views copied the two files as they were, so no machine without the helper
-could read them. ``flow/handoff_sdc.tcl`` now reads the project's SDC on the final layout,
+``constraints/func.sdc`` and ``shift.sdc`` source the sign-off command's own SDC procedures
+and take every port delay against the clock pin of a register that ``at_mean_arrival`` picks
+near the mean arrival. The views copied the two files as they were, so no machine without the
+sign-off command could read them. ``flow/handoff_sdc.tcl`` now reads the project's SDC on the final layout,
 writes it out with ``write_sdc``, and turns each delay into a number against the clock at its
 port. OpenSTA adds the register's late clock arrival to a ``-max`` delay and its early arrival
 to a ``-min`` delay (read from its own path reports), so an input delay grows by that arrival
