@@ -709,7 +709,7 @@ because no pin or macro draws cells there (runs/placement-centre.rst).
 ===============================  ===================  ====
 Ports                            Edge                 Pins
 ===============================  ===================  ====
-fill_*, task_*, core_clk         South, centre third  326
+fill_*, task_*, core_clk         South, centre third  327
 res_*                            North, centre third  258
 axil_*, cfg_clk, resets, scan_*  West                 128
 ===============================  ===================  ====

@@ -37,8 +37,8 @@ def main():
     layout.read(def_file, options)
     top = layout.top_cell()
 
-    # Masters without a drawn layout keep their LEF abstract. Only the SRAMs
-    # may stay so, as black boxes.
+    # Masters without a drawn layout become empty cells of their name. Only the
+    # SRAMs, which the kit ships without a layout, may stay so, as black boxes.
     masters = set()
     for lef in lefs:
         with open(lef) as stream:
