@@ -2,7 +2,8 @@
 #
 #   make            synthesis, layout to GDS and the hand-off views
 #   make ci         the checks that CI runs on every landing
-#   make signoff    a clean rebuild to GDS, the whole sign-off run and the project's own checks
+#   make signoff    a clean rebuild to GDS, the project's own checks with the views' read-back,
+#                   and the whole sign-off run
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -132,7 +133,7 @@ signoff-clean:
 	rm -rf build/synth build/layout build/signoff
 signoff: signoff-clean
 	$(MAKE) all
-	$(MAKE) own-checks test-own-checks clock-report test-clock-report CHECK_DEF=$(LAYOUT_DIR)/final.def
+	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.

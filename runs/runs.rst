@@ -188,3 +188,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 11,338, 71,542 placed cells
      - hold-buffers.rst
+   * - hand-off views read back
+     - c6b4ca3 (flow ef811ae and 7323a3e)
+     - views and their read-back checks
+     - +32.8 (hand-off SPEF)
+     - -
+     - +13.3 (FF)
+     - -
+     - -
+     - -
+     - views-check.rst

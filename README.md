@@ -45,7 +45,8 @@ bench and at 32 lanes by `make bench32` on the same RTL.
 | size | about 52,000 placed cells | 62,916 synthesized; 71,542 placed, of them 4,719 hold buffers, 3,366 repair and 830 clock tree buffers (4,765 taps apart) | sign-off 5, `make cell-classes` |
 | full scan, gating in every unit | nine chains | 8 x 1,862 to 1,863 flops on core_clk, 263 on cfg_clk; shift simulation passes | own check on the final layout |
 | DRC, LVS | no class of error beyond a stock block | pass | sign-off 5 |
-| power on the workload | estimate | 121.0 mW, 90.4 mW of it the SRAM estimates | sign-off 5 |
+| power on the workload | estimate | 90.6 mW with the SRAMs at the specification's figures; the sign-off run adds those figures to the SRAMs' own Liberty power and reads 121.0 mW | sign-off 5, doc/integration.rst |
+| hand-off views | read as chip integration reads them | SDCs equal to the project's at every endpoint; models within 2.5 ps of the flat tile under the accelerator's 5% OCV; LEF and GDS pass | runs/views-check.rst |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | sign-off 5 |
 
 ## Closed and open
@@ -55,8 +56,8 @@ for both modes; synthesis, floorplan, power grid, scan, placement, clock trees, 
 GDS and the hand-off views, whose timing models carry a clock pin skew check; equivalence of
 the synthesized and the placed netlist with the RTL; the project's own checks (scan shift
 through every chain, four-state outputs after each reset, SLVT share, skew at the port
-registers, floorplan and placed-design checks, the views' pin skew check), each seen to fail
-on a bad input. RTL was frozen at commit 1f15704 with the outline. One change followed, with
+registers, floorplan and placed-design checks, the views' pin skew check, the read-back of
+the hand-off SDCs, timing models, LEF and GDS), each seen to fail on a bad input. RTL was frozen at commit 1f15704 with the outline. One change followed, with
 its failing test: the restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
 
 The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
@@ -75,7 +76,13 @@ Open or noted:
   them a minimum input delay of zero, and about 1,450 on paths between registers behind
   different clock gates (runs/hold-buffers.rst).
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
-  requirements' power estimates, so they are estimates.
+  requirements' power estimates, so they are estimates. The sign-off power and drop count
+  each SRAM at its Liberty power plus the specification's figure, so they are about a third
+  above what the estimate needs.
+- The timing models' delay arcs carry no OCV, while their setup and hold arcs do: the
+  accelerator must keep the tile instance under its own 5% derate (doc/integration.rst).
+- The SRAM cells in the GDS are empty, since the kit ships no SRAM layout; the accelerator's
+  GDS merge must supply them, and DRC and LVS inside them are outside this block's sign-off.
 - Three mutants survive the sign-off run (27 of 30 caught over all modules, 20 of 20 in
   control logic): the fetcher's reset of its pending fill segments, the clock gate of the
   configuration copies during a core reset, and the request register's last flag while a
@@ -109,7 +116,9 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test |
-| `make signoff` | a clean rebuild to GDS, the project's own checks, then the whole sign-off run |
+| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, then the whole sign-off run |
+| `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS and FF, the timing models against the flat tile, the LEF and the GDS, each check with its bad input |
+| `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
 | `make bench32` | the bench at 32 lanes (workload, skewed, conflicts) with the fill monitor; `make test-bench32` checks that it fails on six planted faults, the 16-lane build and a raised rate bar |
 | `make cell-classes` | placed cells by class and hold buffers by the paths they serve |
