@@ -198,3 +198,13 @@ um. A dash means the stage did not reach that figure.
      - -
      - -
      - views-check.rst
+   * - release 1.0, clean clone of 9fdde38
+     - c6b4ca3 (flow 7323a3e)
+     - GDS, views, own checks, whole sign-off and --release, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 11,338, 71,542 placed cells
+     - release-1.0.rst

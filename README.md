@@ -12,7 +12,7 @@ the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The core cl
 ![Floorplan of hga_tile: standard cells by unit, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
 The picture is the final layout without its routing, drawn by `make floorplan-picture`
-(flow/floorplan_picture.py) from the final DEF of the fifth whole sign-off run.
+(flow/floorplan_picture.py) from the final DEF of the release layout.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -22,32 +22,33 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-Figures come from the fifth whole sign-off run, on RTL of commit c6b4ca3 and the layout of
-flow commit 7323a3e, recorded in [runs/signoff.csv](runs/signoff.csv) and
-[runs/hold-buffers.rst](runs/hold-buffers.rst), unless the run named says otherwise.
+Figures come from the release 1.0 run, `make signoff` in a clean clone of commit 9fdde38
+(RTL of commit c6b4ca3, layout flow of commit 7323a3e), recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst); they equal the fifth whole sign-off run's in
+[runs/signoff.csv](runs/signoff.csv), unless the run named says otherwise.
 Throughput and latency are measured by the bench's workload run, at 16 lanes in the sign-off
 bench and at 32 lanes by `make bench32` on the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps (func); shift +2.61 ns | sign-off 5 |
-| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps worst (FF), +23.8 ps at SS | sign-off 5 |
-| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk; 30 ps of pin skew added on the crossings, all met | sign-off 5 |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass; port skew 17.6 ps | sign-off 5 |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | sign-off 5 |
-| modes | functional and scan shift at 5 ns | both timed at the slow and fast corners | sign-off 5 |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2, the specification's goal), 3.50; 48.0% after routing | runs/rtl-freeze.rst, sign-off 5 |
-| layers | signals M1 to M7, power M8 and M9 | routing passes; M9 straps are the supply pins | sign-off 5 |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | sign-off 5 |
+| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps (func); shift +2.61 ns | release |
+| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps worst (FF), +23.8 ps at SS | release |
+| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk; 30 ps of pin skew added on the crossings, all met | release |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass; port skew 17.6 ps | release |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | release |
+| modes | functional and scan shift at 5 ns | both timed at the slow and fast corners | release |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2, the specification's goal), 3.50; 48.0% after routing | runs/rtl-freeze.rst, release |
+| layers | signals M1 to M7, power M8 and M9 | routing passes; M9 straps are the supply pins | release |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | release |
 | SLVT share | at most 28% of cells | 7.2% of 71,542 | own check on the final layout |
 | throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4579 at 16 lanes (0.916 scaled) | bench32 and bench, test=workload |
 | gather latency, request to MAC operand | at most 5 cycles | 4 at 16 and at 32 lanes | bench and bench32, test=workload |
-| size | about 52,000 placed cells | 62,916 synthesized; 71,542 placed, of them 4,719 hold buffers, 3,366 repair and 830 clock tree buffers (4,765 taps apart) | sign-off 5, `make cell-classes` |
+| size | about 52,000 placed cells | 62,916 synthesized; 71,542 placed, of them 4,719 hold buffers, 3,366 repair and 830 clock tree buffers (4,765 taps apart) | release, `make cell-classes` |
 | full scan, gating in every unit | nine chains | 8 x 1,862 to 1,863 flops on core_clk, 263 on cfg_clk; shift simulation passes | own check on the final layout |
-| DRC, LVS | no class of error beyond a stock block | pass | sign-off 5 |
-| power on the workload | estimate | 90.6 mW with the SRAMs at the specification's figures; the sign-off run adds those figures to the SRAMs' own Liberty power and reads 121.0 mW | sign-off 5, doc/integration.rst |
+| DRC, LVS | no class of error beyond a stock block | pass | release |
+| power on the workload | estimate | 90.6 mW with the SRAMs at the specification's figures; the sign-off run adds those figures to the SRAMs' own Liberty power and reads 121.0 mW | release, doc/integration.rst |
 | hand-off views | read as chip integration reads them | SDCs equal to the project's at every endpoint; models within 2.5 ps of the flat tile under the accelerator's 5% OCV; LEF and GDS pass | runs/views-check.rst |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | sign-off 5 |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | release |
 
 ## Closed and open
 
@@ -104,6 +105,22 @@ Open or noted:
   (runs/placement-centre.rst).
 - The ECO stage ran as a no-op, since nothing failed after routing.
 
+
+## Release 1.0
+
+Release 1.0 is commit 9fdde38 (tag v1.0 where the repository keeps tags). From a clean clone
+of it, with an empty HOME and an empty build folder, `make signoff` rebuilt synthesis, the
+layout to GDS and the hand-off views, passed the project's own checks and the views'
+read-back, and ended in SIGNOFF PASS with every recorded figure equal, in 52 minutes
+(runs/release-1.0.rst). `signoff run signoff/hga_tile.toml --release` on the same build
+then gave SIGNOFF PASS as well, with no open item.
+
+Signed off: the tile at core_clk 943 ps and cfg_clk 1,886 ps in the functional and scan
+shift modes, at SS and FF, in the frozen outline, with DRC, LVS, IR drop, clock and port
+checks, bench, coverage, mutants, equivalence and gate-level simulation. What stays open is
+listed above. The views are those of `make views` on the release layout, in
+`build/layout/views/`: GDS, LEF, Liberty at SS, TT and FF, the final netlist and SPEF, and
+hand-off SDCs for each mode at SS and FF, read back as doc/integration.rst describes.
 
 ## Building
 
