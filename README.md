@@ -58,8 +58,9 @@ GDS and the hand-off views, whose timing models carry a clock pin skew check; eq
 the synthesized and the placed netlist with the RTL; the project's own checks (scan shift
 through every chain, four-state outputs after each reset, SLVT share, skew at the port
 registers, floorplan and placed-design checks, the views' pin skew check, the read-back of
-the hand-off SDCs, timing models, LEF and GDS), each seen to fail on a bad input. RTL was frozen at commit 1f15704 with the outline. One change followed, with
-its failing test: the restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
+the hand-off SDCs, timing models, LEF and GDS), each seen to fail on a bad input. RTL was
+frozen at commit 1f15704 with the outline. One change followed, with its failing test: the
+restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
 
 The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
 limits, which now include the frozen outline (runs/fourth-signoff.rst), and the project's own
