@@ -79,10 +79,12 @@ module hga_fetch
   // With 16 lanes the MAC takes a weight row every other cycle
   localparam int WEIGHT_STEP = (LANES == 16) ? 2 : 1;
 
-  // Request spacing, in cycles between fires. The last stage of the MAC delay line also
-  // carries the weight rows, so a PROJ_ROW waits until the previous neighbor row has left
-  // it, and nothing follows a PROJ_ROW until its 32 weight rows have passed.
-  localparam int END_GAP = 8;
+  // Request spacing, in cycles between fires. Run ends are a drain apart, which is 256/LANES
+  // cycles in the fusion unit. The last stage of the MAC delay line also carries the weight
+  // rows, so a PROJ_ROW waits until the previous neighbor row has left it, and nothing follows
+  // a PROJ_ROW until its 32 weight rows have passed.
+  localparam int END_GAP = 256 / LANES;
+  localparam int END_WAIT_BITS = $clog2(END_GAP);
   localparam int PROJ_ROW_GAP = 32 * WEIGHT_STEP;
   localparam int PROJ_AFTER_GAP = PROJ_ROW_GAP + END_GAP;
   localparam int PROJ_GAP_MIN = ATTN_LATENCY + 4;
@@ -567,7 +569,7 @@ module hga_fetch
   logic       next_end;
   logic       head_vertex_last;
   logic       head_run_last;
-  logic [2:0] end_wait;
+  logic [END_WAIT_BITS-1:0] end_wait;
   logic [6:0] proj_wait;
   logic [3:0] any_wait;
   logic [1:0] credits;
@@ -662,9 +664,9 @@ module hga_fetch
       any_wait <= '0;
     end else begin
       if (rq_fire && rq_is_end) begin
-        end_wait <= 3'(END_GAP - 2);
+        end_wait <= END_WAIT_BITS'(END_GAP - 2);
       end else if (end_wait != '0) begin
-        end_wait <= end_wait - 3'd1;
+        end_wait <= end_wait - 1'b1;
       end
       if (rq_fire && rq_is_proj) begin
         proj_wait <= 7'(PROJ_AFTER_GAP - 2);

@@ -1,12 +1,15 @@
-// Fusion accumulator. At every run end it drains the MAC shadow four lanes a cycle, converting
-// each INT32 sum to FP32, multiplying it by the run's factor c = beta / S * 2^-11 and adding it
-// into the FP32 vertex sum of its lane. The factor comes from the run's exact weight sum and a
-// 64-entry reciprocal table while the drain converts its first lanes. The last run of a vertex is
-// requantized straight into the result assembly row, which also takes projection rows and the
-// zero rows of empty vertices, and the full row then moves to the result output register.
+// Fusion accumulator. At every run end it drains the MAC shadow LANES/8 accumulators a cycle,
+// converting each INT32 sum to FP32, multiplying it by the run's factor c = beta / S * 2^-11 and
+// adding it into the FP32 vertex sum of that accumulator. The factor comes from the run's exact
+// weight sum and a 64-entry reciprocal table while the drain converts its first group. The last
+// run of a vertex is requantized straight into the result assembly row, which also takes
+// projection rows and the zero rows of empty vertices, and the full row then moves to the result
+// output register.
 module hga_fuse
   import hga_pkg::*;
-(
+#(
+  parameter int LANES = 32
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          arm_n,
@@ -39,6 +42,13 @@ module hga_fuse
   assign unused_end_rel = ^end_rel;
 
   localparam logic [31:0] FP_NAN = 32'h7fc0_0000;
+
+  // Drain width and length. The fetcher spaces run ends GROUPS cycles apart (END_GAP), so
+  // the two must change together.
+  localparam int DRAIN_LANES = LANES / 8;
+  localparam int GROUPS = 32 / DRAIN_LANES;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
   // round(2^24 / (1 + (i + 0.5) / 64)), i = 0..63
   function automatic logic [23:0] reciprocal(input logic [5:0] i);
@@ -377,35 +387,36 @@ module hga_fuse
   end
 
   // ---------------------------------------------------------------------------
-  // Drain sequencing, lanes 4c..4c+3 in cycle c
+  // Drain sequencing, one group of DRAIN_LANES accumulators a cycle
 
   typedef struct packed {
     logic       valid;
-    logic [2:0] group;
+    logic [GROUP_BITS-1:0] group;
     logic [1:0] kind;
     logic       last;
     logic       first;
   } drain_tag_t;
 
   localparam int STAGES = 9;
+  localparam int TAG_BITS = $bits(drain_tag_t) - 1;
 
   drain_tag_t tag [1:STAGES];
   drain_tag_t tag_in;
-  logic [2:0] group;
+  logic [GROUP_BITS-1:0] group;
   logic [1:0] run_kind;
   logic run_last;
   logic run_first;
   logic vertex_start;
   logic draining;
 
-  assign draining = end_valid || group != 3'd0;
+  assign draining = end_valid || group != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group <= 3'd0;
+      group <= '0;
       vertex_start <= 1'b1;
     end else begin
-      group <= draining ? group + 3'd1 : 3'd0;
+      group <= draining ? group + 1'b1 : '0;
       if (end_valid && end_kind == END_REL) begin
         vertex_start <= end_last;
       end
@@ -448,9 +459,9 @@ module hga_fuse
   end
 
   always_ff @(posedge clk) begin
-    tag[1][6:0] <= tag_in[6:0];
+    tag[1][TAG_BITS-1:0] <= tag_in[TAG_BITS-1:0];
     for (int k = 2; k <= STAGES; k++) begin
-      tag[k][6:0] <= tag[k-1][6:0];
+      tag[k][TAG_BITS-1:0] <= tag[k-1][TAG_BITS-1:0];
     end
   end
 
@@ -460,28 +471,28 @@ module hga_fuse
   logic [31:0] factor_hold;
 
   always_ff @(posedge clk) begin
-    if (tag[2].valid && tag[2].group == 3'd0) begin
+    if (tag[2].valid && tag[2].group == '0) begin
       factor_hold <= factor;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Four drain lanes
+  // Drain lanes
 
-  logic [31:0] vertex_sum [8][4];
-  logic [7:0] result_byte [4];
-  logic [7:0] proj_byte [4];
+  logic [31:0] vertex_sum [GROUPS][DRAIN_LANES];
+  logic [7:0] result_byte [DRAIN_LANES];
+  logic [7:0] proj_byte [DRAIN_LANES];
 
   // Stage 1: shadow read
-  logic [31:0] drain_int [4];
+  logic [31:0] drain_int [DRAIN_LANES];
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      drain_int[l] <= shadow[128*group + 32*l +: 32];
+    for (int l = 0; l < DRAIN_LANES; l++) begin
+      drain_int[l] <= shadow[32*DRAIN_LANES*group + 32*l +: 32];
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_drain
+  for (genvar l = 0; l < DRAIN_LANES; l++) begin : g_drain
     // Stage 2: magnitude and leading zeros
     logic        int_sign;
     logic [31:0] int_mag;
@@ -611,18 +622,18 @@ module hga_fuse
     end
   end
 
-  // Vertex sums, one clock gate for each group of four lanes
-  for (genvar g = 0; g < 8; g++) begin : g_vertex_sum
+  // Vertex sums, one clock gate for each group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_vertex_sum
     logic sum_clk;
 
     hga_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tag[8].valid && tag[8].kind == END_REL && !tag[8].last && tag[8].group == 3'(g)),
+      .enable      (tag[8].valid && tag[8].kind == END_REL && !tag[8].last && tag[8].group == GROUP_BITS'(g)),
       .test_enable (scan_en),
       .gclk        (sum_clk)
     );
 
-    for (genvar l = 0; l < 4; l++) begin : g_lane
+    for (genvar l = 0; l < DRAIN_LANES; l++) begin : g_lane
       logic [31:0] value;
 
       always_ff @(posedge sum_clk) begin
@@ -637,8 +648,8 @@ module hga_fuse
   // Result assembly row and output register
 
   logic        row_write;
-  logic [2:0]  row_group;
-  logic [31:0] row_bytes;
+  logic [GROUP_BITS-1:0] row_group;
+  logic [8*DRAIN_LANES-1:0] row_bytes;
   logic [255:0] row;
   logic        row_full;
   logic        row_move;
@@ -655,15 +666,14 @@ module hga_fuse
   assign row_write = proj_write || late_write;
 
   always_comb begin
-    if (proj_write) begin
-      row_group = tag[3].group;
-      row_bytes = {proj_byte[3], proj_byte[2], proj_byte[1], proj_byte[0]};
-    end else begin
-      row_group = tag[STAGES].group;
-      if (tag[STAGES].kind == END_EMPTY) begin
-        row_bytes = 32'd0;
+    row_group = proj_write ? tag[3].group : tag[STAGES].group;
+    for (int l = 0; l < DRAIN_LANES; l++) begin
+      if (proj_write) begin
+        row_bytes[8*l +: 8] = proj_byte[l];
+      end else if (tag[STAGES].kind == END_EMPTY) begin
+        row_bytes[8*l +: 8] = 8'd0;
       end else begin
-        row_bytes = {result_byte[3], result_byte[2], result_byte[1], result_byte[0]};
+        row_bytes[8*l +: 8] = result_byte[l];
       end
     end
   end
@@ -676,9 +686,9 @@ module hga_fuse
   );
 
   always_ff @(posedge row_clk) begin
-    for (int g = 0; g < 8; g++) begin
-      if (row_group == 3'(g)) begin
-        row[32*g +: 32] <= row_bytes;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (row_group == GROUP_BITS'(g)) begin
+        row[8*DRAIN_LANES*g +: 8*DRAIN_LANES] <= row_bytes;
       end
     end
   end
@@ -690,12 +700,12 @@ module hga_fuse
       row_full <= 1'b0;
       task_done <= 1'b0;
     end else begin
-      if (row_write && row_group == 3'd7) begin
+      if (row_write && row_group == LAST_GROUP) begin
         row_full <= 1'b1;
       end else if (row_move) begin
         row_full <= 1'b0;
       end
-      task_done <= row_write && row_group == 3'd7 && (proj_write ? tag[3].last : tag[STAGES].last);
+      task_done <= row_write && row_group == LAST_GROUP && (proj_write ? tag[3].last : tag[STAGES].last);
     end
   end
 

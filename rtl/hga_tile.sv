@@ -393,7 +393,9 @@ module hga_tile #(
   );
 
   // Fusion accumulator
-  hga_fuse u_fuse (
+  hga_fuse #(
+    .LANES (LANES)
+  ) u_fuse (
     .clk        (core_clk),
     .rst_n      (core_sync_rst_n),
     .arm_n      (core_arm_n),
