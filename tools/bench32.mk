@@ -5,7 +5,7 @@ SCAN_DIR ?= build/scan
 SRAM_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 
 BENCH32_DIR := build/bench32
-BENCH32_TESTS := workload skewed conflicts
+BENCH32_TESTS := workload skewed conflicts shadow project stalls edges reset_core
 BENCH32_PERIOD_NS := 0.943
 BENCH32_BENCH := tb/hga_tile_tb.sv tests/bench32/fill_monitor.sv tests/bench32/lanes32.sv
 
@@ -47,8 +47,9 @@ bench32: $(BENCH32_INPUTS)
 	fi; \
 	exit $$failed
 
-# Bad inputs: six planted faults in a copy of the RTL, each caught with its own message, the
-# conflicts case on the 16-lane build, and the workload rate against a bar above its figure
+# Bad inputs: six planted faults in a copy of the RTL, each caught with its own message, run
+# ends half a drain apart caught by the shadow case, the conflicts case on the 16-lane build,
+# and the workload rate against a bar above its figure
 BENCH32_RATE_TEST_BAR ?= 0.99
 BENCH32_FAULTS := aging_rule_off:not.written.17.cycles,CONFLICTS.stayed.0,never.held.a.request \
   aging_too_early:held.with.no.segment conflicts_miscount:held.cycles.seen \
@@ -67,6 +68,13 @@ test-bench32: bench32
 	    grep -m 1 -E "$$message" $$copy.log || { echo "fault $$name failed without the message $$message"; exit 1; }; \
 	  done; \
 	done
+	@copy=$(BENCH32_DIR)/faults/short_drain_spacing; \
+	rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	patch -s -p1 -d $$copy < tests/faults/short_drain_spacing.patch || exit 1; \
+	if $(call BENCH32_SIM,$$copy/rtl,shadow) > $$copy.log 2>&1 && $(call BENCH32_PASSED,$$copy.log); then \
+	  echo "bench32 shadow case passed with run ends half a drain apart"; exit 1; \
+	fi; \
+	grep -m 1 -E "row [0-9]+ expected" $$copy.log
 	@if $(SIM) --timescale 1ns/1ps rtl/hga_pkg.sv $$(ls rtl/*.sv | grep -v /hga_pkg.sv) $(SRAM_MODELS) \
 	    -v $(SCAN_DIR)/cells.v tb/hga_tile_tb.sv tests/bench32/fill_monitor.sv --top hga_tile_tb --top hga_fill_monitor \
 	    +test=conflicts +period_ns=$(BENCH32_PERIOD_NS) > $(BENCH32_DIR)/conflicts_16_lanes.log 2>&1 \
@@ -77,4 +85,4 @@ test-bench32: bench32
 	@if $(call BENCH32_RATE_MET,$(BENCH32_DIR)/workload.log,$(BENCH32_RATE_TEST_BAR)); then \
 	  echo "workload rate passed a bar of $(BENCH32_RATE_TEST_BAR)"; exit 1; \
 	fi
-	@echo "bench32 fails on all eight bad inputs"
+	@echo "bench32 fails on all nine bad inputs"
