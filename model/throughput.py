@@ -13,16 +13,19 @@ import gen_cases  # noqa: E402
 import hga_model as model  # noqa: E402
 
 # Pipeline figures
-RUN_END_SPACING = 8
-PROJECT_SPACING = 32
 AGING_LIMIT = 16
 RESULT_CREDITS = 2
 TASK_QUEUE = 8
 ENTRY_BUFFER = 6
-# Cycles from a task's last request to its row leaving the output register (4 gather,
-# about 8 attention, 2 accumulate and shadow, 8 drain and 4 to the output register)
-RESULT_LATENCY = 26
 ADJ_WORDS_PER_ROW = 8
+
+# Result credit loop, from the fire of a task's last request to the first fire that can use
+# the credit its row returns, without the drain's 256/LANES cycles: the run end (17 cycles at
+# 16 lanes, 16 at 32), 9 drain stages and 4 cycles to the output register and back.
+RESULT_LATENCY = {16: 30, 32: 29}
+# A projection row's run end follows its weight rows by 8 cycles, and its bytes are written
+# from the drain's third stage
+PROJECT_RESULT_LATENCY = 15
 
 
 class Task:
@@ -76,6 +79,10 @@ class Pipeline:
         self.segment_rows = segment_rows
         self.issued = []
         self.lanes = lanes
+        self.drain = 256 // lanes
+        self.project_spacing = 32 * (2 if lanes == 16 else 1)
+        self.result_latency = RESULT_LATENCY[lanes] + self.drain
+        self.project_latency = PROJECT_RESULT_LATENCY + self.project_spacing + self.drain
         self.fill_rate = fill_rate
         self.rng = random.Random(seed)
         self.cycle = 0
@@ -98,9 +105,9 @@ class Pipeline:
         self.current = None
         self.credits = RESULT_CREDITS
         self.credit_returns = []
-        self.last_end = -RUN_END_SPACING
+        self.last_end = -self.drain
         self.last_row_request = -2
-        self.last_project = -PROJECT_SPACING
+        self.last_project = -self.project_spacing
 
         # Figures
         self.neighbors = 0
@@ -173,12 +180,12 @@ class Pipeline:
         if task is None:
             return None
         if task.opcode == model.PROJECT:
-            if self.cycle < max(self.last_project + PROJECT_SPACING, self.last_end + RUN_END_SPACING):
+            if self.cycle < max(self.last_project + self.project_spacing, self.last_end + self.drain):
                 return None
             row = task.half * 256 + task.first + task.position
             return ("proj", row, True, task.position == task.count - 1, True)
         if task.count == 0:
-            if self.cycle < self.last_end + RUN_END_SPACING:
+            if self.cycle < self.last_end + self.drain:
                 return None
             return ("empty", None, True, True, True)
         if self.cycle < self.last_row_request + (2 if self.lanes == 16 else 1):
@@ -192,7 +199,7 @@ class Pipeline:
         if not last and len(self.entry_buffer) < 2:
             return None
         run_end = last or self.entry_buffer[1][1] != self.entry_buffer[0][1]
-        if run_end and self.cycle < self.last_end + RUN_END_SPACING:
+        if run_end and self.cycle < self.last_end + self.drain:
             return None
         row = task.half * 256 + self.entry_buffer[0][0]
         return ("neighbor", row, run_end, last, False)
@@ -284,12 +291,11 @@ class Pipeline:
             self.last_end = now
             self.last_project = now
             task.position += 1
-            delay = PROJECT_SPACING + RESULT_LATENCY
-            self.credit_returns.append((now + delay, task if last else None))
+            self.credit_returns.append((now + self.project_latency, task if last else None))
         if last:
             task.read_done = True
             if kind != "proj":
-                self.credit_returns.append((now + RESULT_LATENCY, task))
+                self.credit_returns.append((now + self.result_latency, task))
             self.current = None
 
     def return_credits(self):
@@ -375,8 +381,8 @@ def main():
     gen_cases.phased_traffic(workload, phases)
     mixes.append(("workload case", workload))
 
-    print("fill rate %.2f, segment buffer of %d rows, result latency %d cycles"
-          % (arguments.fill_rate, arguments.segment_rows, RESULT_LATENCY))
+    print("fill rate %.2f, segment buffer of %d rows, result credit loop %d cycles at 16 lanes, %d at 32"
+          % (arguments.fill_rate, arguments.segment_rows, RESULT_LATENCY[16] + 16, RESULT_LATENCY[32] + 8))
     print("%-16s %5s %9s %8s %10s %10s %9s"
           % ("mix", "lanes", "neighbors", "cycles", "gather", "busy", "conflicts"))
     for name, case in mixes:
