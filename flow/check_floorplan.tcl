@@ -38,14 +38,25 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# Frozen outline
+# The core was sized at RTL freeze to whole rows and sites at 46% and is
+# frozen since, so it must match exactly.
+set core_rows [expr {round([um [$core dy]] / $row_height)}]
+set core_sites [expr {round([um [$core dx]] / $site_width)}]
+judge outline [expr {$core_rows == $frozen_core_rows && $core_sites == $frozen_core_sites}] \
+  [format "core %d rows of %d sites (frozen %d of %d), die %.3f x %.3f um" \
+    $core_rows $core_sites $frozen_core_rows $frozen_core_sites $die_width $die_height]
 
 # Utilization
 # Counted as (cell + tap + macro area) / core area, without the cells that
 # placement adds (SOURCE TIMING: port and repair buffers, tie cells). The
-# floorplan sizes the core to whole rows and sites, which moves the figure by
-# under a quarter of a point, and placement resizes a few netlist cells, so
-# 46% +/- 0.5 holds. A netlist that outgrows the frozen outline by more than
-# about 1% fails here.
+# frozen core was sized to 46%, so a netlist may fill it less after an area
+# recovery but not more than 46.5%. A netlist that outgrows the frozen
+# outline fails here.
 set netlist_area 0.0
 set added_area 0.0
 set macros {}
@@ -70,9 +81,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $netlist_area / $core_area}]
 set placed_utilization [expr {100.0 * ($netlist_area + $added_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
-judge utilization [expr {abs($utilization - $target) <= 0.5}] \
-  [format "%.2f%% before placement growth, target %.1f%% +/- 0.5 (%.2f%% as placed)" \
-    $utilization $target $placed_utilization]
+judge utilization [expr {$utilization <= $target + 0.5}] \
+  [format "%.2f%% before placement growth, frozen at %.1f%%, at most %.1f%% (%.2f%% as placed)" \
+    $utilization $target [expr {$target + 0.5}] $placed_utilization]
 
 # Aspect ratio of the die
 set aspect [expr {$die_width / $die_height}]

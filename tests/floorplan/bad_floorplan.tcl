@@ -23,9 +23,25 @@ write_def $bad_dir/macro_flipped.def
 $bank setOrient $upright
 $bank setPlacementStatus FIRM
 
+# One row more on top of the frozen core
+set rows [$block getRows]
+set top_row [lindex $rows 0]
+foreach row $rows {
+  if {[lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+    set top_row $row
+  }
+}
+set site [$top_row getSite]
+lassign [$top_row getOrigin] row_x row_y
+set extra_row [odb::dbRow_create $block extra_row $site $row_x [expr {$row_y + [$site getHeight]}] \
+  [expr {[$top_row getOrient] eq "R0" ? "MX" : "R0"}] HORIZONTAL [$top_row getSiteCount] [$site getWidth]]
+write_def $bad_dir/outline_grown.def
+odb::dbRow_destroy $extra_row
+
 # One fill input moved from the south centre to the north edge
 set die [$block getDieArea]
 set x [expr {double([$die xMin] + [$die dx] / 2) / [$block getDbUnitsPerMicron]}]
 set y [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
 place_pin -pin_name {fill_data[0]} -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
 write_def $bad_dir/pin_moved.def
+
