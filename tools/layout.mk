@@ -36,10 +36,10 @@ layout-picture: $(LAYOUT_DIR)/layout.png
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a flipped macro and on a moved pin
+# The check must fail on a flipped macro, a moved pin and a grown core
 test-check-floorplan: $(LAYOUT_DIR)/placed.def
 	$(LAYOUT_ENV) $(OPENROAD) tests/floorplan/bad_floorplan.tcl
-	for bad in macro_flipped pin_moved; do \
+	for bad in macro_flipped pin_moved outline_grown; do \
 	  if DEF=$(LAYOUT_DIR)/bad/$$bad.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl; then \
 	    echo "floorplan check passed $$bad.def"; exit 1; \
 	  fi; \
