@@ -3,7 +3,7 @@
 #   make            synthesis, layout to GDS and the hand-off views
 #   make ci         the checks that CI runs on every landing
 #   make signoff    a clean rebuild to GDS, the project's own checks with the views' read-back,
-#                   and the whole sign-off run
+#                   the whole sign-off run, and the hand-off SPEF against the sign-off's own
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -135,6 +135,7 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)
+	$(MAKE) check-parasitics test-check-parasitics
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.
@@ -189,6 +190,51 @@ test-check-handoff-sdc:
 	fi
 	cat $(VIEWS_CHECK_DIR)/bad_func_slow.txt
 	grep -q "endpoints differ, first res_data\[0\]" $(VIEWS_CHECK_DIR)/bad_func_slow.txt
+
+# Parasitics
+# The hand-off SPEF against the sign-off's own extraction of the same layout: each net's
+# capacitance and resistance, and the hand-off netlist timed with each at SS and FF in both
+# modes under the project's SDC. Every endpoint's setup and hold slack must agree within 1 ps.
+SIGNOFF_PARASITICS ?= build/signoff/hga_tile/parasitics
+PARASITICS_BOUND := 1.0
+PARASITICS_CASES := func_slow func_fast shift_slow shift_fast
+PARASITICS_DIR = $(VIEWS_CHECK_DIR)/parasitics
+PARASITICS_TIMING = SPEF=$(4) CORNER=$(2) TIMING_SDC=$(3) SUMMARY=$(PARASITICS_DIR)/$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -log $(PARASITICS_DIR)/$(1).log flow/handoff_timing.tcl > /dev/null 2>&1 \
+  && ! grep -E "^\[(WARNING|ERROR) STA-|^Error" $(PARASITICS_DIR)/$(1).log
+
+.PHONY: check-parasitics test-check-parasitics
+check-parasitics:
+	@mkdir -p $(PARASITICS_DIR)
+	@for corner in SS TT FF; do \
+	  python3 flow/compare_spef.py $(VIEWS_DIR)/hga_tile.spef $(SIGNOFF_PARASITICS)/$$corner.spef \
+	    > $(PARASITICS_DIR)/spef_$$corner.txt || { cat $(PARASITICS_DIR)/spef_$$corner.txt; exit 1; }; \
+	done; echo "hand-off SPEF, then $(SIGNOFF_PARASITICS)/SS.spef:"; cat $(PARASITICS_DIR)/spef_SS.txt
+	@failed=0; for case in $(PARASITICS_CASES); do \
+	  mode=$${case%_*}; corner=$${case#*_}; tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  $(call PARASITICS_TIMING,handoff_$$case,$$corner,constraints/$$mode.sdc,$(VIEWS_DIR)/hga_tile.spef) \
+	    || { echo "$$case: timing with the hand-off SPEF failed"; failed=1; continue; }; \
+	  $(call PARASITICS_TIMING,signoff_$$case,$$corner,constraints/$$mode.sdc,$(SIGNOFF_PARASITICS)/$$tag.spef) \
+	    || { echo "$$case: timing with the sign-off SPEF failed"; failed=1; continue; }; \
+	  python3 flow/compare_timing.py --tolerance $(PARASITICS_BOUND) $$case $(PARASITICS_DIR)/signoff_$$case.tsv \
+	    $(PARASITICS_DIR)/handoff_$$case.tsv || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a hand-off SPEF with every resistor scaled to 0.53, about what an
+# extraction without via resistance gives
+test-check-parasitics:
+	@mkdir -p $(PARASITICS_DIR)/bad
+	python3 tests/views/scale_resistance.py $(VIEWS_DIR)/hga_tile.spef 0.53 $(PARASITICS_DIR)/bad/scaled.spef
+	$(call PARASITICS_TIMING,bad/signoff_func_slow,slow,constraints/func.sdc,$(SIGNOFF_PARASITICS)/SS.spef)
+	$(call PARASITICS_TIMING,bad/scaled_func_slow,slow,constraints/func.sdc,$(PARASITICS_DIR)/bad/scaled.spef)
+	if python3 flow/compare_timing.py --tolerance $(PARASITICS_BOUND) bad_func_slow \
+	    $(PARASITICS_DIR)/bad/signoff_func_slow.tsv $(PARASITICS_DIR)/bad/scaled_func_slow.tsv \
+	    > $(PARASITICS_DIR)/bad/compare.txt; then \
+	  echo "parasitics check passed a SPEF with scaled resistance"; exit 1; \
+	fi
+	cat $(PARASITICS_DIR)/bad/compare.txt
+	grep -q "^bad_func_slow FAIL" $(PARASITICS_DIR)/bad/compare.txt
+	rm -f $(PARASITICS_DIR)/bad/scaled.spef
 
 # Timing views
 # A few port arcs of each view, read in a small top, against the block timed flat at the same

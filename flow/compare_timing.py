@@ -1,4 +1,4 @@
-"""Endpoint slacks of flow/handoff_timing.tcl, the project's constraints against a hand-off SDC."""
+"""Endpoint slacks of two runs of flow/handoff_timing.tcl: worst slacks, counts and every endpoint."""
 
 import sys
 
@@ -13,7 +13,7 @@ def read_summary(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "endpoint" and len(fields) == 4:
                 endpoints[fields[1]] = (slack(fields[2]), slack(fields[3]))
-            elif fields[0] in ("corner", "sdc") and len(fields) == 2:
+            elif fields[0] in ("corner", "sdc", "spef") and len(fields) == 2:
                 figures[fields[0]] = fields[1]
             elif fields[0] in ("worst_setup", "worst_hold") and len(fields) == 2:
                 figures[fields[0]] = float(fields[1])
@@ -40,9 +40,14 @@ def apart(first, second):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: compare_timing.py LABEL REFERENCE CANDIDATE")
-    label, reference_path, candidate_path = sys.argv[1:]
+    global TOLERANCE_PS
+    arguments = sys.argv[1:]
+    if len(arguments) == 5 and arguments[0] == "--tolerance":
+        TOLERANCE_PS = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit("usage: compare_timing.py [--tolerance PS] LABEL REFERENCE CANDIDATE")
+    label, reference_path, candidate_path = arguments
     try:
         reference, reference_ends = read_summary(reference_path)
         candidate, candidate_ends = read_summary(candidate_path)

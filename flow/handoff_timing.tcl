@@ -7,6 +7,9 @@ set timing_sdc $::env(TIMING_SDC)
 set summary_file $::env(SUMMARY)
 set netlist_file $layout_dir/views/hga_tile.v
 set spef_file $layout_dir/views/hga_tile.spef
+if {[info exists ::env(SPEF)]} {
+  set spef_file $::env(SPEF)
+}
 foreach file [list $timing_sdc $netlist_file $spef_file] {
   if {![file readable $file]} {
     error "handoff timing: $file is missing"
@@ -49,6 +52,7 @@ foreach pin [sta::endpoints] {
 set out [open $summary_file w]
 puts $out "corner\t$corner"
 puts $out "sdc\t$timing_sdc"
+puts $out "spef\t$spef_file"
 puts $out [format "worst_setup\t%.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "worst_hold\t%.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $out "setup_endpoints\t$checked(max)"
