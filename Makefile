@@ -278,7 +278,8 @@ check-views:
 	  status=$$?; grep -E "^(PASS|FAIL)|check:|Error" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
 	LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py
 
-# The checks must fail on a LEF with res_data[0] on the south edge and on a GDS without its label
+# The checks must fail on a LEF with res_data[0] on the south edge, on one with M9 obstructed
+# over the straps, and on a GDS without its label
 test-check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad
 	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/pin_moved.lef
@@ -287,6 +288,12 @@ test-check-views:
 	  echo "views check passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep "^FAIL pin_edges: .*res_data\[0\] on south" $(VIEWS_CHECK_DIR)/bad/pin_moved.log
+	python3 tests/views/obstruct_layer.py $(VIEWS_DIR)/hga_tile.lef M9 $(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef
+	if LEF=$(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) \
+	    -log $(VIEWS_CHECK_DIR)/bad/m9_obstructed.log flow/check_views.tcl > /dev/null 2>&1; then \
+	  echo "views check passed M9 obstructed over the straps"; exit 1; \
+	fi
+	grep "^FAIL m9_straps: .* straps under the M9 obstruction" $(VIEWS_CHECK_DIR)/bad/m9_obstructed.log
 	$(PYTHON_EXE) tests/views/drop_label.py $(VIEWS_DIR)/hga_tile.gds 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/label_dropped.gds
 	if GDS=$(VIEWS_CHECK_DIR)/bad/label_dropped.gds LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py \
 	    > $(VIEWS_CHECK_DIR)/bad/label_dropped.log; then \
@@ -294,9 +301,36 @@ test-check-views:
 	fi
 	grep "^FAIL pin_labels" $(VIEWS_CHECK_DIR)/bad/label_dropped.log
 
+# Supply from above
+# A small top places the tile from its LEF and feeds it from a Pad layer grid. Every M9 strap
+# of the final DEF must get a via from the grid on its pin, clear of the M9 obstruction.
+SUPPLY_TOP = LEF=$(2) WORK_DIR=$(VIEWS_CHECK_DIR)/$(1) LAYOUT_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -log $(VIEWS_CHECK_DIR)/$(1).log flow/supply_top.tcl > /dev/null 2>&1
+
+.PHONY: check-supply-top test-check-supply-top
+check-supply-top:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call SUPPLY_TOP,supply_top,$(VIEWS_DIR)/hga_tile.lef); status=$$?; \
+	  grep -E "^(PASS|FAIL)|supply top:|Error" $(VIEWS_CHECK_DIR)/supply_top.log; exit $$status
+
+# The check must fail on the LEF with M9 obstructed over the whole outline and on one without
+# the pin of one VDD strap
+test-check-supply-top:
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	python3 tests/views/obstruct_layer.py $(VIEWS_DIR)/hga_tile.lef M9 $(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef
+	if $(call SUPPLY_TOP,bad/supply_m9_obstructed,$(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef); then \
+	  echo "supply top passed M9 obstructed over the straps"; exit 1; \
+	fi
+	grep "^FAIL VDD: 0 of .* under the M9 obstruction" $(VIEWS_CHECK_DIR)/bad/supply_m9_obstructed.log
+	python3 tests/views/drop_strap.py $(VIEWS_DIR)/hga_tile.lef VDD 190 $(VIEWS_CHECK_DIR)/bad/strap_dropped.lef
+	if $(call SUPPLY_TOP,bad/supply_strap_dropped,$(VIEWS_CHECK_DIR)/bad/strap_dropped.lef); then \
+	  echo "supply top passed a strap without its pin"; exit 1; \
+	fi
+	grep "^FAIL VDD: .* without a pin in the abstract" $(VIEWS_CHECK_DIR)/bad/supply_strap_dropped.log
+
 .PHONY: handoff-checks
 handoff-checks: check-handoff-sdc test-check-handoff-sdc check-timing-models test-check-timing-models \
-  check-views test-check-views
+  check-views test-check-views check-supply-top test-check-supply-top
 
 # Current of each M9 supply strap in a sign-off run's IR analysis
 SIGNOFF_IR_DIR ?= build/signoff/hga_tile/ir

@@ -185,8 +185,8 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 
 # Obstructions
-# Over the core, each signal layer must be covered whole. The covered area is counted on the
-# grid of the rectangles' own edges.
+# Over the outline, M1 to M8 must be covered whole. The covered area is counted on the grid of
+# the rectangles' own edges.
 proc covered_area {boxes area} {
   lassign $area x0 y0 x1 y1
   set xs [list $x0 $x1]
@@ -228,18 +228,48 @@ foreach box [$master getObstructions] {
     dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set core_area [expr {wide([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+set outline [list 0 0 $width $height]
+set outline_area [expr {wide($width) * $height}]
 set open {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
-  set covered [covered_area $boxes $core]
-  if {$covered < $core_area} {
-    lappend open [format "%s %.1f%%" $layer [expr {100.0 * $covered / $core_area}]]
+  set covered [covered_area $boxes $outline]
+  if {$covered < $outline_area} {
+    lappend open [format "%s %.1f%%" $layer [expr {100.0 * $covered / $outline_area}]]
   }
 }
 judge obstructions [expr {[llength $open] == 0}] \
-  [expr {[llength $open] ? "core not covered on [join $open {, }]" \
-    : "M1 to M7 covered over the core; also obstructed: [lsort [lsearch -all -inline -not -regexp [dict keys $obstructions] {^M[1-7]$}]]"}]
+  [expr {[llength $open] ? "outline not covered on [join $open {, }]" \
+    : "M1 to M8 covered over the outline; also obstructed: [lsort [lsearch -all -inline -not -regexp [dict keys $obstructions] {^M[1-9]$}]]"}]
+
+# M9 around the straps
+# The accelerator feeds every strap from the Pad layer along its length, so no M9 obstruction
+# may lie on a strap. The rest of the outline stays obstructed on M9.
+set m9_obstructions [expr {[dict exists $obstructions M9] ? [dict get $obstructions M9] : {}}]
+set strap_boxes {}
+set covered_straps {}
+foreach name [lsort [dict keys $supplies]] {
+  foreach mpin [[dict get $supplies $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M9"} {
+        continue
+      }
+      set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend strap_boxes $strap
+      if {[covered_area $m9_obstructions $strap] > 0} {
+        lappend covered_straps [list [um [$box xMin]] $name]
+      }
+    }
+  }
+}
+set covered_straps [lsort -real -index 0 $covered_straps]
+set m9_covered [covered_area [concat $m9_obstructions $strap_boxes] $outline]
+set m9_open [expr {($outline_area - $m9_covered) / double($dbu) / $dbu}]
+judge m9_straps [expr {[llength $strap_boxes] > 0 && [llength $covered_straps] == 0 && $m9_open == 0}] \
+  [expr {[llength $covered_straps] ? "[llength $covered_straps] of [llength $strap_boxes] straps under the M9 obstruction, first [lindex $covered_straps 0 1] at x [format %.3f [lindex $covered_straps 0 0]] um" \
+    : $m9_open > 0 ? [format "M9 open over %.3f um2 beside the straps" $m9_open] \
+    : "[llength $strap_boxes] straps open on M9, the rest of the outline obstructed"}]
 
 puts "views check: $passed passed, $failed failed"
 if {$failed > 0} {

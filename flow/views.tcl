@@ -55,9 +55,82 @@ set lib_out [open $lib_file w]
 puts -nonewline $lib_out $lib_text
 close $lib_out
 
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/hga_tile.lef
-  write_verilog $views_dir/hga_tile.v
-  file copy -force $layout_dir/final.spef $views_dir/hga_tile.spef
-  file copy -force $layout_dir/final.gds $views_dir/hga_tile.gds
+# The abstract, netlist, parasitics and layout are written once, with the typical view
+if {$corner ne "typical"} {
+  exit
 }
+
+# Abstract
+# The writer obstructs every occupied layer over the whole outline, the M9 supply straps
+# included, and the accelerator must put its V9 vias on those straps. The M9 obstruction is
+# therefore replaced by rectangles that cover the outline around the straps only.
+set lef_file $views_dir/hga_tile.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set straps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {$straps eq {}} {
+  error "views: no supply pins on M9"
+}
+set straps [lsort -integer -index 0 $straps]
+
+set open_rects {}
+set left [$die xMin]
+foreach strap $straps {
+  lassign $strap x0 y0 x1 y1
+  if {$x0 < $left} {
+    error "views: M9 supply pins overlap in x at [expr {$x0 / double($dbu)}] um"
+  }
+  if {$x0 > $left} {
+    lappend open_rects [list $left [$die yMin] $x0 [$die yMax]]
+  }
+  if {$y0 > [$die yMin]} {
+    lappend open_rects [list $x0 [$die yMin] $x1 $y0]
+  }
+  if {$y1 < [$die yMax]} {
+    lappend open_rects [list $x0 $y1 $x1 [$die yMax]]
+  }
+  set left $x1
+}
+if {$left < [$die xMax]} {
+  lappend open_rects [list $left [$die yMin] [$die xMax] [$die yMax]]
+}
+
+set lef_in [open $lef_file]
+set lef_text [read $lef_in]
+close $lef_in
+set obs_start [string first "\n  OBS\n" $lef_text]
+if {$obs_start < 0
+    || ![regexp -indices -start $obs_start {\n    LAYER M9 ;\n((?:     RECT [^\n]*\n)+)} $lef_text -> m9_rects]} {
+  error "views: no M9 obstruction in $lef_file"
+}
+set m9_text ""
+foreach rect $open_rects {
+  set microns {}
+  foreach value $rect {
+    lappend microns [string trimright [string trimright [format %.4f [expr {$value / double($dbu)}]] 0] .]
+  }
+  append m9_text "     RECT  [join $microns { }] ;\n"
+}
+set lef_text [string replace $lef_text {*}$m9_rects $m9_text]
+set lef_out [open $lef_file w]
+puts -nonewline $lef_out $lef_text
+close $lef_out
+
+write_verilog $views_dir/hga_tile.v
+file copy -force $layout_dir/final.spef $views_dir/hga_tile.spef
+file copy -force $layout_dir/final.gds $views_dir/hga_tile.gds
