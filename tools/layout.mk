@@ -113,9 +113,9 @@ $(LAYOUT_DIR)/views/hga_tile_%.lib: $(call src,flow/views.tcl flow/view_libs.tcl
 	@mkdir -p $(LAYOUT_DIR)/views
 	VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/views/$*.log flow/views.tcl
 
-# Hand-off constraints: each mode in plain SDC at the slow and fast corners, written by
-# OpenROAD from the project's SDC on the final layout
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(LAYOUT_DIR)/views/hga_tile_$(mode)_$(corner).sdc))
+# Hand-off constraints: each mode in plain SDC at every corner of the timing views, written
+# by OpenROAD from the project's SDC on the final layout
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/hga_tile_$(mode)_$(corner).sdc))
 $(LAYOUT_DIR)/views/hga_tile_%.sdc: $(call src,flow/handoff_sdc.tcl flow/view_libs.tcl flow/settings.tcl $(SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(LAYOUT_DIR)/views
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) LAYOUT_DIR=$(LAYOUT_DIR) \
