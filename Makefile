@@ -157,9 +157,9 @@ VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
 
 # Constraints
 # Each mode's hand-off SDC must time the hand-off netlist and parasitics as the project's
-# constraints do, at the slow and fast corners, in fresh sessions: worst slacks and every
+# constraints do, at every corner of the views, in fresh sessions: worst slacks and every
 # endpoint within 0.5 ps, and the same count of checked endpoints.
-HANDOFF_CASES := func_slow func_fast shift_slow shift_fast
+HANDOFF_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 HANDOFF_TIMING = CORNER=$(2) TIMING_SDC=$(3) SUMMARY=$(VIEWS_CHECK_DIR)/$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR) \
   $(OPENROAD) -log $(VIEWS_CHECK_DIR)/$(1).log flow/handoff_timing.tcl > /dev/null 2>&1 \
   && ! grep -E "^\[(WARNING|ERROR) STA-|^Error" $(VIEWS_CHECK_DIR)/$(1).log
