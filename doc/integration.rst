@@ -13,29 +13,36 @@ Views
 
 ``make views`` writes the hand-off views into ``build/layout/views/``.
 
-=============================  ==============================================================
-File                           Contents
-=============================  ==============================================================
-``hga_tile.gds``               Layout, with each SRAM as a reference to an empty cell of the
-                               kit's macro name
-``hga_tile.lef``               Abstract: outline, pins, and obstructions on M1 to M9
-``hga_tile_slow.lib``          Timing model at SS, 0.63 V, 100 C
-``hga_tile_typical.lib``       Timing model at TT
-``hga_tile_fast.lib``          Timing model at FF
-``hga_tile.v``                 Final netlist, with scan chains, fill and taps
-``hga_tile.spef``              Parasitics of the final layout
-``hga_tile_func_slow.sdc``     Functional constraints for SS, core_clk 943 ps and cfg_clk
-                               1,886 ps
-``hga_tile_func_fast.sdc``     Functional constraints for FF
-``hga_tile_shift_slow.sdc``    Scan shift constraints for SS, both clocks at 5 ns
-``hga_tile_shift_fast.sdc``    Scan shift constraints for FF
-=============================  ==============================================================
+===============================  ==============================================================
+File                             Contents
+===============================  ==============================================================
+``hga_tile.gds``                 Layout, with each SRAM as a reference to an empty cell of the
+                                 kit's macro name
+``hga_tile.lef``                 Abstract: outline, pins, obstructions on M1 to M8, and on M9
+                                 around the supply straps
+``hga_tile_slow.lib``            Timing model at SS, 0.63 V, 100 C
+``hga_tile_typical.lib``         Timing model at TT
+``hga_tile_fast.lib``            Timing model at FF
+``hga_tile.v``                   Final netlist, with scan chains, fill and taps
+``hga_tile.spef``                Parasitics of the final layout
+``hga_tile_func_slow.sdc``       Functional constraints for SS, core_clk 943 ps and cfg_clk
+                                 1,886 ps
+``hga_tile_func_typical.sdc``    Functional constraints for TT
+``hga_tile_func_fast.sdc``       Functional constraints for FF
+``hga_tile_shift_slow.sdc``      Scan shift constraints for SS, both clocks at 5 ns
+``hga_tile_shift_typical.sdc``   Scan shift constraints for TT
+``hga_tile_shift_fast.sdc``      Scan shift constraints for FF
+===============================  ==============================================================
 
 The SPEF holds one extraction, by the kit's only set of RC rules, so it has no
-RC corner of its own. The SS and FF models and constraints were all made with
-that same SPEF. The SRAMs have typical views only, derated by 10% in the
-constraints, and every arc that passes through an SRAM is an estimate at every
-corner.
+RC corner of its own. The models and constraints of every corner were made
+with that same SPEF. The technology LEF gives the vias no resistance, so the
+extraction sets each cut layer to the platform's value (17.2 ohm a cut on V1
+to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), as the sign-
+off's own extraction does. On the release 1.0 layout the two SPEFs are equal
+net for net, and ``make check-parasitics`` times the tile with both. The SRAMs
+have typical views only, derated by 10% in the constraints, and every arc that
+passes through an SRAM is an estimate at every corner.
 
 The kit ships no layout for its fakeram SRAMs, only their LEF abstracts. The
 GDS therefore places the ten SRAMs as references to cells of the kit's macro
@@ -56,15 +63,16 @@ exceptions, the drive and load that the tile was signed off with, and each
 port delay as a number against its clock at the clock port.
 
 That number holds the clock arrival at the register nearest the mean, which
-depends on the corner, so each mode has one file for SS and one for FF. On the
-fifth sign-off run's layout (flow commit 7323a3e) the core_clk register sees
-the clock 232.4 ps late (196.2 ps early) at SS and 137.6 ps (116.7 ps) at FF.
-The 380 ps budget of ``fill_data`` is therefore a maximum input delay of
-612.4 ps in the SS file and 517.6 ps in the FF file, and using the SS file at
-FF would take 95 ps from every port budget. The accelerator must read the file
-of the corner that it times. There is no TT file, because the tile is signed
-off at SS and FF only. The numbers change with every new layout, and
-``make views`` writes them afresh.
+depends on the corner, so each mode has one file for each of SS, TT and FF. On
+the release 1.0 layout the core_clk register sees the clock 239.7 ps late
+(202.2 ps early) at SS, 178.8 ps (151.5 ps) at TT and 144.8 ps (123.1 ps) at
+FF. The 380 ps budget of ``fill_data`` is therefore a maximum input delay of
+619.7 ps in the SS file, 558.8 ps in the TT file and 524.8 ps in the FF file,
+and using the SS file at FF would take 95 ps from every port budget. The
+accelerator must read the file of the corner that it times. The tile is signed
+off at SS and FF only, and the TT files, with the same port budgets, serve the
+accelerator's typical timing and power. The numbers change with every new
+layout, and ``make views`` writes them afresh.
 
 The files keep the tile's own port environment (a BUFx4_ASAP7_75t_L driving
 every input, clocks included, and 5 fF on every output). When the accelerator
@@ -81,10 +89,10 @@ set the port slews. Each also carries the clock pin skew check described under
 *Clocks*.
 
 The setup and hold arcs of the models carry the tile's 5% OCV, but their
-delay arcs do not. On the fifth run's layout at SS, the clock to output of
-``res_data[0]`` is 347.7 ps in the model and 362.9 ps when the tile is timed
-flat, and its early value is 320.7 ps against 303.1 ps, so the model alone is
-15 ps optimistic for setup and 18 ps for hold at the next flop. The
+delay arcs do not. On the release 1.0 layout at SS, the clock to output of
+``res_data[0]`` is 355.1 ps in the model and 370.6 ps when the tile is timed
+flat, and its early value is 327.4 ps against 309.4 ps, so the model alone is
+16 ps optimistic for setup and 18 ps for hold at the next flop. The
 accelerator must therefore derate the tile instance's cell delays by its own
 5% OCV, as it does for its own cells (``set_timing_derate -early 0.95`` and
 ``-late 1.05``, which leave cell checks alone), and must not take the tile out
@@ -113,10 +121,12 @@ cycle outside the tile and the AXI4-Lite ports 1,030 ps of the cfg cycle,
 counted from the mean clock arrival at the tile's registers.
 
 The signal pins are 24 nm wide and stand on the die edge, on M5 at the south
-(327 pins) and north (258) and on M4 at the west (128). The LEF obstructs every
-metal from M1 to M9 over the whole outline, so the accelerator routes nothing
-across the tile, and only the Pad layer above M9 is open over it. The tile
-needs no routing keep-out outside its outline.
+(327 pins) and north (258) and on M4 at the west (128). The LEF obstructs M1 to
+M8 over the whole outline, and M9 everywhere but on the 35 supply straps, which
+are left open so that the accelerator's V9 vias can land on them along their
+whole length. The accelerator therefore routes nothing across the tile below
+the Pad layer, and on M9 it may only add its own supply metal over the straps.
+The tile needs no routing keep-out outside its outline.
 
 
 Clocks
@@ -190,11 +200,14 @@ tile is signed off against the whole 3% at its own pins, so a new layout may
 take a larger share than this one.
 
 The analysis holds every strap at the supply along its whole length. The
-accelerator's grid must therefore feed each strap from above along its
-length, through V9 from the Pad layer or from bumps on the straps. A strap fed
-only at its two ends would drop about 52 mV at its middle with 17.6 mA,
-because M9 at the extraction rules' 0.36 ohm a square gives the strap 24 ohm
-(I R / 8). That is more than twice the whole budget.
+accelerator's grid must therefore feed each strap from above along its length,
+through V9 from the Pad layer or from bumps on the straps. ``make
+check-supply-top`` shows this done from the LEF alone. A small top places the
+tile and connects Pad stripes 4 um wide, each net every 20 um, to the straps,
+and every strap of the layout gets five or six V9 vias clear of the M9
+obstruction. A strap fed only at its two ends would drop about 52 mV at its
+middle with 17.6 mA, because M9 at the extraction rules' 0.36 ohm a square
+gives the strap 24 ohm (I R / 8). That is more than twice the whole budget.
 
 
 Resets
@@ -224,10 +237,14 @@ How the views were checked
 --------------------------
 
 The views of the third and the fifth sign-off runs' layouts were read back as
-the accelerator reads them, each in a fresh session, and the run record
-*Hand-off views read back* has the tables. Each check was also seen to fail on
-its bad input (the ``test-`` target of the same name), and ``make
-handoff-checks`` runs them all in about 17 minutes.
+the accelerator reads them, each in a fresh session, and so were those of the
+release 1.0 layout once the extraction, the LEF and the TT constraints had
+been corrected. The run records *Hand-off views read back* and *Hand-off views
+1.1* have the tables. Each check was also seen to fail on its bad input (the
+``test-`` target of the same name). ``make handoff-checks`` runs all but the
+parasitics in about 15 minutes. ``make check-parasitics`` needs a sign-off
+run's extraction (``SIGNOFF_PARASITICS``, by default that of
+``build/signoff/hga_tile``), so ``make signoff`` runs it after the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -238,22 +255,41 @@ handoff-checks`` runs them all in about 17 minutes.
      - Result
    * - ``check-handoff-sdc``
      - Hand-off netlist and SPEF, once with the project's SDC and once with
-       each hand-off SDC, both modes at SS and FF
+       each hand-off SDC, both modes at SS, TT and FF
      - Worst setup and hold slack and the counts of checked endpoints equal,
        and every endpoint's slack within 0.001 ps
+   * - ``check-parasitics``
+     - Hand-off SPEF against the sign-off's SS, TT and FF extractions net by
+       net, and the hand-off netlist timed with each, both modes at SS and FF
+     - Every net's capacitance and resistance equal, and every endpoint's
+       setup and hold slack equal (the bound is 1 ps)
    * - ``check-timing-models``
      - Each model in a small top, against the tile timed flat at the same
        corner: setup and hold of ``fill_data[0]``, ``task_data[0]`` and
        ``axil_wdata[0]``, clock to output of ``res_data[0]`` and
        ``axil_rdata[0]``, the pin skew check
      - Within 2.5 ps at SS, TT and FF, once the clock to output is derated by
-       the accelerator's 5% OCV (7 to 19 ps apart without it)
+       the accelerator's 5% OCV (8 to 18 ps apart without it)
    * - ``check-views``
      - LEF with the kit's technology LEF, and the GDS
      - Outline 379.89 x 108.54 um, 713 signal pins on their edges and layers,
-       ``VDD`` and ``VSS`` on M9 alone, M1 to M7 obstructed over the core;
-       GDS top cell ``hga_tile`` with the LEF's outline, the ten SRAM
+       ``VDD`` and ``VSS`` on M9 alone, M1 to M8 obstructed over the outline,
+       M9 obstructed over the outline except the 35 straps and not over any
+       of them; GDS top cell ``hga_tile`` with the LEF's outline, the ten SRAM
        references and a label on every pin
+   * - ``check-supply-top``
+     - LEF in a small top with a Pad layer grid built by pdngen, and the M9
+       straps of the final DEF
+     - The grid connected by ``check_power_grid``, no failed via, and each of
+       the 17 VDD and 18 VSS straps reached by V9 vias on its pin, none of
+       them under an M9 obstruction
+
+The power grid tool and the router's DRC check both accept a via on a pin that
+lies under an obstruction of the same macro. With the release LEF, which
+obstructs M9 over the straps, pdngen builds the same 192 vias and
+``check_power_grid`` reports both nets connected. ``check-supply-top``
+therefore counts the vias on each strap itself and fails on any via that lands
+under the obstruction.
 
 Not checked:
 
@@ -263,6 +299,6 @@ Not checked:
 - The hand-off SDCs in any timer but OpenSTA.
 - The function of the hand-off netlist. Equivalence with the RTL was proven on
   the placed netlist.
-- The tile placed in the accelerator: DRC, LVS, and a V9 connection to the
-  straps under the LEF's M9 obstruction.
-- Any RC corner, and constraints at TT.
+- The tile placed in the accelerator's own floorplan: DRC and LVS of the
+  merged layout, and the drop of the accelerator's grid down to the straps.
+- Any RC corner. The kit has one set of extraction rules.

@@ -208,3 +208,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 11,338, 71,542 placed cells
      - release-1.0.rst
+   * - hand-off views 1.1, on the release 1.0 layout
+     - c6b4ca3 (flow 7323a3e)
+     - extraction, views and their read-back checks
+     - +28.2 (hand-off SPEF, equal to the sign-off's)
+     - -
+     - +13.1 (FF)
+     - -
+     - -
+     - -
+     - handoff-1.1.rst

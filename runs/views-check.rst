@@ -79,7 +79,9 @@ The timer lists some endpoints with no slack (the scan enables under case analys
 session and not in the other, so an endpoint missing from one summary counts as unchecked
 there. The setup slack at SS with the hand-off SPEF, which the flow extracted, is 4.6 ps over
 the sign-off's (+32.8 against +28.2 ps on the fifth run's layout), since the sign-off extracts
-its own. Both sessions of each pair read the same SPEF, so the comparison is not touched.
+its own. Both sessions of each pair read the same SPEF, so the comparison is not touched. The
+difference came from the flow's extraction, which took every via as a short, and the run record
+*Hand-off views 1.1* has the cause and the fix.
 
 
 Timing models

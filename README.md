@@ -47,7 +47,7 @@ bench and at 32 lanes by `make bench32` on the same RTL.
 | full scan, gating in every unit | nine chains | 8 x 1,862 to 1,863 flops on core_clk, 263 on cfg_clk; shift simulation passes | own check on the final layout |
 | DRC, LVS | no class of error beyond a stock block | pass | release |
 | power on the workload | estimate | 90.6 mW with the SRAMs at the specification's figures; the sign-off run adds those figures to the SRAMs' own Liberty power and reads 121.0 mW | release, doc/integration.rst |
-| hand-off views | read as chip integration reads them | SDCs equal to the project's at every endpoint; models within 2.5 ps of the flat tile under the accelerator's 5% OCV; LEF and GDS pass | runs/views-check.rst |
+| hand-off views | read as chip integration reads them | SDCs at SS, TT and FF equal to the project's at every endpoint; SPEF equal to the sign-off's extraction; models within 2.5 ps of the flat tile under the accelerator's 5% OCV; LEF and GDS pass, and every M9 strap is fed from the Pad layer in a small top | runs/views-check.rst, runs/handoff-1.1.rst |
 | bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | release |
 
 ## Closed and open
@@ -121,7 +121,10 @@ shift modes, at SS and FF, in the frozen outline, with DRC, LVS, IR drop, clock 
 checks, bench, coverage, mutants, equivalence and gate-level simulation. What stays open is
 listed above. The views are those of `make views` on the release layout, in
 `build/layout/views/`: GDS, LEF, Liberty at SS, TT and FF, the final netlist and SPEF, and
-hand-off SDCs for each mode at SS and FF, read back as doc/integration.rst describes.
+hand-off SDCs for each mode at SS and FF, read back as doc/integration.rst describes. The
+hand-off views 1.1 (runs/handoff-1.1.rst) were rebuilt on the same layout with the vias'
+resistance in the SPEF, which now equals the sign-off's, the M9 supply straps open in the LEF,
+and hand-off SDCs at TT as well.
 
 ## Building
 
