@@ -33,8 +33,6 @@ def read_spef(path):
                     section = None
                 elif section == "*NAME_MAP" and len(words) == 2:
                     names[keyword] = words[1]
-                elif section == "*CONN":
-                    pass
                 continue
             if net is None or section is None or section == "*CONN":
                 continue
