@@ -140,6 +140,7 @@ proc repair_routed {hold_margin drc_report} {
 
 # Parasitics of the drawn wires, one extraction read for each corner
 proc read_routed_parasitics {spef_file} {
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef_file

@@ -86,6 +86,17 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Via resistance for extraction
+# The technology LEF gives the cut layers no resistance, so without these the extractor takes
+# every via as a short, which left the nets with 53% of the sign-off's resistance. These are
+# the platform's per-cut values (setRC.tcl, in ohms), and V9 takes V8's value.
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # Routing layers
 # M8 and M9 carry the power mesh and nothing else.
 set signal_layers M2-M7
