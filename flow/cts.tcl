@@ -198,6 +198,11 @@ set report_dir $layout_dir/reports
 report_clock_skew > $report_dir/cts_skew_before_repair.rpt
 report_clock_latency >> $report_dir/cts_skew_before_repair.rpt
 
+# Scan chains by leaf
+# The leaves are known only now, so each chain is ordered again within its
+# clock gate groups before hold repair sees the links.
+source flow/scan_order.tcl
+
 # Repair behind the tree
 # The SRAM inputs need 50 ps of hold and their timing view is typical only,
 # so hold is aimed a little past zero everywhere. scan_en is lifted from its
@@ -214,6 +219,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement
+write_scan_chains cts_
 
 # Tree and slack
 estimate_parasitics -placement

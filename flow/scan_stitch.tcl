@@ -1,18 +1,9 @@
 # Scan chains by location, sourced by the placement stage after the first global placement
 
+source flow/scan_chains.tcl
 set block [ord::get_db_block]
 
 set core_chains 8
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk cfg_clk}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # Clock port of a flop, through buffers, inverters and clock gates. Every flop of
 # this design is on a rising edge, so an odd number of inverters is an error.
@@ -44,28 +35,6 @@ proc clock_port {flop} {
     }
   }
   error "no clock port found for [$flop getName]"
-}
-
-# First clock gate ahead of a flop, or the clock port where none stands ahead of it
-proc clock_gate {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL" && $net ne ""} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return root
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return root
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Scan flops by clock
@@ -233,35 +202,6 @@ if {$stitched != $flop_total} {
 # Old drivers
 # Tie cells hold the scan inputs low until now, and scan_out comes from a tie
 # through a buffer. Each loses its last load here and is removed with its net.
-proc remove_dead_driver {net} {
-  while {$net ne "" && $net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return
-    }
-    set driver [driver_of $net]
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        return
-      }
-    }
-    set input_net ""
-    if {$driver ne ""} {
-      set inst [$driver getInst]
-      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
-        return
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input_net [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-}
-
 # Nets are kept by name, since removing one driver can remove another net.
 set old_nets {}
 foreach order $chains {
@@ -311,16 +251,6 @@ proc port_net {name} {
   return $net
 }
 
-proc output_net {flop} {
-  set qn [$flop findITerm QN]
-  set net [$qn getNet]
-  if {$net eq "NULL" || $net eq ""} {
-    set net [odb::dbNet_create $::block "[$flop getName]_scan"]
-    $qn connect $net
-  }
-  return $net
-}
-
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set net [port_net "scan_in\[$chain\]"]
   foreach flop [lindex $chains $chain] {
@@ -331,10 +261,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 
 # Chain records
-# Each chain is traced back from its scan_out port and must match the order in
-# which it was stitched. A chain inverts at every SDFH, which has only QN, and
-# at every inverter that repair puts on a link. Later stages that rebuffer the
-# links call write_scan_chains again before they write their database.
+# Placement calls write_scan_chains again after its repair, and the clock tree
+# stage writes its own records once it has ordered the chains by leaf.
 set scan_chain_names {}
 foreach order $chains {
   set names {}
@@ -342,68 +270,6 @@ foreach order $chains {
     lappend names [$flop getName]
   }
   lappend scan_chain_names $names
-}
-
-proc scan_link_source {net} {
-  set inverters 0
-  while {$net ne "NULL" && $net ne ""} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [list [$bterm getName] $inverters]
-        }
-      }
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      return [list $inst $inverters]
-    }
-    if {[string match *INV* $master]} {
-      incr inverters
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return [list "" $inverters]
-}
-
-proc write_scan_chains {} {
-  set block [ord::get_db_block]
-  set summary [open $::layout_dir/scan_chains.txt w]
-  set listing [open $::layout_dir/scan_chain_flops.txt w]
-  puts $summary "# chain clock length inversions"
-  puts $listing "# chain position instance"
-  for {set chain 0} {$chain < [llength $::scan_chain_names]} {incr chain} {
-    set names [lindex $::scan_chain_names $chain]
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set net [$port getNet]
-    set inversions 0
-    for {set position [expr {[llength $names] - 1}]} {$position >= -1} {incr position -1} {
-      lassign [scan_link_source $net] source link_inversions
-      incr inversions $link_inversions
-      set expected [expr {$position >= 0 ? [lindex $names $position] : "scan_in\[$chain\]"}]
-      set found [expr {[string match *dbInst $source] ? [$source getName] : $source}]
-      if {$found ne $expected} {
-        error "scan chain $chain reaches $found where $expected was stitched"
-      }
-      if {$position >= 0} {
-        incr inversions
-        set net [[$source findITerm SI] getNet]
-      }
-    }
-    puts $summary [format "%d %s %d %d" $chain [lindex $::chain_clocks $chain] [llength $names] $inversions]
-    set position 0
-    foreach name $names {
-      puts $listing [format "%d %d %s" $chain $position [string map {\\ ""} $name]]
-      incr position
-    }
-    puts [format "Scan: chain %d on %s, %d flops, %d inversions, first %s, last %s" $chain \
-      [lindex $::chain_clocks $chain] [llength $names] $inversions [lindex $names 0] [lindex $names end]]
-  }
-  close $summary
-  close $listing
 }
 
 write_scan_chains
