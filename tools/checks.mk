@@ -7,10 +7,12 @@ OPENROAD ?= openroad -no_init -exit -threads 4
 LAYOUT_DIR ?= build/layout
 SCAN_DIR ?= build/scan
 
-# The layout that the checks judge, and the chain record written with it
+# The layout that the checks judge, and the chain record of the stage that last ordered its
+# chains: placement for the placed DEF, the clock tree stage for every later one
 CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
-SCAN_RECORD ?= $(LAYOUT_DIR)/scan_chains.txt
-SCAN_FLOPS ?= $(LAYOUT_DIR)/scan_chain_flops.txt
+SCAN_STAGE = $(if $(filter %/placed.def,$(CHECK_DEF)),,cts_)
+SCAN_RECORD ?= $(LAYOUT_DIR)/$(SCAN_STAGE)scan_chains.txt
+SCAN_FLOPS ?= $(LAYOUT_DIR)/$(SCAN_STAGE)scan_chain_flops.txt
 
 # Cell models
 # Zero-delay models from the Liberty functions of the cells that the flow uses
@@ -25,7 +27,8 @@ $(SCAN_DIR)/cells.v: tests/scan/cell_models.tcl
 
 # Scan shift
 # Every chain shifts a pattern from scan_in to scan_out on the netlist of the layout.
-SHIFT_DIR := $(SCAN_DIR)/shift
+# Each DEF gets its own folder, so that a netlist and a record of two stages never meet.
+SHIFT_DIR := $(SCAN_DIR)/shift/$(basename $(notdir $(CHECK_DEF)))
 SHIFT_SIM = $(SIM) --timescale 1ns/1ps -I $(SHIFT_DIR) $(SCAN_DIR)/cells.v $(SRAM_MODELS) \
   $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb
 

@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl f
 $(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl flow/settings.tcl) $(LAYOUT_DIR)/scan.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 $(LAYOUT_DIR)/layout.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/placed.def
@@ -50,7 +50,10 @@ ROUTE_PNR ?= laypnr -no_init -no_splash -exit -threads 8
 ROUTE_OPENROAD ?= openroad -no_init -exit -threads 8
 PYTHON_EXE ?= /opt/eda/bin/python
 
-$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(call src,flow/cts.tcl flow/settings.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/placed.odb
+# The clock tree stage orders the scan chains again by leaf and writes their records.
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts_scan_chains.txt $(LAYOUT_DIR)/cts_scan_chain_flops.txt &: \
+  $(call src,flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/settings.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) \
+  $(LAYOUT_DIR)/placed.odb
 	PRE_CTS_TCL=tools/hooks/pre_cts.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
 $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.def &: $(call src,flow/global_route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/cts.odb
