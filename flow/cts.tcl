@@ -194,6 +194,94 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Hold margin
+# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
+# estimate on the first routed pass, so hold is aimed 12 ps past zero.
+set hold_margin 12.0
+
+# Clock gates ahead of their hold paths
+# The tree builder balances a gated branch only coarsely against the rest
+# (u_mac.u_shadow_gate ended some 15 ps late at SS), and u_ctrl.u_copy_gate
+# captures the register file across the 30 ps pin skew between the clocks.
+# Every input from outside such a gate then takes a string of hold buffers.
+# A gate whose registers fall short of the hold margin by 100 ps or more in
+# all, on paths from registers elsewhere, has its clock input moved up the
+# tree one level at a time. A move stays only where the hold shortfall of
+# the whole design falls and setup at SS gets no worse.
+source flow/scan_chains.tcl
+
+proc hold_shortfall {margin} {
+  set shortfall 0.0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set shortfall [expr {$shortfall + $margin - [get_property $path_end slack]}]
+  }
+  return $shortfall
+}
+
+proc register_of {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+set gate_shortfall [dict create]
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set launch [register_of [get_property $path_end startpoint]]
+  set capture [register_of [get_property $path_end endpoint]]
+  if {$launch eq "" || $capture eq ""} {
+    continue
+  }
+  set gate [clock_gate $capture]
+  if {$gate ne "root" && $gate ne [clock_gate $launch]} {
+    dict incr gate_shortfall $gate [expr {int(ceil($hold_margin - [get_property $path_end slack]))}]
+  }
+}
+
+set report [open $layout_dir/reports/cts_gates.rpt w]
+puts $report [format "%-34s %10s %6s %12s %12s %10s" gate "short ps" levels "before ps" "after ps" "setup ps"]
+set shortfall [hold_shortfall $hold_margin]
+set setup_worst [sta::worst_slack -max -corner slow]
+foreach {gate missing} [lsort -stride 2 -index 1 -integer -decreasing $gate_shortfall] {
+  if {$missing < 100} {
+    break
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set before $shortfall
+  set levels 0
+  while {1} {
+    set net [$clock_pin getNet]
+    set parent [tree_parent $net]
+    if {$parent eq ""} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    set trial [hold_shortfall $hold_margin]
+    set trial_setup [sta::worst_slack -max -corner slow]
+    if {$trial >= $shortfall || $trial_setup < min($setup_worst, 0.0)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set shortfall $trial
+    set setup_worst $trial_setup
+    incr levels
+  }
+  puts $report [format "%-34s %10d %6d %12.1f %12.1f %10.1f" $gate $missing $levels $before $shortfall $setup_worst]
+}
+close $report
+read_sdc $sdc_file
+estimate_parasitics -placement
+
 set report_dir $layout_dir/reports
 report_clock_skew > $report_dir/cts_skew_before_repair.rpt
 report_clock_latency >> $report_dir/cts_skew_before_repair.rpt
@@ -211,9 +299,6 @@ set scan_case [get_ports scan_en]
 unset_case_analysis $scan_case
 repair_design
 set_case_analysis 0 $scan_case
-# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
-# estimate on the first routed pass, so hold is aimed 12 ps past zero.
-set hold_margin 12.0
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
