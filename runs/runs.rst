@@ -208,3 +208,33 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 11,338, 71,542 placed cells
      - release-1.0.rst
+   * - scan chains ordered by clock leaf
+     - c6b4ca3 (flow 67cc2dc)
+     - detailed route
+     - +24.8 (flow's timer)
+     - 0
+     - +11.5 (fast, flow's timer)
+     - 0
+     - 0
+     - 11,266, 70,623 placed cells, 3,864 hold buffers
+     - scan-leaf-order.rst
+   * - scan order and clock gates up the tree
+     - c6b4ca3 (flow adfe8a9)
+     - detailed route, sign-off slack and electrical
+     - +31.9
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 11,242, 70,416 placed cells, 3,416 hold buffers
+     - scan-leaf-order.rst
+   * - routed hold repair of missing ends only
+     - c6b4ca3 (flow adfe8a9, routed repair changed by hand)
+     - detailed route, sign-off slack and electrical
+     - +33.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 11,123, 68,904 placed cells, 1,904 hold buffers, not kept
+     - scan-leaf-order.rst
