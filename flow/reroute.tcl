@@ -107,7 +107,12 @@ proc repair_routed {hold_margin drc_report} {
     repair_timing -setup -repair_tns 100
   }
   if {[dict exists $misses hold_slow] || [dict exists $misses hold_fast]} {
-    repair_timing -hold -hold_margin $hold_margin
+    # The router's repair may take options of its own through ROUTED_HOLD_TCL
+    set hold_args [list -hold_margin $hold_margin]
+    if {[info exists ::env(ROUTED_HOLD_TCL)]} {
+      source $::env(ROUTED_HOLD_TCL)
+    }
+    repair_timing -hold {*}$hold_args
   }
 
   set cells [lindex $snapshot 0]
