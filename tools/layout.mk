@@ -59,8 +59,8 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts_scan_chains.txt $(
 $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.def &: $(call src,flow/global_route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/global_route.log flow/global_route.tcl
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/global_route.odb
-	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/global_route.odb
+	ROUTED_HOLD_TCL=tools/hooks/routed_hold.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
 $(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/global_route.def
 	DEF=$(LAYOUT_DIR)/global_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -76,13 +76,13 @@ $(LAYOUT_DIR)/final.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/final.def
 	DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_DIR)/final_picture.log flow/picture.tcl
 
-$(LAYOUT_DIR)/final.spef: $(call src,flow/extract.tcl) $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final.spef: $(call src,flow/extract.tcl flow/settings.tcl) $(LAYOUT_DIR)/final.def
 	DEF=$(LAYOUT_DIR)/final.def SPEF=$@ $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/extract.log flow/extract.tcl
 
 # The ECO passes the database on unchanged when nothing fails
-$(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.tcl flow/reroute.tcl) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+$(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.tcl flow/reroute.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(LAYOUT_DIR)/eco
-	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
+	ROUTED_HOLD_TCL=tools/hooks/routed_hold.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
 
 .PHONY: cts global-route route finish gds extract eco congestion-picture final-picture clock-report test-clock-report
 cts: $(LAYOUT_DIR)/cts.def
