@@ -581,7 +581,9 @@ All flops are scan flops. Synthesis maps to DFFHQN flops, and after the
 floorplan they are swapped for SDFH flops of the same drive and Vt. SDFH has
 only a QN output, so each stage of a chain inverts, and a bit shifted through
 a chain of n flops comes out inverted when n is odd. The chains are stitched
-by location after global placement. There are nine of them: chains 0 to 7 on
+by location after global placement, one clock-gate group at a time, and once
+the clock tree stands each gate's run is ordered again leaf by leaf, so that
+most links join flops on one leaf buffer and need no hold repair. There are nine of them: chains 0 to 7 on
 ``core_clk``, balanced to within one flop, and chain 8 on ``cfg_clk``, which
 holds all register-domain flops. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The scan ports have 40% of the period outside the block in
