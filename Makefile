@@ -3,7 +3,7 @@
 #   make            synthesis, layout to GDS and the hand-off views
 #   make ci         the checks that CI runs on every landing
 #   make signoff    a clean rebuild to GDS, the project's own checks with the views' read-back,
-#                   and the whole sign-off run
+#                   the whole sign-off run, and the hand-off SPEF against the sign-off's own
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -135,6 +135,7 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)
+	$(MAKE) check-parasitics test-check-parasitics
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.
@@ -156,9 +157,9 @@ VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
 
 # Constraints
 # Each mode's hand-off SDC must time the hand-off netlist and parasitics as the project's
-# constraints do, at the slow and fast corners, in fresh sessions: worst slacks and every
+# constraints do, at every corner of the views, in fresh sessions: worst slacks and every
 # endpoint within 0.5 ps, and the same count of checked endpoints.
-HANDOFF_CASES := func_slow func_fast shift_slow shift_fast
+HANDOFF_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 HANDOFF_TIMING = CORNER=$(2) TIMING_SDC=$(3) SUMMARY=$(VIEWS_CHECK_DIR)/$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR) \
   $(OPENROAD) -log $(VIEWS_CHECK_DIR)/$(1).log flow/handoff_timing.tcl > /dev/null 2>&1 \
   && ! grep -E "^\[(WARNING|ERROR) STA-|^Error" $(VIEWS_CHECK_DIR)/$(1).log
@@ -189,6 +190,51 @@ test-check-handoff-sdc:
 	fi
 	cat $(VIEWS_CHECK_DIR)/bad_func_slow.txt
 	grep -q "endpoints differ, first res_data\[0\]" $(VIEWS_CHECK_DIR)/bad_func_slow.txt
+
+# Parasitics
+# The hand-off SPEF against the sign-off's own extraction of the same layout: each net's
+# capacitance and resistance, and the hand-off netlist timed with each at SS and FF in both
+# modes under the project's SDC. Every endpoint's setup and hold slack must agree within 1 ps.
+SIGNOFF_PARASITICS ?= build/signoff/hga_tile/parasitics
+PARASITICS_BOUND := 1.0
+PARASITICS_CASES := func_slow func_fast shift_slow shift_fast
+PARASITICS_DIR = $(VIEWS_CHECK_DIR)/parasitics
+PARASITICS_TIMING = SPEF=$(4) CORNER=$(2) TIMING_SDC=$(3) SUMMARY=$(PARASITICS_DIR)/$(1).tsv LAYOUT_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -log $(PARASITICS_DIR)/$(1).log flow/handoff_timing.tcl > /dev/null 2>&1 \
+  && ! grep -E "^\[(WARNING|ERROR) STA-|^Error" $(PARASITICS_DIR)/$(1).log
+
+.PHONY: check-parasitics test-check-parasitics
+check-parasitics:
+	@mkdir -p $(PARASITICS_DIR)
+	@for corner in SS TT FF; do \
+	  python3 flow/compare_spef.py $(VIEWS_DIR)/hga_tile.spef $(SIGNOFF_PARASITICS)/$$corner.spef \
+	    > $(PARASITICS_DIR)/spef_$$corner.txt || { cat $(PARASITICS_DIR)/spef_$$corner.txt; exit 1; }; \
+	done; echo "hand-off SPEF, then $(SIGNOFF_PARASITICS)/SS.spef:"; cat $(PARASITICS_DIR)/spef_SS.txt
+	@failed=0; for case in $(PARASITICS_CASES); do \
+	  mode=$${case%_*}; corner=$${case#*_}; tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  $(call PARASITICS_TIMING,handoff_$$case,$$corner,constraints/$$mode.sdc,$(VIEWS_DIR)/hga_tile.spef) \
+	    || { echo "$$case: timing with the hand-off SPEF failed"; failed=1; continue; }; \
+	  $(call PARASITICS_TIMING,signoff_$$case,$$corner,constraints/$$mode.sdc,$(SIGNOFF_PARASITICS)/$$tag.spef) \
+	    || { echo "$$case: timing with the sign-off SPEF failed"; failed=1; continue; }; \
+	  python3 flow/compare_timing.py --tolerance $(PARASITICS_BOUND) $$case $(PARASITICS_DIR)/signoff_$$case.tsv \
+	    $(PARASITICS_DIR)/handoff_$$case.tsv || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a hand-off SPEF with every resistor scaled to 0.53, about what an
+# extraction without via resistance gives
+test-check-parasitics:
+	@mkdir -p $(PARASITICS_DIR)/bad
+	python3 tests/views/scale_resistance.py $(VIEWS_DIR)/hga_tile.spef 0.53 $(PARASITICS_DIR)/bad/scaled.spef
+	$(call PARASITICS_TIMING,bad/signoff_func_slow,slow,constraints/func.sdc,$(SIGNOFF_PARASITICS)/SS.spef)
+	$(call PARASITICS_TIMING,bad/scaled_func_slow,slow,constraints/func.sdc,$(PARASITICS_DIR)/bad/scaled.spef)
+	if python3 flow/compare_timing.py --tolerance $(PARASITICS_BOUND) bad_func_slow \
+	    $(PARASITICS_DIR)/bad/signoff_func_slow.tsv $(PARASITICS_DIR)/bad/scaled_func_slow.tsv \
+	    > $(PARASITICS_DIR)/bad/compare.txt; then \
+	  echo "parasitics check passed a SPEF with scaled resistance"; exit 1; \
+	fi
+	cat $(PARASITICS_DIR)/bad/compare.txt
+	grep -q "^bad_func_slow FAIL" $(PARASITICS_DIR)/bad/compare.txt
+	rm -f $(PARASITICS_DIR)/bad/scaled.spef
 
 # Timing views
 # A few port arcs of each view, read in a small top, against the block timed flat at the same
@@ -232,7 +278,8 @@ check-views:
 	  status=$$?; grep -E "^(PASS|FAIL)|check:|Error" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
 	LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py
 
-# The checks must fail on a LEF with res_data[0] on the south edge and on a GDS without its label
+# The checks must fail on a LEF with res_data[0] on the south edge, on one with M9 obstructed
+# over the straps, and on a GDS without its label
 test-check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad
 	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/pin_moved.lef
@@ -241,6 +288,12 @@ test-check-views:
 	  echo "views check passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep "^FAIL pin_edges: .*res_data\[0\] on south" $(VIEWS_CHECK_DIR)/bad/pin_moved.log
+	python3 tests/views/obstruct_layer.py $(VIEWS_DIR)/hga_tile.lef M9 $(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef
+	if LEF=$(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) \
+	    -log $(VIEWS_CHECK_DIR)/bad/m9_obstructed.log flow/check_views.tcl > /dev/null 2>&1; then \
+	  echo "views check passed M9 obstructed over the straps"; exit 1; \
+	fi
+	grep "^FAIL m9_straps: .* straps under the M9 obstruction" $(VIEWS_CHECK_DIR)/bad/m9_obstructed.log
 	$(PYTHON_EXE) tests/views/drop_label.py $(VIEWS_DIR)/hga_tile.gds 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/label_dropped.gds
 	if GDS=$(VIEWS_CHECK_DIR)/bad/label_dropped.gds LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/check_gds.py \
 	    > $(VIEWS_CHECK_DIR)/bad/label_dropped.log; then \
@@ -248,9 +301,36 @@ test-check-views:
 	fi
 	grep "^FAIL pin_labels" $(VIEWS_CHECK_DIR)/bad/label_dropped.log
 
+# Supply from above
+# A small top places the tile from its LEF and feeds it from a Pad layer grid. Every M9 strap
+# of the final DEF must get a via from the grid on its pin, clear of the M9 obstruction.
+SUPPLY_TOP = LEF=$(2) WORK_DIR=$(VIEWS_CHECK_DIR)/$(1) LAYOUT_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -log $(VIEWS_CHECK_DIR)/$(1).log flow/supply_top.tcl > /dev/null 2>&1
+
+.PHONY: check-supply-top test-check-supply-top
+check-supply-top:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call SUPPLY_TOP,supply_top,$(VIEWS_DIR)/hga_tile.lef); status=$$?; \
+	  grep -E "^(PASS|FAIL)|supply top:|Error" $(VIEWS_CHECK_DIR)/supply_top.log; exit $$status
+
+# The check must fail on the LEF with M9 obstructed over the whole outline and on one without
+# the pin of one VDD strap
+test-check-supply-top:
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	python3 tests/views/obstruct_layer.py $(VIEWS_DIR)/hga_tile.lef M9 $(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef
+	if $(call SUPPLY_TOP,bad/supply_m9_obstructed,$(VIEWS_CHECK_DIR)/bad/m9_obstructed.lef); then \
+	  echo "supply top passed M9 obstructed over the straps"; exit 1; \
+	fi
+	grep "^FAIL VDD: 0 of .* under the M9 obstruction" $(VIEWS_CHECK_DIR)/bad/supply_m9_obstructed.log
+	python3 tests/views/drop_strap.py $(VIEWS_DIR)/hga_tile.lef VDD 190 $(VIEWS_CHECK_DIR)/bad/strap_dropped.lef
+	if $(call SUPPLY_TOP,bad/supply_strap_dropped,$(VIEWS_CHECK_DIR)/bad/strap_dropped.lef); then \
+	  echo "supply top passed a strap without its pin"; exit 1; \
+	fi
+	grep "^FAIL VDD: .* without a pin in the abstract" $(VIEWS_CHECK_DIR)/bad/supply_strap_dropped.log
+
 .PHONY: handoff-checks
 handoff-checks: check-handoff-sdc test-check-handoff-sdc check-timing-models test-check-timing-models \
-  check-views test-check-views
+  check-views test-check-views check-supply-top test-check-supply-top
 
 # Current of each M9 supply strap in a sign-off run's IR analysis
 SIGNOFF_IR_DIR ?= build/signoff/hga_tile/ir

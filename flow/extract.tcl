@@ -1,4 +1,4 @@
-# Parasitics of a routed DEF by the kit's extraction rules, as sign-off extracts them
+# Parasitics of a routed DEF by the kit's extraction rules and the platform's via resistance
 
 source flow/settings.tcl
 set_thread_count 8
@@ -9,6 +9,7 @@ if {[info exists ::env(DEF)]} {
 }
 read_def $def_file
 
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_file $layout_dir/final.spef

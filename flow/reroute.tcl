@@ -107,7 +107,12 @@ proc repair_routed {hold_margin drc_report} {
     repair_timing -setup -repair_tns 100
   }
   if {[dict exists $misses hold_slow] || [dict exists $misses hold_fast]} {
-    repair_timing -hold -hold_margin $hold_margin
+    # The router's repair may take options of its own through ROUTED_HOLD_TCL
+    set hold_args [list -hold_margin $hold_margin]
+    if {[info exists ::env(ROUTED_HOLD_TCL)]} {
+      source $::env(ROUTED_HOLD_TCL)
+    }
+    repair_timing -hold {*}$hold_args
   }
 
   set cells [lindex $snapshot 0]
@@ -140,6 +145,7 @@ proc repair_routed {hold_margin drc_report} {
 
 # Parasitics of the drawn wires, one extraction read for each corner
 proc read_routed_parasitics {spef_file} {
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef_file

@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl f
 $(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl flow/settings.tcl) $(LAYOUT_DIR)/scan.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 $(LAYOUT_DIR)/layout.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/placed.def
@@ -36,10 +36,10 @@ layout-picture: $(LAYOUT_DIR)/layout.png
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a flipped macro and on a moved pin
+# The check must fail on a flipped macro, a moved pin and a grown core
 test-check-floorplan: $(LAYOUT_DIR)/placed.def
 	$(LAYOUT_ENV) $(OPENROAD) tests/floorplan/bad_floorplan.tcl
-	for bad in macro_flipped pin_moved; do \
+	for bad in macro_flipped pin_moved outline_grown; do \
 	  if DEF=$(LAYOUT_DIR)/bad/$$bad.def $(LAYOUT_ENV) $(OPENROAD) flow/check_floorplan.tcl; then \
 	    echo "floorplan check passed $$bad.def"; exit 1; \
 	  fi; \
@@ -50,14 +50,17 @@ ROUTE_PNR ?= laypnr -no_init -no_splash -exit -threads 8
 ROUTE_OPENROAD ?= openroad -no_init -exit -threads 8
 PYTHON_EXE ?= /opt/eda/bin/python
 
-$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(call src,flow/cts.tcl flow/settings.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/placed.odb
+# The clock tree stage orders the scan chains again by leaf and writes their records.
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts_scan_chains.txt $(LAYOUT_DIR)/cts_scan_chain_flops.txt &: \
+  $(call src,flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl flow/settings.tcl tools/hooks/pre_cts.tcl $(LAYOUT_SDC)) \
+  $(LAYOUT_DIR)/placed.odb
 	PRE_CTS_TCL=tools/hooks/pre_cts.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
 $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.def &: $(call src,flow/global_route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/global_route.log flow/global_route.tcl
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/global_route.odb
-	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/global_route.odb
+	ROUTED_HOLD_TCL=tools/hooks/routed_hold.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
 $(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/global_route.def
 	DEF=$(LAYOUT_DIR)/global_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -73,13 +76,13 @@ $(LAYOUT_DIR)/final.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/final.def
 	DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_DIR)/final_picture.log flow/picture.tcl
 
-$(LAYOUT_DIR)/final.spef: $(call src,flow/extract.tcl) $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final.spef: $(call src,flow/extract.tcl flow/settings.tcl) $(LAYOUT_DIR)/final.def
 	DEF=$(LAYOUT_DIR)/final.def SPEF=$@ $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/extract.log flow/extract.tcl
 
 # The ECO passes the database on unchanged when nothing fails
-$(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.tcl flow/reroute.tcl) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+$(LAYOUT_DIR)/eco/final.odb $(LAYOUT_DIR)/eco/final.def &: $(call src,flow/eco.tcl flow/reroute.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(LAYOUT_DIR)/eco
-	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
+	ROUTED_HOLD_TCL=tools/hooks/routed_hold.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/eco/eco.log flow/eco.tcl
 
 .PHONY: cts global-route route finish gds extract eco congestion-picture final-picture clock-report test-clock-report
 cts: $(LAYOUT_DIR)/cts.def
@@ -113,9 +116,9 @@ $(LAYOUT_DIR)/views/hga_tile_%.lib: $(call src,flow/views.tcl flow/view_libs.tcl
 	@mkdir -p $(LAYOUT_DIR)/views
 	VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/views/$*.log flow/views.tcl
 
-# Hand-off constraints: each mode in plain SDC at the slow and fast corners, written by
-# OpenROAD from the project's SDC on the final layout
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(LAYOUT_DIR)/views/hga_tile_$(mode)_$(corner).sdc))
+# Hand-off constraints: each mode in plain SDC at every corner of the timing views, written
+# by OpenROAD from the project's SDC on the final layout
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/hga_tile_$(mode)_$(corner).sdc))
 $(LAYOUT_DIR)/views/hga_tile_%.sdc: $(call src,flow/handoff_sdc.tcl flow/view_libs.tcl flow/settings.tcl $(SDC)) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(LAYOUT_DIR)/views
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) LAYOUT_DIR=$(LAYOUT_DIR) \
