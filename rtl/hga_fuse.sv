@@ -540,7 +540,12 @@ module hga_fuse
     add_sum_t    sum_add;
     logic [31:0] total;
 
-    assign previous = tag[5].first ? 32'd0 : vertex_sum[tag[5].group][l];
+    // The vertex sum is read a stage early, to keep its multiplexer out of the adder's compare.
+    // A run reads a group at stage 4 that the previous run writes at stage 8, so run ends must
+    // be at least 5 cycles apart, and they are a drain apart.
+    always_ff @(posedge clk) begin
+      previous <= tag[4].first ? 32'd0 : vertex_sum[tag[4].group][l];
+    end
 
     always_ff @(posedge clk) begin
       sum_align <= add_align(previous, product);
