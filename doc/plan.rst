@@ -52,7 +52,7 @@ reaches the MAC lanes and the attention unit, which computes the row's score
 and weight. The row waits in a delay line in the lanes until its weight
 arrives, and each of the 32 accumulators then adds its feature times the
 weight. When a relation ends, the accumulators move to their shadow copies,
-and the fusion unit drains them four a cycle into 32 FP32 vertex sums while
+and the fusion unit drains them two a cycle into 32 FP32 vertex sums while
 the next relation accumulates. After the last relation the sums are
 requantized to INT8 and sent as one result row.
 
@@ -277,28 +277,33 @@ two cycles. The last stage of the MAC delay line also carries the weight rows,
 so a PROJ_ROW fires at least ATTN_LATENCY + 4 = 13 cycles after any earlier
 request (ATTN_LATENCY is 9), which lets the previous neighbor row leave the
 delay line first. PROJ_ROW requests are at least 64 cycles apart, and no
-TARGET, NEIGHBOR or EMPTY request fires within 64 + 8 = 72 cycles after a
+TARGET, NEIGHBOR or EMPTY request fires within 64 + 16 = 80 cycles after a
 PROJ_ROW, the time of its 32 weight rows and a drain.
 
-The fusion unit drains a relation's 32 shadow accumulators four a cycle, so a
-drain takes 8 cycles. A relation's accumulators move to the shadow copy in one
-cycle at its end, so the next relation can start at once, but its end must not
-come before the drain has finished. We enforce this with the **shadow
-credit**. It is a counter in the fetcher that keeps the last request of a run,
-an EMPTY and a PROJ_ROW each at least 8 cycles after the previous one of
-these.
+The fusion unit drains a relation's 32 shadow accumulators LANES/8 at a time,
+which is two a cycle at 16 lanes, so a drain takes 256/LANES = 16 cycles. At
+32 lanes four go a cycle and a drain takes 8. The drain only has to keep up
+with the run ends. At 16 lanes a run of eight requests takes as long as a
+drain, so a wider drain would mostly wait for the accumulation.
+
+A relation's accumulators move to the shadow copy in one cycle at its end, so
+the next relation can start at once, but its end must not come before the
+drain has finished. We enforce this with the **shadow credit**. It is a
+counter in the fetcher that keeps the last request of a run, an EMPTY and a
+PROJ_ROW each at least one drain (16 cycles) after the previous one of these.
 
 A counter is enough, with no credit returned by the fusion unit, because every
 stage from a fired request to the shadow move has a fixed latency and the
 drain never stalls. A run end therefore reaches the shadow copy exactly as
 many cycles after the previous run end as its last request fired after the
 previous one. Take a relation of degree 32 followed by one of degree 4 and one
-of degree 1 at 16 lanes. The second run's five requests take 10 cycles, so its
-end comes 10 cycles after the first and finds the first drain done. The third
-run has two requests, 4 cycles, so the counter holds its last request for 4
-more cycles, and its end comes 8 cycles after the second. The counter costs
-throughput only for runs of fewer than four requests, and the throughput
-figures below include it.
+of degree 1 at 16 lanes. The second run's five requests take 10 cycles, so the
+counter holds its last request for 6 more cycles. Its end comes 16 cycles
+after the first, in the cycle after the first drain has read its last two
+accumulators. The third run has two requests, 4 cycles, and is held for 12
+more. At either lane count the counter costs throughput only for runs of fewer
+than eight requests, that is, relations of degree 6 or less, and the
+throughput figures below include it.
 
 The drain never stalls. It writes only into
 the 32 FP32 vertex sums inside the fusion unit, except for the last run of a
@@ -377,8 +382,10 @@ register.
 Fusion
 ~~~~~~
 
-At each run end the shadow accumulators are drained, accumulators 4c to 4c+3
-in drain cycle c.
+At each run end the shadow accumulators are drained, accumulators 2c and 2c+1
+in drain cycle c (4c to 4c+3 at 32 lanes). Each accumulator goes through the
+steps below in the same order whatever the drain width, so the width changes
+only the timing.
 
 1. S_f = S * 2^-19 rounded to FP32 (RNE). S is not 0 for a run with entries.
 2. Reciprocal. Write S_f = 1.m * 2^E and let i be the top 6 bits of the
@@ -468,42 +475,63 @@ Throughput
 
 A relation run of degree d makes d + 1 row requests (its TARGET and its
 neighbors). With 16 lanes the requests are 2 cycles apart, and run ends are at
-least 8 cycles apart, so a run takes max(2(d + 1), 8) cycles. At 32 lanes it
-would take max(d + 1, 8). A vertex takes the sum of that over its runs.
+least a drain (16 cycles) apart, so a run takes max(2(d + 1), 16) cycles. At
+32 lanes it takes max(d + 1, 8). A vertex takes the sum of that over its
+runs. At both lane counts a run is held only when it has fewer than eight
+requests.
+
+The formula holds while the result credits keep up. A vertex takes a credit
+with its first request, and the credit can be used again 46 cycles after the
+vertex's last request at 16 lanes (37 at 32), once its row has left the
+output register. With two credits, a vertex of a single relation of degree d
+therefore takes at least 23 + d cycles at 16 lanes, which binds up to d = 20.
+A workload vertex has four relations and never waits for a credit.
 
 The workload draws each of the four relations' degrees uniformly from 4 to 32.
 At 32 lanes the mean of max(d + 1, 8) is 557/29 = 19.2 cycles for a mean
 degree of 18, so a vertex takes 76.8 cycles for 72 neighbors. At 16 lanes
-every run is longer than 8 cycles and a vertex takes 2 x 76 = 152 cycles. The
-specification's target is 0.75 neighbors a cycle at 32 lanes, which is 0.375
-at 16.
+degrees 4, 5 and 6 are held by 6, 4 and 2 cycles, so the mean run takes
+(1,102 + 12)/29 = 38.4 cycles and a vertex 153.7 cycles, 1.1% more than the
+152 cycles of its requests alone. The specification's target is 0.75
+neighbors a cycle at 32 lanes, which is 0.375 at 16.
 
-============================  ==============  =============  ================
-Mix                           32 lanes        16 lanes       16 lanes, scaled
-============================  ==============  =============  ================
-Uniform 4 to 32, 4 relations  72/76.8 = 0.94  72/152 = 0.47  0.95
-Four relations of degree 8    32/36 = 0.89    32/72 = 0.44   0.89
-Degrees 32, 4, 32, 4          72/82 = 0.88    72/152 = 0.47  0.95
-============================  ==============  =============  ================
+============================  ==============  ===============  ================
+Mix                           32 lanes        16 lanes         16 lanes, scaled
+============================  ==============  ===============  ================
+Uniform 4 to 32, 4 relations  72/76.8 = 0.94  72/153.7 = 0.47  0.94
+Four relations of degree 8    32/36 = 0.89    32/72 = 0.44     0.89
+Degrees 32, 4, 32, 4          72/82 = 0.88    72/164 = 0.44    0.88
+============================  ==============  ===============  ================
 
-These figures count only the fetch rules. The bench runs at 16 lanes also
-carry the fill traffic, the half rule and one open load at a time, and they
-report the rate as NEIGHBORS / CYCLES. The skewed run alternates phases of
-four relations of degree 8 with phases of degrees 32, 4, 32, 4.
+These figures count only the fetch rules. The bench runs also carry the fill
+traffic, the half rule and one open load at a time, and they report the rate
+as NEIGHBORS / CYCLES. The skewed run alternates phases of four relations of
+degree 8 with phases of degrees 32, 4, 32, 4. The 16-lane figures below are
+from ``make bench``, and the 32-lane ones from the same runs of the 32-lane
+build (``make bench32``).
 
-====================================  ========  ==================  ===========
-Measured                              16 lanes  Scaled to 32 lanes  Target
-====================================  ========  ==================  ===========
-Neighbors a cycle, ``test=workload``  0.458     0.916               0.75 scaled
-Neighbors a cycle, ``test=skewed``    0.440     0.880               0.75 scaled
-Gather latency (MAX_LATENCY)          4 cycles                      5 cycles
-====================================  ========  ==================  ===========
+====================================  ========  ==================  ========  ===========
+Measured                              16 lanes  Scaled to 32 lanes  32 lanes  Target
+====================================  ========  ==================  ========  ===========
+Neighbors a cycle, ``test=workload``  0.454     0.908               0.852     0.75 scaled
+Neighbors a cycle, ``test=skewed``    0.417     0.834               0.687
+Gather latency (MAX_LATENCY)          4 cycles                      4 cycles  5 cycles
+====================================  ========  ==================  ========  ===========
 
-The measured rates are 3 to 5% under the fetch-rule figures, which leave out
-the loads. The cycle estimate ``python3 model/throughput.py``, which follows
-the issue rules, the eight-task queue, the two-row segment buffer and the
-spacing counters, gives 0.462 for the workload case at 16 lanes (NEIGHBORS /
-CYCLES) and 0.885 at 32.
+The measured rates are 3 to 6% under the fetch-rule figures at 16 lanes,
+because those leave out the loads. The skewed mix has no target of its own. At
+32 lanes it is held back by its loads, because a phase of short relations is
+gathered before the next phase's feature rows and ring entries have landed.
+With the earlier drain of four accumulators a cycle at 16 lanes, the same runs
+gave 0.458 on the workload and 0.439 on the skewed mix. Narrowing the drain
+thus cost 0.8% on the workload and 5% on the skewed mix, a quarter of whose runs
+have degree 4. The 32-lane build drains four a cycle as before and its figures
+are unchanged.
+
+The cycle estimate ``python3 model/throughput.py``, which follows the issue
+rules, the eight-task queue, the two-row segment buffer and the spacing
+counters, gives 0.457 for the workload case at 16 lanes (NEIGHBORS / CYCLES)
+and 0.883 at 32.
 
 
 Resets
@@ -603,30 +631,40 @@ Cells                  32 lanes  16 lanes
 =====================  ========  ========
 First synthesis        71,272    62,106
 RTL freeze             71,792    63,431
-Current RTL                      62,916
+Release 1.0                      62,916
+Current RTL            70,961    55,163
 =====================  ========  ========
 
-LANES is 16. Its count is still 21% over the plan. Most of the excess is in
-the fusion unit, which keeps its four FP32 drain paths with deep pipelines and
-five 24 x 24 multipliers. The registers add more, because every ASAP7
-scan-ready flop has only a QN output and each register needs an inverter.
+LANES is 16. Its count is 6% over the requirement's 52,000 and under the
+plan's 58,400. Release 1.0 was 21% over, mostly in the fusion unit, which then
+drained four accumulators a cycle at 16 lanes through four FP32 paths. Two
+paths are enough at 16 lanes (see *Requests, credits and the drain*), and the
+unit went from 21,485 to 13,970 cells. It is still over its plan, because
+each drain path keeps a 24 x 24 multiplier and a deep FP32 pipeline, the
+factor has a third multiplier, and the 32 FP32 vertex sums and the result
+rows take 1,536 flops whatever the drain width. The registers add more,
+because every ASAP7 scan-ready flop has only a QN output and each register
+needs an inverter. A unit's count can move by up to about a thousand cells
+between synthesis runs even where its RTL is unchanged (the MAC array gave
+19,983 and 21,003 cells with the same RTL), because the mapping follows the
+timing of the whole netlist.
 
-=====================  ===========  ===============  ===================
-Unit                   Requirement  This plan        Synthesis, 16 lanes
-=====================  ===========  ===============  ===================
-Neighbor fetcher       5,000        5,000            2,173
-Gather crossbar        6,000        6,000            4,699
-MAC array              20,000       22,000           21,006
-Attention unit         12,000       12,000           9,186
-Fusion accumulator     7,000        11,000           21,485
-Control and registers  2,000        2,400            4,330
-Other                                                37
-Total                  52,000       58,400           62,916
-=====================  ===========  ===============  ===================
+=====================  ===========  ===============  ===========  ===================
+Unit                   Requirement  This plan        Release 1.0  Synthesis, 16 lanes
+=====================  ===========  ===============  ===========  ===================
+Neighbor fetcher       5,000        5,000            2,173        2,172
+Gather crossbar        6,000        6,000            4,699        4,698
+MAC array              20,000       22,000           21,006       21,003
+Attention unit         12,000       12,000           9,186        8,954
+Fusion accumulator     7,000        11,000           21,485       13,970
+Control and registers  2,000        2,400            4,330        4,338
+Other                                                37           28
+Total                  52,000       58,400           62,916       55,163
+=====================  ===========  ===============  ===========  ===================
 
 The requirement and plan figures of the MAC array are for 32 lanes. The plan
 grew the MAC array by the delay line and the shadow copy, the fusion unit by
-its four drain paths, and control by its input buffers, registered AXI4-Lite
+its drain paths, and control by its input buffers, registered AXI4-Lite
 port, configuration copies and counters.
 
 The outline is sized from 46% utilization, counted as cell, tap and macro area
@@ -654,10 +692,11 @@ needed (7,800 + 7,525) / 0.46 = 33,315 um^2, which at 3.5:1 is 97.6 x
 The outline was frozen at RTL freeze, from the netlist of 63,431 cells. The
 core is 372.33 x 106.38 um (394 rows of 6,895 sites) and the die 379.89 x
 108.54 um, with a margin of four rows (1.08 um) at the north and south edges
-and 3.78 um at the east and west edges, so the aspect is 3.50. The current
-netlist of 62,916 cells (10,457 um^2) fills 45.75% at the floorplan, and about
-46.7% after placement, whose buffers bring the count to about 66,200 placed
-cells.
+and 3.78 um at the east and west edges, so the aspect is 3.50. The release
+1.0 netlist of 62,916 cells (10,457 um^2) filled 45.75% at the floorplan. The
+current netlist of 55,163 cells fills 43.15% at the floorplan and 43.99% after
+placement. The outline stays frozen, so the cells recovered after freeze only
+lower the utilization, and the floorplan check bounds it from above at 46.5%.
 
 The standard cells fill only about a third of the area outside the macros.
 That room goes to the crossbar's wiring, the hold buffers at the SRAM inputs
