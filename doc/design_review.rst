@@ -26,8 +26,10 @@ flight and checks that every task uses the values present at its issue.
      - With the drain at two lanes a cycle, four relations of degree 8 gave
        0.50 neighbors a cycle and degrees 32, 4, 32, 4 gave 0.71, both under
        0.75. The workload's degree distribution was not stated.
-     - The drain takes four lanes a cycle, so a run takes at least 8 cycles.
-       Workload degrees are uniform from 4 to 32.
+     - At 32 lanes the drain takes four accumulators a cycle, so a run takes
+       at least 8 cycles. At 16 lanes two a cycle give a floor of 16 cycles,
+       the time of eight requests there too (D4). Workload degrees are
+       uniform from 4 to 32.
      - ``test=workload`` (neighbors per cycle), ``test=skewed``
    * - O2
      - serious
@@ -116,8 +118,8 @@ flight and checks that every task uses the values present at its issue.
        shadow copy still full, and rows already past the banks were lost or
        added to the wrong relation.
      - A vertex's first request waits for a result credit, and run ends are
-       kept 8 cycles apart. Because the drain never stalls, the shadow credit
-       is this spacing counter in the fetcher.
+       kept a drain apart (16 cycles at 16 lanes, 8 at 32). Because the drain
+       never stalls, the shadow credit is this spacing counter in the fetcher.
      - ``test=stalls``
    * - L6
      - minor
@@ -201,7 +203,7 @@ specification, and two needed changes.
        spacing, degree 32 followed by degree 4 moves the second relation to the
        shadow copy while the first is still draining.
      - Already closed. The shadow credit is a counter that keeps run ends at
-       least 8 cycles apart, and every stage from request to shadow copy has a
+       least a drain apart, and every stage from request to shadow copy has a
        fixed latency, so no credit returns and no drain is overwritten. The
        throughput figures include the spacing.
      - ``test=shadow``
@@ -239,3 +241,79 @@ specification, and two needed changes.
        is dropped with BAD_DESC and gives no row, so the fetcher only waits
        for entries that an accepted load will write.
      - ``test=overfill`` (second part)
+
+
+Review of the narrower drain
+----------------------------
+
+After release 1.0 the fusion drain was narrowed to LANES/8 accumulators a
+cycle, which is two at 16 lanes. The change was reviewed in the same way, by
+working concrete cases through it: the shortest relation, result
+back-pressure, a core reset in the middle of a drain, the credits, projection
+rows, empty vertices, the factor's hold and the throughput. Those cases held,
+and the findings concern what the change first left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - Draining two accumulators a cycle removes about 6,700 cells
+       (980 um^2) from the fusion unit. The frozen core would then be about
+       43% full, under the floorplan check's lower bound of 45.5%, so the
+       check in CI would fail.
+     - The floorplan check now requires the core to equal the frozen
+       outline and bounds the utilization from above at 46.5%, with no lower
+       bound. Area recovered after freeze passes and a grown core fails. The
+       new netlist fills 43.15% at the floorplan.
+     - ``make check-floorplan test-check-floorplan`` on the placed netlist,
+       ``runs/fuse-drain.rst``
+   * - D2
+     - moderate
+     - The vertex sum read became a 16-to-1 multiplexer on a 4-bit group in
+       front of the FP32 adder's compare. In the release that path had
+       30 ps of setup slack at SS, second only to the factor multiply, and
+       the change came with no timing plan.
+     - The vertex sum is read a stage early, at stage 4, into a register of
+       its own. That needs the previous run's write at stage 8 to come 5
+       cycles before, and run ends are a drain apart. It costs 64 flops at
+       16 lanes, and the read has about 290 ps of slack at placement.
+     - ``make synth``, placed timing in ``runs/fuse-drain.rst``. Sign-off
+       timing waits for the next layout.
+   * - D3
+     - minor
+     - After the change the four-lane drain is built only at 32 lanes, and
+       the 32-lane bench ran only the workload, skewed and conflicts cases,
+       none of which has a projection row or an empty vertex.
+     - The 32-lane bench also runs the shadow, project, stalls, edges and
+       reset_core cases, and its shadow case must fail when run ends are
+       half a drain apart.
+     - ``make bench32 test-bench32``
+   * - D4
+     - minor
+     - Statements of the specification and of O1, L5 and S1 became false at
+       16 lanes: the drain length and spacing, the worked example of runs of
+       degree 32, 4 and 1, the gap after a PROJ_ROW, the throughput formula
+       and tables, and the sizes.
+     - Rewritten for a 16-cycle drain at 16 lanes. In the worked example the
+       degree-4 run is held 6 cycles and the degree-1 run 12. O1 keeps its
+       fix at 32 lanes, where its failing case was.
+     - ``test=shadow``, ``test=workload``
+   * - D5
+     - minor
+     - The throughput estimate returned a result credit 26 cycles after a
+       task's last request, where the RTL takes 38 (46 after the change), and
+       spaced projection rows 32 cycles apart at 16 lanes instead of 64. A
+       vertex of one short relation is bound by that loop, so the estimate
+       was short for it.
+     - The estimate takes the credit loop from the RTL (46 cycles at 16
+       lanes, 37 at 32) and spaces projection rows by the lanes' weight step.
+       The specification says when the two result credits bind.
+     - ``make model``, and the estimate of the shadow case against the
+       bench's busy cycles (1,423 against 1,451 at 16 lanes)
