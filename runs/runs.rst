@@ -248,3 +248,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 11,123, 68,904 placed cells, 1,904 hold buffers, not kept
      - scan-leaf-order.rst
+   * - narrower fusion drain, 16 lanes
+     - 5e70207 (flow 3f72659)
+     - detailed placement, floorplan check
+     - +11.5 (placed, ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 9,759 placed (55,163 synthesized cells)
+     - fuse-drain.rst

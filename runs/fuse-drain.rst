@@ -1,0 +1,152 @@
+Narrower fusion drain
+=====================
+
+The fusion unit of release 1.0 had 21,485 synthesized cells and 3,449 flops against a plan of
+7,000 to 11,000. It drained the MAC shadow four accumulators a cycle at 16 lanes, in 8 cycles,
+while a run of eight requests takes 16 cycles there, so its four FP32 paths sat idle at least
+half of the time. We narrowed the drain to LANES/8 accumulators a cycle, two at 16 lanes and
+four at 32, and spaced run ends by the drain's 256/LANES cycles in the fetcher (END_GAP). Every
+accumulator goes through the same FP32 steps in the same order, so results stay bit exact and
+the reference model is unchanged. A review of the change found five faults (design review D1 to
+D5). The one that changed the RTL, D2, made us read each vertex sum a stage early, so that the
+new 16-to-1 multiplexer stays out of the FP32 adder's compare.
+
+All figures are from the RTL of commit 5e70207 with the flow of main at commit 3f72659, except
+the "before" columns, which are the RTL of commit b66965b (release 1.0 RTL) through the same
+synthesis and placement. Placement ran only through detailed placement, with ideal clocks and
+wires estimated from placement. No clock tree, routing or sign-off timing was run.
+
+
+Cells and area
+--------------
+
+From ``make synth synth32`` (build/synth/unit_cells.tsv and build/synth/lanes32/unit_cells.tsv).
+
+===========================  ================  ================  ================  ================
+Figure                       16 lanes, before  16 lanes, after   32 lanes, before  32 lanes, after
+===========================  ================  ================  ================  ================
+u_fuse cells                 21,485            13,970            20,988            21,240
+u_fuse flops                 3,449             2,732             3,449             3,576
+u_fuse area (um^2)           2,985.2           2,035.8           2,961.6           2,997.0
+u_fetch cells                2,173             2,172             2,229             2,215
+u_mac cells                  21,006            21,003            26,558            26,517
+u_attn cells                 9,186             8,954             11,751            11,900
+u_xbar, u_ctrl, other cells  9,066             9,064             9,091             9,089
+Total cells                  62,916            55,163            70,617            70,961
+Synthesis worst slack (ps)   -142.9            -88.9             -134.3            -118.2
+===========================  ================  ================  ================  ================
+
+At 32 lanes the fusion unit keeps four drain lanes and gains only the registers of the early
+vertex-sum read (127 flops). Its other differences, and those of the units whose RTL did not
+change, are the synthesis's own variation, which moved the MAC array between 19,983 and 21,003
+cells at 16 lanes with the same RTL in two runs of this work. The synthesis slack is its own
+estimate with ideal clocks and wires by fan-out.
+
+The fusion unit is still above the plan's 11,000. Its two drain paths keep a 24 x 24 multiplier
+and a nine-stage FP32 pipeline each, the factor has the third multiplier, and the 32 vertex
+sums with the assembly and output rows take 1,536 flops at any drain width.
+
+
+Floorplan and placement
+-----------------------
+
+``make place check-floorplan test-check-floorplan`` on the frozen outline:
+
+::
+
+    PASS outline: core 394 rows of 6895 sites (frozen 394 of 6895), die 379.890 x 108.540 um
+    PASS utilization: 43.15% before placement growth, frozen at 46.0%, at most 46.5% (43.99% as placed)
+    9 passed, 0 failed
+
+The three bad floorplans of ``test-check-floorplan`` each fail as before. The release netlist
+through the same flow fills 45.71% (46.66% placed). Placed standard-cell area fell from 10,816
+to 9,759 um^2. Before the floorplan check lost its lower bound of 45.5% (D1), this netlist
+would have failed it.
+
+=============================================  ===========  ===========
+Placed timing, SS, ideal clocks (ps)           Before       After
+=============================================  ===========  ===========
+Worst setup slack of the tile                  +6.0         +11.5
+Worst fusion endpoint in the flow's report     not listed   +40.5 (sum_align)
+Vertex-sum read into its own register                       +289.8
+Factor times a drain lane (product_full)       +49.6        +48.2
+Alignment stage of the vertex-sum add          +76.4        +57.2
+=============================================  ===========  ===========
+
+The first row and the second come from the placement's report (place_timing.rpt), which lists
+ten endpoints a clock. For the release RTL these end at +29.0 with no fusion endpoint. The
+other rows are our own timing of the placed DEF with the flow's settings and parasitics. In the
+release the alignment stage started at the vertex-sum multiplexer's select (``tag[5]``). It now
+starts at the product register, since the multiplexer feeds a register of its own, and its
+figure moves with the placement as much as with the RTL. Before the early read, the first
+placement of the narrower drain gave the tile -10.2 ps on a MAC product path from the attention
+weight, which the RTL did not touch, so differences of this size at placement are noise.
+Sign-off timing on a routed layout is the judge, and it has not been run.
+
+
+Throughput and latency
+----------------------
+
+From ``make bench`` (16 lanes) and ``make bench32`` (32 lanes).
+
+==========================================  ========  ========  ========  ========
+Figure                                      16 lanes  16 lanes  32 lanes  32 lanes
+                                            before    after     before    after
+==========================================  ========  ========  ========  ========
+Neighbors a cycle, ``test=workload``        0.4579    0.4541    0.8522    0.8522
+Scaled to 32 lanes                          0.916     0.908
+Neighbors a cycle, ``test=skewed``          0.4394    0.4171    0.6872    0.6872
+Gather latency (MAX_LATENCY), cycles        4         4         4         4
+Bench cycles, ``test=workload``             8,229     8,295     4,577     4,577
+Bench cycles, ``test=shadow``               1,579     1,803
+Bench cycles, ``test=project``              2,279     2,343
+==========================================  ========  ========  ========  ========
+
+By the specification's formula a run of degree d now takes max(2(d + 1), 16) cycles at 16
+lanes, and the workload loses 1.1%. The bench lost 0.8%. The skewed mix lost 5%, because a
+quarter of its runs have degree 4 and each of them is held 6 cycles. Both stay above the
+specification's 0.75 at the 32-lane scale. At 32 lanes every run and figure is the same to the
+cycle. A probe beside the bench, not kept, showed on the workload, skewed, shadow, project,
+stalls, edges and reset_core runs at 16 lanes that run ends came at least 16 cycles apart and
+that no run end reached the fusion unit while a drain was under way.
+
+
+Checks
+------
+
+=========================================================  ======================================
+Run                                                        Result
+=========================================================  ======================================
+``make bench``: bench, coverage, mutants                   12 of 12 runs pass, lines 98.9%,
+                                                           branches 98.4%, mutants 27 of 30 and
+                                                           20 of 20
+``make bench32 test-bench32``                              8 runs pass, all nine bad inputs fail
+``make model``                                             20 tests, 13 cases ok
+``make equiv``                                             equivalent, 13 s
+Equivalence, 32-lane netlist against the RTL at 32 lanes   equivalent, 16 s
+Sign-off faults check (``--only faults``)                  3 of 3, the drain-spacing fault caught
+=========================================================  ======================================
+
+The three surviving mutants are the ones of runs/mutant-survivors.rst, none in the changed RTL.
+Every fusion mutant of the draw (eight) was caught. We also drew a second set with ``--seed
+2``, which also passes its bars, with two survivors over all modules and five in control logic,
+none on a changed line. One of them, the core reset of the fusion unit's tag valid bits, shows
+a gap that this change did not open. A probe found the drain idle at both core resets of
+``test=reset_core``, so no locked run resets the core in the middle of a drain, and that case
+rests on the review's reading alone.
+
+The drain-spacing fault now sets END_GAP to half a drain. Set one cycle short of a drain
+instead, it also failed the shadow, workload, skewed and stalls runs, each on its first
+affected row.
+
+The 32-lane netlist of commit bc2cf61, before the early vertex-sum read, was proved equal to
+the release RTL at 32 lanes, which shows that the 32-lane build kept its function. With the
+early read the same comparison found no answer in 34 minutes and was stopped. A planted
+difference in the release RTL (projection rows saturating at 126) got no answer in 15 minutes
+either, so this comparison has not been seen to fail on a bad input. The project's own
+equivalence runs compare each netlist with its own RTL, as before.
+
+Not run: the clock tree, routing, the whole sign-off, power, the scan shift simulation and
+gate-level simulation of the new netlist. The sign-off's lock comparison could not run in this
+working copy and reported itself not applicable. The testbench, its cases and the limits are
+unchanged by this work, and were compared with their locked copies by hand.
