@@ -70,10 +70,12 @@ time (runs/hold-buffers.rst).
 
 Open or noted:
 
-- The tile has 62,916 synthesized cells, 21% over the 52,000 planned, and 71,542 placed.
+- Release 1.0 has 62,916 synthesized cells, 21% over the 52,000 planned, and 71,542 placed.
   LANES is 16 because that count is nearer than the 71,792 cells at 32 lanes; the fusion unit
-  (21,500 cells against 7,000 to 11,000 planned) is the main cause, and no function was cut
-  or padded.
+  (21,500 cells against 7,000 to 11,000 planned) was the main cause, and no function was cut
+  or padded. Since the release the fusion drain takes two accumulators a cycle at 16 lanes
+  instead of four, which brings the netlist to 55,163 cells and the fusion unit to 13,970
+  (runs/fuse-drain.rst). The layout has not been rebuilt past placement with it.
 - About 1,050 hold buffers stay on the fill and task inputs, because the specification gives
   them a minimum input delay of zero, and about 1,450 on paths between registers behind
   different clock gates (runs/hold-buffers.rst).
@@ -96,9 +98,10 @@ Open or noted:
   `make bench32` builds the tile at 32 lanes in the simulator, and its conflicts run holds 163
   requests, each counted in CONFLICTS, with every row bit exact (runs/bench-32-lanes.rst). The
   sign-off bench, coverage and mutants see only the 16-lane build.
-- The skewed degree mix runs at 0.4394 neighbors a cycle at 16 lanes and at 0.6872 at 32, not
-  the 0.879 that scaling promises, because loads open one at a time in descriptor order and at
-  32 lanes the short phases no longer cover the next phase's loads (runs/bench-32-lanes.rst).
+- The skewed degree mix runs at 0.4394 neighbors a cycle at 16 lanes (0.4171 with the narrower
+  drain) and at 0.6872 at 32, not the 0.879 that scaling promises, because loads open one at a
+  time in descriptor order and at 32 lanes the short phases no longer cover the next phase's
+  loads (runs/bench-32-lanes.rst).
 - M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, is 65 to 70% used
   against the plan's 60%, because the inner banks' buses and the weight row cross them; the
   layout routes with no violation. The east end of the core stays empty, since no pin or
