@@ -65,14 +65,16 @@ proc touched_nets {snapshot} {
   dict values $touched
 }
 
-# Setup and hold misses by corner, and electrical misses by kind
-proc routed_misses {} {
+# Setup and hold misses by corner, and electrical misses by kind. Hold counts as
+# missed below the margin that the caller repairs to, so a routed design that
+# meets hold by less than the margin is repaired too.
+proc routed_misses {{hold_margin 0.0}} {
   set misses [dict create]
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -corner $corner] < 0} {
       dict set misses setup_$corner [sta::worst_slack -max -corner $corner]
     }
-    if {[sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -min -corner $corner] < $hold_margin} {
       dict set misses hold_$corner [sta::worst_slack -min -corner $corner]
     }
   }
@@ -90,7 +92,7 @@ proc routed_misses {} {
 # move, and the wires of every touched net are rebuilt. Returns the number of
 # nets routed again, none when nothing misses.
 proc repair_routed {hold_margin drc_report} {
-  set misses [routed_misses]
+  set misses [routed_misses $hold_margin]
   if {[dict size $misses] == 0} {
     return 0
   }
