@@ -35,8 +35,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n cfg_rst_n}
 
-# Units stay apart so that their cells carry the instance name in the flat netlist
-set_keep_hierarchy {hga_ctrl hga_fetch hga_xbar hga_mac hga_attn hga_fuse}
+# Units
+# Cells carry the name of the module they are grouped into, but logic is optimized across the
+# unit borders. Kept as walls, the borders held the true value of every register that drives
+# a unit output, which cost an inverter on the QN of 2,086 registers. Logic shared by two
+# units is grouped into the top and counts as other.
+set_keep_hierarchy -all -across
 
 # Sources
 set sources [list $rtl_dir/hga_pkg.sv]
