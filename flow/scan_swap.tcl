@@ -62,14 +62,66 @@ foreach inst [$block getInsts] {
   incr by_master($old_master)
 }
 
+# Clock gate test enables
+# Synthesis ties the test enable of each gate that it infers low. Every gate
+# takes scan_en instead, so that the chains shift through gated flops, and a
+# tie cell that is left without a load goes with its net.
+set gates 0
+set retied 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] takes its test enable from neither scan_en nor a tie cell"
+  }
+  $test_enable disconnect
+  if {$net ni $old_nets} {
+    lappend old_nets $net
+  }
+  $test_enable connect $scan_enable
+  incr retied
+}
+foreach net $old_nets {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set tie_cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tie_cells [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $tie_cells {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 set report [open $layout_dir/reports/scan_swap.rpt w]
 foreach master [lsort [array names by_master]] {
   puts $report [format "%-24s %6d" $master $by_master($master)]
 }
 puts $report [format "%-24s %6d" total $swapped]
 puts $report [format "%-24s %6d" "tie cells" $ties]
+puts $report [format "%-24s %6d" "clock gates" $gates]
+puts $report [format "%-24s %6d" "test enables moved" $retied]
 close $report
 puts "Scan swap: $swapped flops replaced by SDFH, scan inputs held low by $ties tie cells"
+puts "Scan swap: $retied of $gates clock gate test enables moved to scan_en"
 
 set remaining 0
 foreach inst [$block getInsts] {
