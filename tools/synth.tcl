@@ -60,9 +60,18 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Inferred clock gates
+# An enable shared by 64 register bits or more gets a gate of the kit in place of a hold
+# multiplexer on every bit. At 16 and 32 bits the deeper clock tree and the hold buffers
+# between gated groups cost the layout more than the multiplexers saved. These gates come
+# with their test enable tied low, and the scan swap moves it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 64
+
 synthesize -stages $out_dir/stages
 
 # Netlist and reports
+# The hints pair each inferred gate with the enable that it stands for in the equivalence check.
+write_hints $out_dir/stages
 write_netlist -flat -paths $out_dir/hga_tile.v
 report_results > $out_dir/results.txt
 report_checks -path_count 10 -format end > $out_dir/worst_ends.txt

@@ -56,6 +56,11 @@ fi
 liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" "$here/job.yaml.in" > "$work/job.yaml"
 
+# Keys that the hints ask for, such as clock_gates: as_enables behind inferred gates
+if [ -f "$stages/hints.lec" ]; then
+    sed -n 's/^# the job needs \([a-z_]*: [a-z_]*\)$/\1/p' "$stages/hints.lec" >> "$work/job.yaml"
+fi
+
 # Only exit 0 is a pass
 cd "$work"
 start=$(date +%s)
