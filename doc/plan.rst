@@ -567,7 +567,10 @@ are consistent across all 32 bits.
 
 Each unit has its clock gates (``ICGx1_ASAP7_75t_L`` behind
 ``hga_clock_gate``), each used for a real enable, with the test enable tied to
-``scan_en``.
+``scan_en``. Synthesis adds a gate of the same cell wherever one enable loads
+64 register bits or more. At 16 lanes that gives 30 more gates, on the lane
+accumulators, the row registers of the MAC array and the result row. The scan
+swap ties their test enables to ``scan_en`` as well.
 
 
 Modes and scan
@@ -603,29 +606,33 @@ Cells                  32 lanes  16 lanes
 =====================  ========  ========
 First synthesis        71,272    62,106
 RTL freeze             71,792    63,431
-Current RTL                      62,916
+Current synthesis      70,380    60,143
 =====================  ========  ========
 
-LANES is 16. Its count is still 21% over the plan. Most of the excess is in
+LANES is 16. Its count is still 16% over the plan. Most of the excess is in
 the fusion unit, which keeps its four FP32 drain paths with deep pipelines and
 five 24 x 24 multipliers. The registers add more, because every ASAP7
-scan-ready flop has only a QN output and each register needs an inverter.
+scan-ready flop has only a QN output. A register whose value goes to a port,
+an SRAM, another register or a multiplexer with a true-valued input therefore
+needs an inverter, and 7,638 of the 15,166 registers have one.
 
 =====================  ===========  ===============  ===================
 Unit                   Requirement  This plan        Synthesis, 16 lanes
 =====================  ===========  ===============  ===================
-Neighbor fetcher       5,000        5,000            2,173
-Gather crossbar        6,000        6,000            4,699
-MAC array              20,000       22,000           21,006
-Attention unit         12,000       12,000           9,186
-Fusion accumulator     7,000        11,000           21,485
-Control and registers  2,000        2,400            4,330
-Other                                                37
-Total                  52,000       58,400           62,916
+Neighbor fetcher       5,000        5,000            1,632
+Gather crossbar        6,000        6,000            3,389
+MAC array              20,000       22,000           18,731
+Attention unit         12,000       12,000           9,053
+Fusion accumulator     7,000        11,000           20,840
+Control and registers  2,000        2,400            3,999
+Other                                                2,499
+Total                  52,000       58,400           60,143
 =====================  ===========  ===============  ===================
 
-The requirement and plan figures of the MAC array are for 32 lanes. The plan
-grew the MAC array by the delay line and the shadow copy, the fusion unit by
+The requirement and plan figures of the MAC array are for 32 lanes. Synthesis
+optimizes across the unit borders and then groups each cell into a unit, so
+logic between two units, such as the bank write multiplexers, counts as other.
+The plan grew the MAC array by the delay line and the shadow copy, the fusion unit by
 its four drain paths, and control by its input buffers, registered AXI4-Lite
 port, configuration copies and counters.
 
@@ -655,9 +662,8 @@ The outline was frozen at RTL freeze, from the netlist of 63,431 cells. The
 core is 372.33 x 106.38 um (394 rows of 6,895 sites) and the die 379.89 x
 108.54 um, with a margin of four rows (1.08 um) at the north and south edges
 and 3.78 um at the east and west edges, so the aspect is 3.50. The current
-netlist of 62,916 cells (10,457 um^2) fills 45.75% at the floorplan, and about
-46.7% after placement, whose buffers bring the count to about 66,200 placed
-cells.
+netlist of 60,143 cells (10,295 um^2) fills 45.34% at the floorplan, and
+46.20% after placement, whose buffers bring the count to 63,437 placed cells.
 
 The standard cells fill only about a third of the area outside the macros.
 That room goes to the crossbar's wiring, the hold buffers at the SRAM inputs
