@@ -3,6 +3,8 @@
 source flow/settings.tcl
 read_physical
 read_verilog $netlist_file
+# The count needs no timing, so no Liberty is read and each master would warn of that
+suppress_message ORD 2011
 link_design $design
 
 set block [ord::get_db_block]
