@@ -249,22 +249,22 @@ um. A dash means the stage did not reach that figure.
      - 11,123, 68,904 placed cells, 1,904 hold buffers, not kept
      - scan-leaf-order.rst
    * - synthesis across unit borders
-     - c6b4ca3 (flow ef0e4d4)
+     - c6b4ca3 (flow 94394c4)
      - detailed route
-     - +26.7 (flow's timer; +10.5 at global route)
+     - +25.7 (flow's timer; +13.9 at global route)
      - 0
-     - +12.0 (fast, flow's timer)
+     - +6.9 (fast, flow's timer)
      - 0
      - 0
-     - 11,218, 69,625 placed cells (60,879 synthesized)
+     - 11,012, 66,800 placed cells (60,879 synthesized)
      - synthesis-cells.rst
    * - inferred clock gates from 64 bits
-     - c6b4ca3 (flow cb56ee2 and 7b5525c)
-     - detailed route
-     - +29.0 (flow's timer; +19.8 at global route)
+     - c6b4ca3 (flow ee15b04 and 0733334)
+     - detailed route, sign-off logic and timing checks
+     - +34.1 (+11.3 at global route)
      - 0
-     - +5.6 (fast, flow's timer)
+     - +9.8 (FF)
      - 0
      - 0
-     - 10,992, 66,480 placed cells (60,143 synthesized)
+     - 10,956, 65,938 placed cells (60,143 synthesized)
      - synthesis-cells.rst

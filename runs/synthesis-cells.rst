@@ -7,7 +7,10 @@ cells on register D pins. We counted the netlist by unit and kind, found why the
 stayed, and tried clock gating in place of the hold multiplexers. The RTL is that of the
 release (c6b4ca3) throughout. Each change was judged in its own layout through global
 routing, with the figures of that stage's reports and of ``flow/cell_classes.tcl`` on its
-DEF.
+DEF. The trials of clock gating ran first on the release flow (b66965b) and were repeated on
+the current one (c0099e9), which orders the scan chains by clock leaf, moves clock gates up
+the tree and repairs routed hold only where it misses. The before and after figures are all
+from the current flow.
 
 Counting the netlist
 --------------------
@@ -114,7 +117,7 @@ no change: both already walk through any ICG cell, and each inferred gate is one
 group for the stitching.
 
 The trials differ in the fewest register bits that share an enable before they get a gate.
-All on top of the first change, at the global route stage unless marked:
+All on top of the first change, on the release flow, at the global route stage unless marked:
 
 =================  ========  ========  ========  ========  ========
 gated bits from    none      any       16        32        64
@@ -140,10 +143,13 @@ multiplexers but took 1,344 more hold buffers, mostly on paths into registers th
 launching and capturing clocks now part at a gate and the 5% variation takes the hold margin.
 Small groups also cost clock buffers behind each gate. Gates of 64 bits go on the lane
 accumulators (16 gates), the row and source row registers (8) and the result row (4), plus two
-smaller sets. The hold buffers on scan links fell in every trial.
+smaller sets. On the current flow the 16-bit gates still lost (67,439 placed cells, 11,116 um2
+and 3,227 hold buffers at global route, against 66,800, 11,012 and 1,917 without gates), and
+the 64-bit gates still won.
 
 The layouts of one netlist move by some hundreds of hold buffers with any change, so the
-first change and the 64-bit trial were also built from two more synthesis seeds:
+first change and the 64-bit gates were also built from two more synthesis seeds, on the
+current flow:
 
 ==========================  ==========================  ==========================
 figure                      unit borders crossed        gates from 64 bits
@@ -151,26 +157,32 @@ figure                      unit borders crossed        gates from 64 bits
 ==========================  ==========================  ==========================
 placed cells, placement     64,286  63,880  64,219      63,437  63,166  63,161
 cell area, placement        10,731  10,705  10,733      10,635  10,621  10,612
-placed cells, global route  67,825  67,586  68,110      66,480  66,906  67,455
-cell area, global route     11,081  11,097  11,128      10,992  11,019  11,092
-hold buffers                2,897   3,063   2,852       2,331   2,822   3,448
-setup, SS (ps)              +10.5   +9.1    -36.6       +19.8   +10.8   +5.4
+placed cells, global route  66,800  67,125  67,188      65,834  65,939  66,825
+cell area, global route     11,012  11,053  11,049      10,948  10,944  11,030
+hold buffers                1,917   2,610   2,298       1,650   2,157   2,822
+setup, SS, global route     +13.9   +6.0    +7.7        +11.3   -13.4   -5.2
+setup, SS, routed           +25.7   +20.6   +25.4       +25.2   +31.1   +13.2
 clock tree cells            817     856     814         829     875     1,073
+tree skew (ps)              32.1    30.3    19.0        15.4    16.0    17.2
 ==========================  ==========================  ==========================
 
-At placement the gates save 714 to 1,058 cells and 84 to 121 um2 in each seed, and at global
-route 655 to 1,345 cells and 36 to 89 um2, with hold buffers about even on average (2,937
-against 2,867) and setup no worse. The 64-bit gating was kept. Where the clock tree
-grows (seed 2 took 1,073 tree cells), hold buffers follow, so a later change of the tree
-builder's settings should be judged with more than one seed.
+In every seed the gates save cells and area: 714 to 1,058 cells and 84 to 121 um2 at
+placement, 363 to 1,186 cells and 20 to 109 um2 at global route. Hold buffers are even on
+average (2,275 without gates, 2,210 with them), and the tree's own skew is lower. Setup at
+global route is worse in all three seeds. In seed 1 the worst path was a scan link
+(``scan_in[6]`` to ``u_mac.row_last[117]``), and in seed 2 the enable of the wrapper gate
+``u_ctrl.u_fill_skid_gate``, which the clock tree stage had moved up the tree. Both were met
+after detailed routing, where setup is even (23.9 against 23.2 ps on average). We kept the
+64-bit gates for the cells and area. Where the clock tree grows, as in seed 2 with 1,073 tree
+cells, hold buffers follow, so a later change of the tree's settings should be judged with
+more than one seed.
 
 Before and after
 ----------------
 
-Each change in its own build, RTL c6b4ca3, LANES = 16, at synthesis, placement and global
-route. Hold buffers and placed cells after detailed routing come from ``make
-cell-classes``. The route stage's hold repair added 1,700 to 2,100 buffers in the runs where
-the routed design missed hold at FF and none in the others, so that figure swings most.
+Each change in its own build, RTL c6b4ca3, LANES = 16, on the flow of c0099e9. Placed cells and
+hold buffers after detailed routing come from ``make cell-classes``, setup from the flow's
+timer.
 
 ==========================  ==========  ==================  ================
 figure                      release     unit borders        and gates from
@@ -182,16 +194,19 @@ feedback multiplexers       2,449       2,552               1,209
 clock gates                 36          36                  66
 cell area at floorplan      10,457      10,380              10,295
 placed cells, placement     66,260      64,286              63,437
-placed cells, global route  69,489      67,825              66,480
-cell area, global route     11,179      11,081              10,992
-setup, SS, global route     +3.7 ps     +10.5 ps            +19.8 ps
-hold buffers, global route  2,666       2,897               2,331
+cell area, placement        10,816      10,731              10,635
+placed cells, global route  68,546      66,800              65,834
+cell area, global route     11,096      11,012              10,948
+setup, SS, global route     +16.9 ps    +13.9 ps            +11.3 ps
+hold buffers, global route  1,546       1,917               1,650
+of them on scan links       341         327                 289
 clock tree cells            830         817                 829
 tree skew, core_clk         18.2 ps     32.1 ps             15.4 ps
-overflow, die over 100%     0, 4.5%     0, 4.9%             0, 4.8%
-wire length, global route   759,753 um  745,617 um          722,456 um
-placed cells, routed        71,542      69,625              66,480
-hold buffers, routed        4,719       4,697               2,331
+overflow, die over 100%     0, 4.9%     0, 5.0%             0, 5.0%
+wire length, global route   759,240 um  748,593 um          719,328 um
+placed cells, routed        68,938      66,800              65,834
+hold buffers, routed        1,938       1,917               1,650
+setup, SS, routed           +21.8 ps    +25.7 ps            +25.2 ps
 ==========================  ==========  ==================  ================
 
 At 32 lanes (``make synth32``) the release script gives 70,617 cells and the new one 70,380.
@@ -201,28 +216,30 @@ arithmetic and other logic grow by 1,978 cells, so the total falls by 237 only.
 Checks
 ------
 
-On the build with both changes: ``make equiv`` and ``make equiv-placed`` passed (exit 0 in 15 s
-each). The hints of the synthesis ask the job for ``clock_gates: as_enables``, which lets a
-library gate stand for the enable of its flops, and ``tools/eqcheck/run.sh`` adds the keys
-that the hints name. ``make scan-shift`` on the routed layout passed on all nine chains, and
-``make test-scan-shift`` and ``make test-cell-classes`` failed as they should on their bad
-inputs. ``make early`` passed. The sign-off command ran gatesim, equiv, rtl, structure,
-crossings, slack, clocks and electrical on this build, and all eight passed:
+On the build with both changes, on the flow of c0099e9: ``make equiv`` and ``make
+equiv-placed`` passed (exit 0 in 15 s each). The hints of the synthesis ask the job for
+``clock_gates: as_enables``, which lets a library gate stand for the enable of its flops, and
+``tools/eqcheck/run.sh`` adds the keys that the hints name. ``make scan-shift`` on the routed
+layout passed on all nine chains, and ``make test-scan-shift`` and ``make test-cell-classes``
+failed as they should on their bad inputs. ``make early``, ``make check-floorplan`` and ``make
+check-placed`` passed. The sign-off command ran gatesim, equiv, rtl, structure, crossings,
+slack, clocks and electrical on the routed layout, and all eight passed:
 
 ::
 
-    PASS  slack        36 of 36 items passed, 286 s
-    PASS  gatesim      24 of 24 items passed, 295 s
-    PASS  clocks       16 of 16 items passed, 756 s
-    PASS  rtl          7 of 7 items passed, 772 s
-    figures: period_ns=0.943 setup_slack_ns=0.038379 hold_slack_ns=0.001665
+    PASS  slack        36 of 36 items passed, 224 s
+    PASS  gatesim      24 of 24 items passed, 238 s
+    PASS  clocks       16 of 16 items passed, 665 s
+    PASS  rtl          7 of 7 items passed, 762 s
+    figures: period_ns=0.943 setup_slack_ns=0.03408 hold_slack_ns=0.005926
 
-Setup gained 10 ps on the release (+38.4 against +28.2 ps), but the worst hold at FF is only
-+1.7 ps, from ``scan_in[1]`` to the first flop of its chain (release +13.1 ps). The route stage
-repairs hold, with its 12 ps margin, only where the routed design misses hold by the flow's own
-estimate. This layout met it by 5.6 ps at FF, so nothing was repaired, while the release had
-missed by 5.7 ps and so got the margin everywhere. The repair should aim at the margin whenever
-the routed hold is below it, which is not changed here.
+Setup is +34.1 ps at SS (release +28.2 ps). The worst hold was +5.9 ps at FF, on the scan link
+from ``u_mac.weight_row[159]`` to ``u_mac.row_last[159]`` (release +13.1 ps). The routed design
+met hold by 7.0 ps at FF by the flow's own estimate, so the route stage repaired nothing and its
+12 ps margin was not applied. Commit 0733334, which came in meanwhile, starts that repair
+whenever hold is below the margin. With it the route stage added 104 hold buffers (65,938
+placed cells, 1,754 hold buffers), the shift simulation passed again on all nine chains, and
+the sign-off slack and electrical checks passed with setup +34.1 ps and hold +9.8 ps at FF.
 
 Not run: the whole sign-off, the views and their read-back, the bench at 32 lanes and the
 other own checks. ``runs/signoff.csv`` still holds the release figures (62,916 synthesized and
