@@ -595,7 +595,10 @@ are consistent across all 32 bits.
 
 Each unit has its clock gates (``ICGx1_ASAP7_75t_L`` behind
 ``hga_clock_gate``), each used for a real enable, with the test enable tied to
-``scan_en``.
+``scan_en``. Synthesis adds a gate of the same cell wherever one enable loads
+64 register bits or more. At 16 lanes that gives 30 more gates, on the lane
+accumulators, the row registers of the MAC array and the result row. The scan
+swap ties their test enables to ``scan_en`` as well.
 
 
 Modes and scan
@@ -631,40 +634,41 @@ Cells                  32 lanes  16 lanes
 =====================  ========  ========
 First synthesis        71,272    62,106
 RTL freeze             71,792    63,431
-Release 1.0                      62,916
-Current RTL            70,961    55,163
+Release 1.0 RTL        70,380    60,143
+Current RTL            69,832    53,225
 =====================  ========  ========
 
-LANES is 16. Its count is 6% over the requirement's 52,000 and under the
-plan's 58,400. Release 1.0 was 21% over, mostly in the fusion unit, which then
-drained four accumulators a cycle at 16 lanes through four FP32 paths. Two
-paths are enough at 16 lanes (see *Requests, credits and the drain*), and the
-unit went from 21,485 to 13,970 cells. It is still over its plan, because
-each drain path keeps a 24 x 24 multiplier and a deep FP32 pipeline, the
-factor has a third multiplier, and the 32 FP32 vertex sums and the result
-rows take 1,536 flops whatever the drain width. The registers add more,
-because every ASAP7 scan-ready flop has only a QN output and each register
-needs an inverter. A unit's count can move by up to about a thousand cells
-between synthesis runs even where its RTL is unchanged (the MAC array gave
-19,983 and 21,003 cells with the same RTL), because the mapping follows the
-timing of the whole netlist.
+Both rows are from the current synthesis. LANES is 16. Its count is 2% over
+the requirement's 52,000 and under the plan's 58,400. The release RTL was 16%
+over, mostly in the fusion unit, which then drained four accumulators a cycle
+at 16 lanes through four FP32 paths. Two paths are enough at 16 lanes (see
+*Requests, credits and the drain*), and the unit went from 20,840 to 13,736
+cells. It is still over its plan, because each drain path keeps a 24 x 24
+multiplier and a deep FP32 pipeline, the factor has a third multiplier, and
+the 32 FP32 vertex sums and the result rows take 1,536 flops whatever the
+drain width. The registers add more, because every ASAP7 scan-ready flop has
+only a QN output. A register whose value goes to a port, an SRAM, another
+register or a multiplexer with a true-valued input therefore needs an
+inverter, and 7,412 of the 14,450 registers have one.
 
-=====================  ===========  ===============  ===========  ===================
-Unit                   Requirement  This plan        Release 1.0  Synthesis, 16 lanes
-=====================  ===========  ===============  ===========  ===================
-Neighbor fetcher       5,000        5,000            2,173        2,172
-Gather crossbar        6,000        6,000            4,699        4,698
-MAC array              20,000       22,000           21,006       21,003
-Attention unit         12,000       12,000           9,186        8,954
-Fusion accumulator     7,000        11,000           21,485       13,970
-Control and registers  2,000        2,400            4,330        4,338
-Other                                                37           28
-Total                  52,000       58,400           62,916       55,163
-=====================  ===========  ===============  ===========  ===================
+=====================  ===========  ===============  ===============  ===================
+Unit                   Requirement  This plan        Release 1.0 RTL  Synthesis, 16 lanes
+=====================  ===========  ===============  ===============  ===================
+Neighbor fetcher       5,000        5,000            1,632            1,669
+Gather crossbar        6,000        6,000            3,389            3,388
+MAC array              20,000       22,000           18,731           18,712
+Attention unit         12,000       12,000           9,053            9,207
+Fusion accumulator     7,000        11,000           20,840           13,736
+Control and registers  2,000        2,400            3,999            3,898
+Other                                                2,499            2,615
+Total                  52,000       58,400           60,143           53,225
+=====================  ===========  ===============  ===============  ===================
 
-The requirement and plan figures of the MAC array are for 32 lanes. The plan
-grew the MAC array by the delay line and the shadow copy, the fusion unit by
-its drain paths, and control by its input buffers, registered AXI4-Lite
+The requirement and plan figures of the MAC array are for 32 lanes. Synthesis
+optimizes across the unit borders and then groups each cell into a unit, so
+logic between two units, such as the bank write multiplexers, counts as other.
+The plan grew the MAC array by the delay line and the shadow copy, the fusion
+unit by its drain paths, and control by its input buffers, registered AXI4-Lite
 port, configuration copies and counters.
 
 The outline is sized from 46% utilization, counted as cell, tap and macro area
@@ -693,8 +697,8 @@ The outline was frozen at RTL freeze, from the netlist of 63,431 cells. The
 core is 372.33 x 106.38 um (394 rows of 6,895 sites) and the die 379.89 x
 108.54 um, with a margin of four rows (1.08 um) at the north and south edges
 and 3.78 um at the east and west edges, so the aspect is 3.50. The release
-1.0 netlist of 62,916 cells (10,457 um^2) filled 45.75% at the floorplan. The
-current netlist of 55,163 cells fills 43.15% at the floorplan and 43.99% after
+RTL's netlist of 60,143 cells (10,295 um^2) fills 45.3% at the floorplan. The
+current netlist of 53,225 cells fills 42.86% at the floorplan and 43.67% after
 placement. The outline stays frozen, so the cells recovered after freeze only
 lower the utilization, and the floorplan check bounds it from above at 46.5%.
 

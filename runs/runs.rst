@@ -248,13 +248,33 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 11,123, 68,904 placed cells, 1,904 hold buffers, not kept
      - scan-leaf-order.rst
+   * - synthesis across unit borders
+     - c6b4ca3 (flow 94394c4)
+     - detailed route
+     - +25.7 (flow's timer; +13.9 at global route)
+     - 0
+     - +6.9 (fast, flow's timer)
+     - 0
+     - 0
+     - 11,012, 66,800 placed cells (60,879 synthesized)
+     - synthesis-cells.rst
+   * - inferred clock gates from 64 bits
+     - c6b4ca3 (flow ee15b04 and 0733334)
+     - detailed route, sign-off logic and timing checks
+     - +34.1 (+11.3 at global route)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 10,956, 65,938 placed cells (60,143 synthesized)
+     - synthesis-cells.rst
    * - narrower fusion drain, 16 lanes
-     - 5e70207 (flow 3f72659)
+     - 5e70207 (flow 8c27b32)
      - detailed placement, floorplan check
-     - +11.5 (placed, ideal clocks)
+     - +39.2 (placed, ideal clocks)
      - 0
      - -
      - -
      - -
-     - 9,759 placed (55,163 synthesized cells)
+     - 9,632 placed (53,225 synthesized cells)
      - fuse-drain.rst

@@ -35,8 +35,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n cfg_rst_n}
 
-# Units stay apart so that their cells carry the instance name in the flat netlist
-set_keep_hierarchy {hga_ctrl hga_fetch hga_xbar hga_mac hga_attn hga_fuse}
+# Units
+# Cells carry the name of the module they are grouped into, but logic is optimized across the
+# unit borders. Kept as walls, the borders held the true value of every register that drives
+# a unit output, which cost an inverter on the QN of 2,086 registers. Logic shared by two
+# units is grouped into the top and counts as other.
+set_keep_hierarchy -all -across
 
 # Sources
 set sources [list $rtl_dir/hga_pkg.sv]
@@ -56,9 +60,18 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Inferred clock gates
+# An enable shared by 64 register bits or more gets a gate of the kit in place of a hold
+# multiplexer on every bit. At 16 and 32 bits the deeper clock tree and the hold buffers
+# between gated groups cost the layout more than the multiplexers saved. These gates come
+# with their test enable tied low, and the scan swap moves it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 64
+
 synthesize -stages $out_dir/stages
 
 # Netlist and reports
+# The hints pair each inferred gate with the enable that it stands for in the equivalence check.
+write_hints $out_dir/stages
 write_netlist -flat -paths $out_dir/hga_tile.v
 report_results > $out_dir/results.txt
 report_checks -path_count 10 -format end > $out_dir/worst_ends.txt
