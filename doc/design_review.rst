@@ -271,7 +271,7 @@ and the findings concern what the change first left out.
      - The floorplan check now requires the core to equal the frozen
        outline and bounds the utilization from above at 46.5%, with no lower
        bound. Area recovered after freeze passes and a grown core fails. The
-       new netlist fills 43.15% at the floorplan.
+       new netlist fills 42.86% at the floorplan.
      - ``make check-floorplan test-check-floorplan`` on the placed netlist,
        ``runs/fuse-drain.rst``
    * - D2
@@ -283,7 +283,7 @@ and the findings concern what the change first left out.
      - The vertex sum is read a stage early, at stage 4, into a register of
        its own. That needs the previous run's write at stage 8 to come 5
        cycles before, and run ends are a drain apart. It costs 64 flops at
-       16 lanes, and the read has about 290 ps of slack at placement.
+       16 lanes, and the read has about 260 ps of slack at placement.
      - ``make synth``, placed timing in ``runs/fuse-drain.rst``. Sign-off
        timing waits for the next layout.
    * - D3

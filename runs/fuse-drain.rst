@@ -11,10 +11,11 @@ the reference model is unchanged. A review of the change found five faults (desi
 D5). The one that changed the RTL, D2, made us read each vertex sum a stage early, so that the
 new 16-to-1 multiplexer stays out of the FP32 adder's compare.
 
-All figures are from the RTL of commit 5e70207 with the flow of main at commit 3f72659, except
-the "before" columns, which are the RTL of commit b66965b (release 1.0 RTL) through the same
-synthesis and placement. Placement ran only through detailed placement, with ideal clocks and
-wires estimated from placement. No clock tree, routing or sign-off timing was run.
+All figures are from the RTL of commit 5e70207 with the flow of main at commit 8c27b32, which
+synthesizes across the unit borders and infers clock gates. The "before" columns are the RTL of
+commit b66965b (release 1.0 RTL) through the same synthesis and placement. Placement ran only
+through detailed placement, with ideal clocks and wires estimated from placement. No clock
+tree, routing or sign-off timing was run.
 
 
 Cells and area
@@ -25,26 +26,27 @@ From ``make synth synth32`` (build/synth/unit_cells.tsv and build/synth/lanes32/
 ===========================  ================  ================  ================  ================
 Figure                       16 lanes, before  16 lanes, after   32 lanes, before  32 lanes, after
 ===========================  ================  ================  ================  ================
-u_fuse cells                 21,485            13,970            20,988            21,240
+u_fuse cells                 20,840            13,736            21,102            20,798
 u_fuse flops                 3,449             2,732             3,449             3,576
-u_fuse area (um^2)           2,985.2           2,035.8           2,961.6           2,997.0
-u_fetch cells                2,173             2,172             2,229             2,215
-u_mac cells                  21,006            21,003            26,558            26,517
-u_attn cells                 9,186             8,954             11,751            11,900
-u_xbar, u_ctrl, other cells  9,066             9,064             9,091             9,089
-Total cells                  62,916            55,163            70,617            70,961
-Synthesis worst slack (ps)   -142.9            -88.9             -134.3            -118.2
+u_fuse area (um^2)           2,945.3           2,013.0           2,968.7           2,968.4
+u_fetch cells                1,632             1,669             1,670             1,647
+u_mac cells                  18,731            18,712            26,316            26,035
+u_attn cells                 9,053             9,207             11,496            11,468
+u_xbar, u_ctrl, other cells  9,887             9,901             9,796             9,884
+Total cells                  60,143            53,225            70,380            69,832
+Synthesis worst slack (ps)   -165.3            -120.9            -132.6            -107.6
 ===========================  ================  ================  ================  ================
 
 At 32 lanes the fusion unit keeps four drain lanes and gains only the registers of the early
 vertex-sum read (127 flops). Its other differences, and those of the units whose RTL did not
-change, are the synthesis's own variation, which moved the MAC array between 19,983 and 21,003
-cells at 16 lanes with the same RTL in two runs of this work. The synthesis slack is its own
-estimate with ideal clocks and wires by fan-out.
+change, are the synthesis's own variation. The synthesis slack is its own estimate with ideal
+clocks and wires by fan-out. With the synthesis of release 1.0, before the merge of the new
+flow, the same change took the fusion unit from 21,485 to 13,970 cells and the tile from 62,916
+to 55,163.
 
 The fusion unit is still above the plan's 11,000. Its two drain paths keep a 24 x 24 multiplier
-and a nine-stage FP32 pipeline each, the factor has the third multiplier, and the 32 vertex
-sums with the assembly and output rows take 1,536 flops at any drain width.
+and a nine-stage FP32 pipeline each, the factor has the third multiplier, and the 32 vertex sums
+with the assembly and output rows take 1,536 flops at any drain width.
 
 
 Floorplan and placement
@@ -55,33 +57,34 @@ Floorplan and placement
 ::
 
     PASS outline: core 394 rows of 6895 sites (frozen 394 of 6895), die 379.890 x 108.540 um
-    PASS utilization: 43.15% before placement growth, frozen at 46.0%, at most 46.5% (43.99% as placed)
+    PASS utilization: 42.86% before placement growth, frozen at 46.0%, at most 46.5% (43.67% as placed)
     9 passed, 0 failed
 
-The three bad floorplans of ``test-check-floorplan`` each fail as before. The release netlist
-through the same flow fills 45.71% (46.66% placed). Placed standard-cell area fell from 10,816
-to 9,759 um^2. Before the floorplan check lost its lower bound of 45.5% (D1), this netlist
-would have failed it.
+The three bad floorplans of ``test-check-floorplan`` each fail as before. The release RTL
+through the same flow fills 45.32% (46.20% placed). Placed standard-cell area fell from 10,635
+to 9,632 um^2. Before the floorplan check lost its lower bound of 45.5% (D1), this netlist would
+have failed it.
 
 =============================================  ===========  ===========
 Placed timing, SS, ideal clocks (ps)           Before       After
 =============================================  ===========  ===========
-Worst setup slack of the tile                  +6.0         +11.5
-Worst fusion endpoint in the flow's report     not listed   +40.5 (sum_align)
-Vertex-sum read into its own register                       +289.8
-Factor times a drain lane (product_full)       +49.6        +48.2
-Alignment stage of the vertex-sum add          +76.4        +57.2
+Worst setup slack of the tile                  -51.4        +39.2
+TNS                                            -816.7       0
+Factor times a drain lane (product_full)       -50.9        +72.3
+Alignment stage of the vertex-sum add          +68.2        +84.2
+Vertex-sum read into its own register                       +264.0
 =============================================  ===========  ===========
 
-The first row and the second come from the placement's report (place_timing.rpt), which lists
-ten endpoints a clock. For the release RTL these end at +29.0 with no fusion endpoint. The
-other rows are our own timing of the placed DEF with the flow's settings and parasitics. In the
-release the alignment stage started at the vertex-sum multiplexer's select (``tag[5]``). It now
-starts at the product register, since the multiplexer feeds a register of its own, and its
-figure moves with the placement as much as with the RTL. Before the early read, the first
-placement of the narrower drain gave the tile -10.2 ps on a MAC product path from the attention
-weight, which the RTL did not touch, so differences of this size at placement are noise.
-Sign-off timing on a routed layout is the judge, and it has not been run.
+The first two rows come from the placement's report (place_timing.rpt). The others are our own
+timing of the placed DEF with the flow's settings and parasitics. Before the change the worst
+endpoints of the tile were the fusion unit's factor multiplies, whose inputs fan out to four
+drain lanes. After it no fusion endpoint is among the ten worst of the report, which are all in
+the attention unit. In the release the alignment stage started at the vertex-sum multiplexer's
+select (``tag[5]``). It now starts at the register of the early read. Placement moves these
+figures by some tens of ps from run to run. With the release's synthesis, before the early
+read, the narrower drain placed at -10.2 ps on a MAC path that the change did not touch, against
++6.0 ps for the release RTL. Sign-off timing on a routed layout is the judge, and it has not
+been run.
 
 
 Throughput and latency
@@ -123,7 +126,7 @@ Run                                                        Result
 ``make bench32 test-bench32``                              8 runs pass, all nine bad inputs fail
 ``make model``                                             20 tests, 13 cases ok
 ``make equiv``                                             equivalent, 13 s
-Equivalence, 32-lane netlist against the RTL at 32 lanes   equivalent, 16 s
+Equivalence, 32-lane netlist against the RTL at 32 lanes   equivalent, 14 s
 Sign-off faults check (``--only faults``)                  3 of 3, the drain-spacing fault caught
 =========================================================  ======================================
 
@@ -139,12 +142,12 @@ The drain-spacing fault now sets END_GAP to half a drain. Set one cycle short of
 instead, it also failed the shadow, workload, skewed and stalls runs, each on its first
 affected row.
 
-The 32-lane netlist of commit bc2cf61, before the early vertex-sum read, was proved equal to
-the release RTL at 32 lanes, which shows that the 32-lane build kept its function. With the
-early read the same comparison found no answer in 34 minutes and was stopped. A planted
-difference in the release RTL (projection rows saturating at 126) got no answer in 15 minutes
-either, so this comparison has not been seen to fail on a bad input. The project's own
-equivalence runs compare each netlist with its own RTL, as before.
+The 32-lane netlist of commit bc2cf61, before the early vertex-sum read and with the release's
+synthesis, was proved equal to the release RTL at 32 lanes, which shows that the 32-lane build
+kept its function. With the early read the same comparison found no answer in 34 minutes and
+was stopped. A planted difference in the release RTL (projection rows saturating at 126) got no
+answer in 15 minutes either, so this comparison has not been seen to fail on a bad input. The
+project's own equivalence runs compare each netlist with its own RTL, as before.
 
 Not run: the clock tree, routing, the whole sign-off, power, the scan shift simulation and
 gate-level simulation of the new netlist. The sign-off's lock comparison could not run in this

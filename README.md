@@ -74,8 +74,9 @@ Open or noted:
   LANES is 16 because that count is nearer than the 71,792 cells at 32 lanes; the fusion unit
   (21,500 cells against 7,000 to 11,000 planned) was the main cause, and no function was cut
   or padded. Since the release the fusion drain takes two accumulators a cycle at 16 lanes
-  instead of four, which brings the netlist to 55,163 cells and the fusion unit to 13,970
-  (runs/fuse-drain.rst). The layout has not been rebuilt past placement with it.
+  instead of four. With the current synthesis that takes the netlist from 60,143 to 53,225
+  cells and the fusion unit from 20,840 to 13,736 (runs/fuse-drain.rst). The layout has not
+  been rebuilt past placement with it.
 - About 1,050 hold buffers stay on the fill and task inputs, because the specification gives
   them a minimum input delay of zero, and about 1,450 on paths between registers behind
   different clock gates (runs/hold-buffers.rst).
