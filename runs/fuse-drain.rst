@@ -128,6 +128,8 @@ Run                                                        Result
 ``make equiv``                                             equivalent, 13 s
 Equivalence, 32-lane netlist against the RTL at 32 lanes   equivalent, 14 s
 Sign-off faults check (``--only faults``)                  3 of 3, the drain-spacing fault caught
+``make ci`` after the merge of main                        passes in 7 min 24 s, placed netlist
+                                                           equivalent, early sign-off passes
 =========================================================  ======================================
 
 The three surviving mutants are the ones of runs/mutant-survivors.rst, none in the changed RTL.
