@@ -112,13 +112,23 @@ foreach {pin old_net} $sram_clock_pins {
   puts [format "Clock tree: %-24s on %s through %s" $sram [$leaf getName] ${sram}_clk_buffer]
 }
 
+# Hold margin
+# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
+# estimate on the first routed pass, so hold is aimed 12 ps past zero.
+set hold_margin 12.0
+
 # SRAM clock arrival
 # Behind its buffer on a leaf net, an SRAM was clocked about 80 ps (SS) after
 # the registers that launch into it, so each of its inputs took a string of
 # hold buffers against its 50 ps hold time. The buffer's input is moved up the
 # tree one level at a time until the SRAM is clocked no later than the
-# registers' mean arrival. Setup into the SRAM loses about what the
-# hold buffers at its pins no longer add, and its read paths gain.
+# registers' mean arrival and its inputs meet the hold margin at the fast corner. The
+# second condition matters for the weight buffer, whose write data comes from
+# registers behind a clock gate: its arrival passed the first at SS while its
+# long clock wire left it 16 ps behind them at FF. A move that would make the
+# SRAM's own setup or read paths miss is taken back. Setup into the SRAM
+# loses about what the hold buffers at its pins no longer add, and its read
+# paths gain.
 proc clock_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -144,6 +154,23 @@ proc tree_parent {net} {
   return $input_net
 }
 
+proc sram_slack {sram min_max} {
+  set worst ""
+  foreach pin [get_pins $sram/*] {
+    if {[get_full_name $pin] eq "$sram/clk"} {
+      continue
+    }
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed pin on $sram"
+  }
+  return $worst
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [lindex [clock_arrivals core_clk] 1]
@@ -153,18 +180,26 @@ foreach {pin old_net} $sram_clock_pins {
   set buffer_input [[[$pin getNet] getFirstOutput] getInst]
   set buffer_input [$buffer_input findITerm A]
   set levels 0
-  while {[get_property $sram_clock arrival_max_rise] > $register_mean} {
-    set parent [tree_parent [$buffer_input getNet]]
+  while {[get_property $sram_clock arrival_max_rise] > $register_mean || [sram_slack $sram min] < $hold_margin} {
+    set net [$buffer_input getNet]
+    set parent [tree_parent $net]
     if {$parent eq ""} {
       break
     }
+    set setup_before [sram_slack $sram max]
     $buffer_input disconnect
     $buffer_input connect $parent
-    incr levels
     estimate_parasitics -placement
+    if {[sram_slack $sram max] < 0 && [sram_slack $sram max] < $setup_before} {
+      $buffer_input disconnect
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
   }
-  puts [format "Clock tree: %-24s %d levels up, arrival %.1f ps against a register mean of %.1f ps" \
-    $sram $levels [get_property $sram_clock arrival_max_rise] $register_mean]
+  puts [format "Clock tree: %-24s %d levels up, arrival %.1f ps against a register mean of %.1f ps, SRAM hold %.1f ps and setup %.1f ps" \
+    $sram $levels [get_property $sram_clock arrival_max_rise] $register_mean [sram_slack $sram min] [sram_slack $sram max]]
 }
 
 # cfg_clk delayed to core_clk
@@ -193,11 +228,6 @@ puts [format "Clock tree: %d buffers at the cfg_clk root, mean arrivals %.1f ps 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-
-# Hold margin
-# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
-# estimate on the first routed pass, so hold is aimed 12 ps past zero.
-set hold_margin 12.0
 
 # Clock gates ahead of their hold paths
 # The tree builder balances a gated branch only coarsely against the rest
