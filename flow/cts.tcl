@@ -274,6 +274,29 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hol
   }
 }
 
+# A gate that clocks port registers may move only while they stay within the
+# skew bound of the mean arrival, which the port budgets assume. A chain's
+# last flop drives its scan_out port and counts too.
+set port_gates [dict create]
+set port_cells [concat \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+  [get_fanout -from [get_ports {fill_* task_* axil_* res_* scan_in*}] -endpoints_only -only_cells]]
+foreach cell $port_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend port_gates [clock_gate $inst] [get_pins [get_full_name $cell]/CLK]
+  }
+}
+
+proc port_offset {clock_pins} {
+  set mean [lindex [clock_arrivals core_clk] 1]
+  set offset 0.0
+  foreach pin $clock_pins {
+    set offset [expr {max($offset, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $offset
+}
+
 set report [open $layout_dir/reports/cts_gates.rpt w]
 puts $report [format "%-34s %10s %6s %12s %12s %10s" gate "short ps" levels "before ps" "after ps" "setup ps"]
 set shortfall [hold_shortfall $hold_margin]
@@ -281,6 +304,10 @@ set setup_worst [sta::worst_slack -max -corner slow]
 foreach {gate missing} [lsort -stride 2 -index 1 -integer -decreasing $gate_shortfall] {
   if {$missing < 100} {
     break
+  }
+  set port_pins {}
+  if {[dict exists $port_gates $gate]} {
+    set port_pins [dict get $port_gates $gate]
   }
   set clock_pin [[$block findInst $gate] findITerm CLK]
   set before $shortfall
@@ -296,7 +323,8 @@ foreach {gate missing} [lsort -stride 2 -index 1 -integer -decreasing $gate_shor
     estimate_parasitics -placement
     set trial [hold_shortfall $hold_margin]
     set trial_setup [sta::worst_slack -max -corner slow]
-    if {$trial >= $shortfall || $trial_setup < min($setup_worst, 0.0)} {
+    set port_ok [expr {[llength $port_pins] == 0 || [port_offset $port_pins] <= $skew_bound}]
+    if {$trial >= $shortfall || $trial_setup < min($setup_worst, 0.0) || !$port_ok} {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
