@@ -41,9 +41,10 @@ if {[info exists ::env(SKEW_WINDOW_FLOOR)]} {
 }
 
 # Port registers
-# Those that the stream and AXI4-Lite ports reach through no other register,
-# by the first register after an input and the last before an output.
-set port_patterns {fill_* task_* res_* axil_*}
+# Those that the stream, AXI4-Lite and scan data ports reach through no other
+# register, by the first register after an input and the last before an
+# output. The sign-off counts the ends of the scan chains too.
+set port_patterns {fill_* task_* res_* axil_* scan_in* scan_out*}
 set port_inputs [get_ports -filter "direction == input" $port_patterns]
 set port_outputs [get_ports -filter "direction == output" $port_patterns]
 set port_registers [dict create]
