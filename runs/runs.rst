@@ -246,7 +246,7 @@ um. A dash means the stage did not reach that figure.
      - +9.4 (FF)
      - 0
      - 0
-     - 11,123, 68,904 placed cells, 1,904 hold buffers, not kept
+     - 11,123, 68,904 placed cells, 1,904 hold buffers; taken into the route stage by 3f72659
      - scan-leaf-order.rst
    * - synthesis across unit borders
      - c6b4ca3 (flow 94394c4)
@@ -278,3 +278,53 @@ um. A dash means the stage did not reach that figure.
      - -
      - 9,632 placed (53,225 synthesized cells)
      - fuse-drain.rst
+   * - 1.1 build: flow changes on the 1.0 netlist
+     - c6b4ca3 (flow 3f72659)
+     - GDS
+     - +21.8 (flow's timer)
+     - 0
+     - +11.8 (fast, flow's timer)
+     - 0
+     - 0
+     - 11,125, 68,938 placed cells, 1,938 hold buffers
+     - recovery-1.1.rst
+   * - 1.1 build: with the synthesis changes
+     - c6b4ca3 (flow 3445e5c)
+     - GDS
+     - +25.2 (flow's timer)
+     - 0
+     - +12.1 (fast, flow's timer)
+     - 0
+     - 0
+     - 10,956, 65,938 placed cells, 1,754 hold buffers
+     - recovery-1.1.rst
+   * - 1.1 build: with the narrower drain
+     - 5e70207 (flow e92d06c)
+     - GDS
+     - +13.8 (flow's timer)
+     - 0
+     - +12.0 (fast, flow's timer)
+     - 0
+     - 0
+     - 10,034, 59,826 placed cells, 3,030 hold buffers
+     - recovery-1.1.rst
+   * - sign-off 6, SRAM clocks to the hold margin
+     - 5e70207 (flow fb26ecd)
+     - whole sign-off, FAIL on port skew
+     - +38.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 10,045, 59,587 placed cells, 2,836 hold buffers
+     - recovery-1.1.rst
+   * - sign-off 7, gates moved within the port skew bound (release 1.1)
+     - 5e70207 (flow 9bd04f7)
+     - whole sign-off, SIGNOFF PASS, --record
+     - +20.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,013, 59,505 placed cells, 2,685 hold buffers
+     - recovery-1.1.rst

@@ -178,9 +178,9 @@ What remains
   from 1,060 to 1,192 between the first two columns, which do not touch those paths. A
   trial that repaired only the endpoints that miss ended with 1,904 hold buffers, 12.0 ps of
   hold at FF by the flow's timer, and sign-off setup +33.0 ps and hold +9.4 ps. It was not
-  kept, because the routing stage was left as it is here. The switch is one that only our
-  place-and-route tool takes, so it would go into a hook under tools/ like the tree
-  builder's options.
+  kept in this run, because the routing stage was left as it is here. The switch is one that
+  only our place-and-route tool takes, and it went into the route stage afterwards through a
+  hook under tools/ (commit 3f72659, runs/recovery-1.1.rst).
 * Copy paths (311 buffers). A second level up for the copy gate was tried and not kept.
   What is left follows from the 30 ps pin skew that the integration notes allow
   between the clocks.
