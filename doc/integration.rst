@@ -39,7 +39,7 @@ RC corner of its own. The models and constraints of every corner were made
 with that same SPEF. The technology LEF gives the vias no resistance, so the
 extraction sets each cut layer to the platform's value (17.2 ohm a cut on V1
 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), as the sign-
-off's own extraction does. On the release 1.0 layout the two SPEFs are equal
+off's own extraction does. On the release 1.0 and 1.1 layouts the two SPEFs are equal
 net for net, and ``make check-parasitics`` times the tile with both. The SRAMs
 have typical views only, derated by 10% in the constraints, and every arc that
 passes through an SRAM is an estimate at every corner.
@@ -64,11 +64,11 @@ port delay as a number against its clock at the clock port.
 
 That number holds the clock arrival at the register nearest the mean, which
 depends on the corner, so each mode has one file for each of SS, TT and FF. On
-the release 1.0 layout the core_clk register sees the clock 239.7 ps late
-(202.2 ps early) at SS, 178.8 ps (151.5 ps) at TT and 144.8 ps (123.1 ps) at
+the release 1.1 layout the core_clk register sees the clock 276.1 ps late
+(231.7 ps early) at SS, 202.8 ps (173.9 ps) at TT and 164.8 ps (139.0 ps) at
 FF. The 380 ps budget of ``fill_data`` is therefore a maximum input delay of
-619.7 ps in the SS file, 558.8 ps in the TT file and 524.8 ps in the FF file,
-and using the SS file at FF would take 95 ps from every port budget. The
+656.1 ps in the SS file, 582.8 ps in the TT file and 544.8 ps in the FF file,
+and using the SS file at FF would take 111 ps from every port budget. The
 accelerator must read the file of the corner that it times. The tile is signed
 off at SS and FF only, and the TT files, with the same port budgets, serve the
 accelerator's typical timing and power. The numbers change with every new
@@ -89,10 +89,10 @@ set the port slews. Each also carries the clock pin skew check described under
 *Clocks*.
 
 The setup and hold arcs of the models carry the tile's 5% OCV, but their
-delay arcs do not. On the release 1.0 layout at SS, the clock to output of
-``res_data[0]`` is 355.1 ps in the model and 370.6 ps when the tile is timed
-flat, and its early value is 327.4 ps against 309.4 ps, so the model alone is
-16 ps optimistic for setup and 18 ps for hold at the next flop. The
+delay arcs do not. On the release 1.1 layout at SS, the clock to output of
+``res_data[0]`` is 382.6 ps in the model and 399.9 ps when the tile is timed
+flat, and its early value is 358.4 ps against 339.2 ps, so the model alone is
+17 ps optimistic for setup and 19 ps for hold at the next flop. The
 accelerator must therefore derate the tile instance's cell delays by its own
 5% OCV, as it does for its own cells (``set_timing_derate -early 0.95`` and
 ``-late 1.05``, which leave cell checks alone), and must not take the tile out
@@ -157,24 +157,23 @@ after ``core_clk`` and violated at 35 ps, in every view.
 Power and supply
 ----------------
 
-The figures below come from the fifth whole sign-off run (flow commit
-7323a3e), the latest, for the bench's workload at core_clk 943 ps, at TT and
-0.7 V.
+The figures below come from the whole sign-off run of release 1.1 (sign-off 7,
+commit 9bd04f7), for the bench's workload at core_clk 943 ps, at TT and 0.7 V.
 
 ========================================  ==========  ==========
 Power on the workload                     One tile    64 tiles
 ========================================  ==========  ==========
-Standard cells                            30.6 mW     1.96 W
+Standard cells                            27.8 mW     1.78 W
 SRAMs at the specification's figures      60.0 mW     3.84 W
-Tile, an estimate                         90.6 mW     5.80 W
-Current per rail at 0.7 V                 129 mA      8.3 A
+Tile, an estimate                         87.8 mW     5.62 W
+Current per rail at 0.7 V                 125 mA      8.0 A
 ========================================  ==========  ==========
 
-The standard cells split into 5.4 mW of clock tree, 15.1 mW of flops and
-10.1 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
+The standard cells split into 5.1 mW of clock tree, 13.0 mW of flops and
+9.7 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
 9 mW for the weight buffer and 3 mW for the adjacency ring. The sign-off run
 added those figures to the 30.4 mW that the SRAMs' own Liberty models give, so
-its IR analysis drew 121.0 mW (172.8 mA per rail), and the currents and drops
+its IR analysis drew 118.2 mW (168.8 mA per rail), and the currents and drops
 below are about a third higher than the estimate needs.
 
 Each rail enters the tile through its M9 straps, 17 for VDD and 18 for VSS,
@@ -183,19 +182,19 @@ each 1.6 um wide and 106.4 um long. In the IR analysis they carry:
 =====  ======  ========  =======  ====================
 Rail   Straps  Total     Mean     Largest
 =====  ======  ========  =======  ====================
-VDD    17      172.8 mA  10.2 mA  17.6 mA (x = 256 um)
-VSS    18      172.8 mA  9.6 mA   19.2 mA (x = 224 um)
+VDD    17      168.8 mA  9.9 mA   17.4 mA (x = 256 um)
+VSS    18      168.8 mA  9.4 mA   18.9 mA (x = 224 um)
 =====  ======  ========  =======  ====================
 
 The straps over the middle of each half of the tile carry the most, and the
 ones at the east and west ends under 2 mA each. ``make strap-currents`` lists
 every strap.
 
-The tile's static drop from its M9 straps is 13.0 mV (1.86%) on VDD and
+The tile's static drop from its M9 straps is 13.1 mV (1.87%) on VDD and
 10.1 mV (1.44%) on VSS. The specification allows 3% per rail (21 mV at 0.7 V)
 in all, and the accelerator's drop up to the straps adds to the tile's. The
-tile thus leaves the accelerator's grid 1.14% (8.0 mV) on VDD and 1.56%
-(10.9 mV) on VSS, and we suggest planning 8 mV for both rails. Note that the
+tile thus leaves the accelerator's grid 1.13% (7.9 mV) on VDD and 1.56%
+(10.9 mV) on VSS, and we suggest planning 7.9 mV for both rails. Note that the
 tile is signed off against the whole 3% at its own pins, so a new layout may
 take a larger share than this one.
 
@@ -206,7 +205,7 @@ check-supply-top`` shows this done from the LEF alone. A small top places the
 tile and connects Pad stripes 4 um wide, each net every 20 um, to the straps,
 and every strap of the layout gets five or six V9 vias clear of the M9
 obstruction. A strap fed only at its two ends would drop about 52 mV at its
-middle with 17.6 mA, because M9 at the extraction rules' 0.36 ohm a square
+middle with 17.4 mA, because M9 at the extraction rules' 0.36 ohm a square
 gives the strap 24 ohm (I R / 8). That is more than twice the whole budget.
 
 
@@ -225,7 +224,7 @@ holds after power-on. The router must keep both streams in order.
 Scan
 ----
 
-The tile has nine scan chains. Chains 0 to 7 (1,862 or 1,863 flops) are on
+The tile has nine scan chains. Chains 0 to 7 (1,773 or 1,774 flops) are on
 ``core_clk`` and chain 8 (263 flops) on ``cfg_clk``, from ``scan_in[i]`` to
 ``scan_out[i]``. Every flop is a scan flop with only an inverting output, so a
 chain of odd length returns its data inverted. The clock gates pass every edge
@@ -239,7 +238,7 @@ How the views were checked
 The views of the third and the fifth sign-off runs' layouts were read back as
 the accelerator reads them, each in a fresh session, and so were those of the
 release 1.0 layout once the extraction, the LEF and the TT constraints had
-been corrected. The run records *Hand-off views read back* and *Hand-off views
+been corrected, and those of the release 1.1 layout. The run records *Hand-off views read back* and *Hand-off views
 1.1* have the tables. Each check was also seen to fail on its bad input (the
 ``test-`` target of the same name). ``make handoff-checks`` runs all but the
 parasitics in about 15 minutes. ``make check-parasitics`` needs a sign-off
@@ -269,7 +268,7 @@ run's extraction (``SIGNOFF_PARASITICS``, by default that of
        ``axil_wdata[0]``, clock to output of ``res_data[0]`` and
        ``axil_rdata[0]``, the pin skew check
      - Within 2.5 ps at SS, TT and FF, once the clock to output is derated by
-       the accelerator's 5% OCV (8 to 18 ps apart without it)
+       the accelerator's 5% OCV (up to 20 ps apart without it)
    * - ``check-views``
      - LEF with the kit's technology LEF, and the GDS
      - Outline 379.89 x 108.54 um, 713 signal pins on their edges and layers,
