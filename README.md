@@ -22,33 +22,42 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-Figures come from the release 1.0 run, `make signoff` in a clean clone of commit 9fdde38
-(RTL of commit c6b4ca3, layout flow of commit 7323a3e), recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst); they equal the fifth whole sign-off run's in
-[runs/signoff.csv](runs/signoff.csv), unless the run named says otherwise.
-Throughput and latency are measured by the bench's workload run, at 16 lanes in the sign-off
-bench and at 32 lanes by `make bench32` on the same RTL.
+The 1.1 column comes from the whole sign-off run of release 1.1 (sign-off 7, commit 9bd04f7),
+recorded in [runs/signoff.csv](runs/signoff.csv) and [runs/recovery-1.1.rst](runs/recovery-1.1.rst).
+The 1.0 column comes from the release 1.0 run, `make signoff` in a clean clone of commit
+9fdde38 ([runs/release-1.0.rst](runs/release-1.0.rst)). Throughput and latency are measured
+by the bench's workload run, at 16 lanes in the sign-off bench and at 32 lanes by
+`make bench32` on the same RTL. Release 1.1 also set itself two targets of its own: at most
+60,000 placed cells at 16 lanes, and less power without the SRAMs than 1.0.
 
-| target | specification | measured | run |
+| target | specification | 1.0 | 1.1 |
 |---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps (func); shift +2.61 ns | release |
-| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps worst (FF), +23.8 ps at SS | release |
-| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk; 30 ps of pin skew added on the crossings, all met | release |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass; port skew 17.6 ps | release |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | release |
-| modes | functional and scan shift at 5 ns | both timed at the slow and fast corners | release |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2, the specification's goal), 3.50; 48.0% after routing | runs/rtl-freeze.rst, release |
-| layers | signals M1 to M7, power M8 and M9 | routing passes; M9 straps are the supply pins | release |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | release |
-| SLVT share | at most 28% of cells | 7.2% of 71,542 | own check on the final layout |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4579 at 16 lanes (0.916 scaled) | bench32 and bench, test=workload |
-| gather latency, request to MAC operand | at most 5 cycles | 4 at 16 and at 32 lanes | bench and bench32, test=workload |
-| size | about 52,000 placed cells | 62,916 synthesized; 71,542 placed, of them 4,719 hold buffers, 3,366 repair and 830 clock tree buffers (4,765 taps apart) | release, `make cell-classes` |
-| full scan, gating in every unit | nine chains | 8 x 1,862 to 1,863 flops on core_clk, 263 on cfg_clk; shift simulation passes | own check on the final layout |
-| DRC, LVS | no class of error beyond a stock block | pass | release |
-| power on the workload | estimate | 90.6 mW with the SRAMs at the specification's figures; the sign-off run adds those figures to the SRAMs' own Liberty power and reads 121.0 mW | release, doc/integration.rst |
-| hand-off views | read as chip integration reads them | SDCs at SS, TT and FF equal to the project's at every endpoint; SPEF equal to the sign-off's extraction; models within 2.5 ps of the flat tile under the accelerator's 5% OCV; LEF and GDS pass, and every M9 strap is fed from the Pad layer in a small top | runs/views-check.rst, runs/handoff-1.1.rst |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | release |
+| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps; shift +2.61 ns | +20.1 ps; shift +2.61 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps (FF), +23.8 ps (SS) | +8.8 ps (FF), +28.7 ps (SS) |
+| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk, 30 ps of pin skew on the crossings, met | the same |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | sdc and constrained pass |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | 33.8 ps / 23.1 ps (840 port registers) |
+| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (the specification's 41,233 um2); 48.0% after routing | the same outline; 44.6% after routing |
+| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | 1.87% (13.1 mV), an estimate |
+| SLVT share | at most 28% of cells | 7.2% of 71,542 | 6.4% of 59,505 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4579 at 16 (0.916 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) |
+| gather latency, request to MAC operand | at most 5 cycles | 4 at 16 and 32 lanes | 4 at 16 and 32 lanes |
+| size | about 52,000 placed cells; 1.1: at most 60,000 | 62,916 synthesized; 71,542 placed | 53,225 synthesized (69,832 at 32 lanes); 59,505 placed |
+| of the placed cells | | 4,719 hold, 3,366 repair, 830 clock tree | 2,685 hold, 2,856 repair, 849 clock tree |
+| cell area | | 11,338 um2 | 10,013 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,862 or 1,863 flops on core_clk, 263 on cfg_clk; 36 clock gates | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates |
+| DRC, LVS | no class of error beyond a stock block | pass | pass |
+| power on the workload, estimate | none | 90.6 mW with the SRAMs at the specification's figures (sign-off counting 121.0 mW) | 87.8 mW (sign-off counting 118.2 mW) |
+| power without the SRAMs | 1.1: below 1.0 | 30.58 mW | 27.82 mW |
+| clock skew over all registers | none | 28.5 ps | 120.7 ps, from gates moved up the tree for hold |
+| hand-off views | read as chip integration reads them | SDCs equal at every endpoint, models within 2.5 ps under the accelerator's 5% OCV, LEF and GDS pass | also at TT; SPEF equal to the sign-off's extraction; every M9 strap fed from the Pad layer in a small top |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 |
+
+The project's own checks on the 1.1 layout: scan shift through all nine chains, no unknown
+output after either reset, the SLVT share, the skew of the port registers (26.9 ps at SS against
+47.2 ps), the floorplan and placed-design checks and the views' read-back.
 
 ## Closed and open
 
@@ -58,28 +67,32 @@ GDS and the hand-off views, whose timing models carry a clock pin skew check; eq
 the synthesized and the placed netlist with the RTL; the project's own checks (scan shift
 through every chain, four-state outputs after each reset, SLVT share, skew at the port
 registers, floorplan and placed-design checks, the views' pin skew check, the read-back of
-the hand-off SDCs, timing models, LEF and GDS), each seen to fail on a bad input. RTL was
-frozen at commit 1f15704 with the outline. One change followed, with its failing test: the
-restart markers after a core reset (commit c6b4ca3, runs/rtl-freeze.rst).
+the hand-off SDCs, parasitics, timing models, LEF and GDS, and the supply straps fed in a small
+top), each seen to fail on a bad input. RTL was frozen at commit 1f15704 with the outline. Two
+changes followed, each reviewed and tested: the restart markers after a core reset (commit
+c6b4ca3, runs/rtl-freeze.rst), and in 1.1 the fusion drain of LANES/8 accumulators a cycle
+(runs/fuse-drain.rst, rows D1 to D5 of doc/design_review.rst).
 
 The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
-limits, which now include the frozen outline (runs/fourth-signoff.rst), and the project's own
-checks pass on the same layout. Hold repair was cut from 16,480 to 4,719 buffers by clocking
-the SRAMs no later than their registers and by stitching the scan chains one clock gate at a
-time (runs/hold-buffers.rst).
+limits, which include the frozen outline, and the project's own checks pass on the same
+layout. Release 1.1 recovered 12,037 placed cells and 2.76 mW against 1.0 in the same outline
+and limits (runs/recovery-1.1.rst): the scan chains are ordered by clock leaf and the routed
+hold repair only touches endpoints that miss (runs/scan-leaf-order.rst), synthesis optimizes
+across the unit borders and gates enables of 64 bits or more (runs/synthesis-cells.rst), the
+fusion drain is narrower, and the SRAM clocks meet the hold margin at the fast corner.
 
 Open or noted:
 
-- Release 1.0 has 62,916 synthesized cells, 21% over the 52,000 planned, and 71,542 placed.
-  LANES is 16 because that count is nearer than the 71,792 cells at 32 lanes; the fusion unit
-  (21,500 cells against 7,000 to 11,000 planned) was the main cause, and no function was cut
-  or padded. Since the release the fusion drain takes two accumulators a cycle at 16 lanes
-  instead of four. With the current synthesis that takes the netlist from 60,143 to 53,225
-  cells and the fusion unit from 20,840 to 13,736 (runs/fuse-drain.rst). The layout has not
-  been rebuilt past placement with it.
-- About 1,050 hold buffers stay on the fill and task inputs, because the specification gives
-  them a minimum input delay of zero, and about 1,450 on paths between registers behind
-  different clock gates (runs/hold-buffers.rst).
+- The tile has 53,225 synthesized cells, 2% over the 52,000 planned, and 59,505 placed. The
+  fusion unit, at 13,736 cells, is still above the plan's 7,000 to 11,000. Of the 7,412
+  inverters on register outputs, 2,308 sit between two registers with nothing else between
+  them and 4,535 before logic that would need a larger cell to take the complement, since the
+  kit's scan flops give only QN and the registers keep their polarity (runs/synthesis-cells.rst).
+- About 900 hold buffers stay on the fill inputs, because the specification gives them a
+  minimum input delay of zero, and about 1,100 on paths from feedback multiplexers and
+  inverters into registers behind other clock gates (runs/recovery-1.1.rst).
+- Clock gates that were moved up the tree for hold leave the whole core_clk tree with 120.7
+  ps of skew at SS (28.5 ps in 1.0); the port registers stay within 26.9 ps of the mean.
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
   requirements' power estimates, so they are estimates. The sign-off power and drop count
   each SRAM at its Liberty power plus the specification's figure, so they are about a third
@@ -95,21 +108,49 @@ Open or noted:
   with every port logged, that none changes what the host sees. No formal proof backs that.
   The last of them is caught at 32 lanes by the conflicts run, and `make test-bench32` plants
   it.
+- No bench run resets the core while the fusion unit drains: both core resets of
+  test=reset_core fall on an idle drain, and the locked cases cannot change. That case rests
+  on the design review's reading (runs/fuse-drain.rst).
 - The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes.
   `make bench32` builds the tile at 32 lanes in the simulator, and its conflicts run holds 163
   requests, each counted in CONFLICTS, with every row bit exact (runs/bench-32-lanes.rst). The
-  sign-off bench, coverage and mutants see only the 16-lane build.
-- The skewed degree mix runs at 0.4394 neighbors a cycle at 16 lanes (0.4171 with the narrower
-  drain) and at 0.6872 at 32, not the 0.879 that scaling promises, because loads open one at a
-  time in descriptor order and at 32 lanes the short phases no longer cover the next phase's
-  loads (runs/bench-32-lanes.rst).
-- M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, is 65 to 70% used
-  against the plan's 60%, because the inner banks' buses and the weight row cross them; the
-  layout routes with no violation. The east end of the core stays empty, since no pin or
-  macro draws cells there; a lower placer density filled it but did not lower M6 use
+  sign-off bench, coverage and mutants see only the 16-lane build, and no 32-lane netlist was
+  simulated.
+- The skewed degree mix runs at 0.4171 neighbors a cycle at 16 lanes (0.4394 in 1.0) and at
+  0.6872 at 32, not the 0.879 that scaling promises, because loads open one at a time in
+  descriptor order and at 32 lanes the short phases no longer cover the next phase's loads
+  (runs/bench-32-lanes.rst).
+- M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, was 65 to 70% used in
+  1.0 against the plan's 60%, because the inner banks' buses and the weight row cross them;
+  the layout routes with no violation. The east end of the core stays empty
   (runs/placement-centre.rst).
 - The ECO stage ran as a no-op, since nothing failed after routing.
 
+
+## Release 1.1
+
+Release 1.1 recovers area and power in the frozen outline, with the same function, ports,
+limits and locked testbench as 1.0, and corrects three faults of the 1.0 hand-off views.
+What changed since 1.0, and why:
+
+- Synthesis optimizes across the unit borders, where the kept borders had forced 2,086
+  registers to show their true value through an inverter, and puts an inferred clock gate in
+  place of the hold multiplexers of every enable of 64 register bits or more; each gate's
+  test enable is tied to `scan_en` after the floorplan (runs/synthesis-cells.rst).
+- The fusion accumulator drains LANES/8 accumulators a cycle, two at 16 lanes, since the
+  drain waited for the accumulation most of the time, and run ends are a drain apart. The
+  results stay bit exact; the workload loses 0.8% and no relation of 7 neighbors or more
+  stalls (runs/fuse-drain.rst, doc/design_review.rst).
+- The scan chains are ordered by clock leaf after the tree, clock gates whose registers are
+  short of hold move up the tree within the port registers' skew bound, the SRAM clocks meet
+  the hold margin at the fast corner, and the routed hold repair only touches endpoints that
+  miss (runs/scan-leaf-order.rst, runs/recovery-1.1.rst).
+- The hand-off SPEF gives the vias their resistance and now equals the sign-off's extraction,
+  the LEF leaves the M9 supply straps open from above, and hand-off SDCs are written and
+  checked at TT as well (runs/handoff-1.1.rst).
+
+Placed cells fell from 71,542 to 59,505, cell area from 11,338 to 10,013 um2 and the power
+without the SRAMs from 30.58 to 27.82 mW, at setup +20.1 ps and hold +8.8 ps.
 
 ## Release 1.0
 
@@ -118,17 +159,13 @@ of it, with an empty HOME and an empty build folder, `make signoff` rebuilt synt
 layout to GDS and the hand-off views, passed the project's own checks and the views'
 read-back, and ended in SIGNOFF PASS with every recorded figure equal, in 52 minutes
 (runs/release-1.0.rst). `signoff run signoff/hga_tile.toml --release` on the same build
-then gave SIGNOFF PASS as well, with no open item.
+then gave SIGNOFF PASS as well, with no open item. To rebuild it, check out that commit in a
+clean clone and run `make signoff` there:
 
-Signed off: the tile at core_clk 943 ps and cfg_clk 1,886 ps in the functional and scan
-shift modes, at SS and FF, in the frozen outline, with DRC, LVS, IR drop, clock and port
-checks, bench, coverage, mutants, equivalence and gate-level simulation. What stays open is
-listed above. The views are those of `make views` on the release layout, in
-`build/layout/views/`: GDS, LEF, Liberty at SS, TT and FF, the final netlist and SPEF, and
-hand-off SDCs for each mode at SS and FF, read back as doc/integration.rst describes. The
-hand-off views 1.1 (runs/handoff-1.1.rst) were rebuilt on the same layout with the vias'
-resistance in the SPEF, which now equals the sign-off's, the M9 supply straps open in the LEF,
-and hand-off SDCs at TT as well.
+    git clone <repository> hga-1.0 && cd hga-1.0 && git checkout 9fdde38 && make signoff
+
+The same tools serve both releases. Release 1.0's hand-off SPEF lacks the vias' resistance
+and its LEF obstructs the M9 straps (runs/handoff-1.1.rst).
 
 ## Building
 
@@ -142,11 +179,11 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | `make` | synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test |
 | `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, then the whole sign-off run |
-| `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS and FF, the timing models against the flat tile, the LEF and the GDS, each check with its bad input |
+| `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS, TT and FF, the timing models against the flat tile, the LEF, the GDS and the supply straps in a small top, each check with its bad input; `make check-parasitics` compares the SPEF with a sign-off run's extraction |
 | `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
-| `make bench32` | the bench at 32 lanes (workload, skewed, conflicts) with the fill monitor; `make test-bench32` checks that it fails on six planted faults, the 16-lane build and a raised rate bar |
-| `make cell-classes` | placed cells by class and hold buffers by the paths they serve |
+| `make bench32` | the bench at 32 lanes (workload, skewed, conflicts, shadow, project, stalls, edges, core reset) with the fill monitor; `make test-bench32` checks that it fails on its planted faults, the 16-lane build and a raised rate bar |
+| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve |
 | `make floorplan-picture` | the README's picture from the final DEF |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. `build/` holds every
