@@ -70,7 +70,7 @@ logic                4,189     4,387           4,707
 total                8,644     7,305           7,638
 ===================  ========  ==============  ============
 
-The units were kept as walls (``set_keep_hierarchy`` on the six modules), so that their cells
+The units were kept as walls (the synthesis kept the six modules whole), so that their cells
 carry the unit's name. A kept module keeps the nets at its ports, so every register that
 drives a unit output had to put its true value on the port, and the reading unit could not
 take the complement instead. The other candidates changed nothing: without the polarity rule
@@ -217,9 +217,9 @@ Checks
 ------
 
 On the build with both changes, on the flow of c0099e9: ``make equiv`` and ``make
-equiv-placed`` passed (exit 0 in 15 s each). The hints of the synthesis ask the job for
-``clock_gates: as_enables``, which lets a library gate stand for the enable of its flops, and
-``tools/eqcheck/run.sh`` adds the keys that the hints name. ``make scan-shift`` on the routed
+equiv-placed`` passed (exit 0 in 15 s each). The hints of the synthesis ask the equivalence job
+for a setting that lets a library gate stand for the enable of its flops, and the job's
+script under tools/ adds the settings that the hints name. ``make scan-shift`` on the routed
 layout passed on all nine chains, and ``make test-scan-shift`` and ``make test-cell-classes``
 failed as they should on their bad inputs. ``make early``, ``make check-floorplan`` and ``make
 check-placed`` passed. The sign-off command ran gatesim, equiv, rtl, structure, crossings,
