@@ -284,8 +284,9 @@ and the findings concern what the change first left out.
        its own. That needs the previous run's write at stage 8 to come 5
        cycles before, and run ends are a drain apart. It costs 64 flops at
        16 lanes, and the read has about 260 ps of slack at placement.
-     - ``make synth``, placed timing in ``runs/fuse-drain.rst``. Sign-off
-       timing waits for the next layout.
+     - ``make synth``, placed timing in ``runs/fuse-drain.rst``; sign-off 7
+       meets setup at +20.1 ps, with the drain's leading-zero count, adder
+       alignment and multiply as the worst paths (``runs/recovery-1.1.rst``)
    * - D3
      - minor
      - After the change the four-lane drain is built only at 32 lanes, and

@@ -112,9 +112,10 @@ The fusion unit
 The fusion unit still places in the west half of the north part, between the control unit at
 the west edge, whose configuration registers it reads, and the result pins at the north
 centre. The MAC lanes hold the east end, so the 1,024-bit shadow crosses the attention unit.
-The worst setup path at SS is still inside the unit, from the drain factor to the 24 x 24
-product (``u_fuse.g_drain[1].product_full``), a path of logic depth rather than wire, so the
-placement was left to the placer.
+The worst setup paths at SS are still inside the unit, in one drain lane: the INT32 magnitude
+and leading-zero count (``u_fuse.drain_int[1][0]`` to ``u_fuse.g_drain[1].count_zeros[5]``,
++20.1 ps in sign-off 7), the FP32 adder's alignment (+25.2 ps) and the factor multiply (+27.2
+ps). These are paths of logic depth rather than wire, so the placement was left to the placer.
 
 Not done
 --------
