@@ -328,3 +328,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,013, 59,505 placed cells, 2,685 hold buffers
      - recovery-1.1.rst
+   * - release 1.1: make signoff in a clean clone, then --release
+     - 5e70207 (release commit 8a93329)
+     - whole sign-off, SIGNOFF PASS, record 22 of 22 equal
+     - +20.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,013, 59,505 placed cells
+     - release-1.1.rst

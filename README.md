@@ -22,8 +22,9 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-The 1.1 column comes from the whole sign-off run of release 1.1 (sign-off 7, commit 9bd04f7),
-recorded in [runs/signoff.csv](runs/signoff.csv) and [runs/recovery-1.1.rst](runs/recovery-1.1.rst).
+The 1.1 column comes from the release 1.1 run, `make signoff` in a clean clone of commit
+8a93329 ([runs/release-1.1.rst](runs/release-1.1.rst)), whose figures equal those of sign-off 7
+in [runs/signoff.csv](runs/signoff.csv) and [runs/recovery-1.1.rst](runs/recovery-1.1.rst).
 The 1.0 column comes from the release 1.0 run, `make signoff` in a clean clone of commit
 9fdde38 ([runs/release-1.0.rst](runs/release-1.0.rst)). Throughput and latency are measured
 by the bench's workload run, at 16 lanes in the sign-off bench and at 32 lanes by
@@ -128,6 +129,18 @@ Open or noted:
 
 
 ## Release 1.1
+
+Release 1.1 is commit 8a93329 (tag v1.1 where the repository keeps tags). From a clean clone of it, with an empty HOME and an empty
+build folder, `make signoff` rebuilt synthesis, the layout to GDS and the hand-off views,
+passed the project's own checks and the views' read-back, and ended in SIGNOFF PASS with every
+recorded figure equal, in 39 minutes; `signoff run signoff/hga_tile.toml --release` on the
+same build then gave SIGNOFF PASS with no open item (runs/release-1.1.rst). The views are those
+of `make views` on the release layout, in `build/layout/views/`: GDS, LEF, Liberty at SS, TT
+and FF, the final netlist and SPEF, and hand-off SDCs for each mode at SS, TT and FF, read back
+as doc/integration.rst describes. Signed off: the tile at core_clk 943 ps and cfg_clk 1,886 ps
+in the functional and scan shift modes, at SS and FF, in the frozen outline, with DRC, LVS, IR
+drop, clock and port checks, bench, coverage, mutants, equivalence and gate-level simulation.
+What stays open is listed above.
 
 Release 1.1 recovers area and power in the frozen outline, with the same function, ports,
 limits and locked testbench as 1.0, and corrects three faults of the 1.0 hand-off views.
