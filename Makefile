@@ -37,6 +37,28 @@ include tools/bench32.mk
 
 SIGNOFF := signoff run $(CONFIG)
 
+# Release 1.2 sources
+# The 1.1 RTL and bench stay as they are. The ECO's RTL and bench are a copy of them with the
+# patches of eco/ applied, under build/eco/src.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/hga_tile_eco.toml
+
+$(ECO_SRC)/applied: $(call src,$(RTL) $(sort $(wildcard rtl/models/*.sv)) tb/hga_tile_tb.sv eco/rtl.patch eco/tb.patch)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/rtl.patch
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_SRC)/applied
+
+# The patched bench, coverage and mutants on the patched RTL
+eco-bench: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
 # Everything from committed files
 .PHONY: all
 all: gds layout-picture final-picture congestion-picture views test-pin-skew eco

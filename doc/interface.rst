@@ -190,27 +190,36 @@ Register map
 
 Unused bits read 0 and ignore writes.
 
-=======  ===========  ======  ==========  ===========================================================================
-Address  Name         Access  Reset       Fields
-=======  ===========  ======  ==========  ===========================================================================
-0x000    ID           RO      see fields  [31:16] 0x4847, [15:8] version 0x01, [7:0] LANES (0x10)
-0x004    CONTROL      WO      0           [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS and MAX_LATENCY. Reads 0.
-0x008    STATUS       RO      see text    [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART
-0x00C    ERROR        W1C     0           [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
-0x010    SLOPE        RW      0x33        [7:0] LeakyReLU slope for negative scores, unsigned, in units of 1/256
-0x014    SCORE        RW      0x08        [4:0] score shift
-0x018    REQUANT      RW      0x0000      [4:0] vertex result shift, [12:8] projection result shift
-0x020    BETA0        RW      0x3F800000  FP32 weight of relation 0
-0x024    BETA1        RW      0x3F800000  FP32 weight of relation 1
-0x028    BETA2        RW      0x3F800000  FP32 weight of relation 2
-0x02C    BETA3        RW      0x3F800000  FP32 weight of relation 3
-0x040    NEIGHBORS    RO      0           Neighbor rows gathered
-0x044    CYCLES       RO      0           Core cycles with STATUS.BUSY set
-0x048    CONFLICTS    RO      0           Core cycles in which a ready gather request was held back by a fill write
-0x04C    MAX_LATENCY  RO      0           [3:0] largest request-to-operand gather latency seen, in core cycles
-=======  ===========  ======  ==========  ===========================================================================
+The map has two versions, told apart by ID[15:8]. Version 0x01 is that of
+releases 1.0 and 1.1. Version 0x02, release 1.2, adds FILL_WAITS and
+RESULT_WAITS and changes nothing else. The column *From* gives the first
+version that has a register.
 
-ID reads 0x48470110. STATUS.BUSY is 1 while a descriptor waits in the task
+=======  ============  ======  ==========  ====  ===========================================================================
+Address  Name          Access  Reset       From  Fields
+=======  ============  ======  ==========  ====  ===========================================================================
+0x000    ID            RO      see fields  0x01  [31:16] 0x4847, [15:8] map version (0x01 or 0x02), [7:0] LANES (0x10)
+0x004    CONTROL       WO      0           0x01  [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS, MAX_LATENCY and, from version 0x02, FILL_WAITS and RESULT_WAITS. Reads 0.
+0x008    STATUS        RO      see text    0x01  [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART
+0x00C    ERROR         W1C     0           0x01  [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
+0x010    SLOPE         RW      0x33        0x01  [7:0] LeakyReLU slope for negative scores, unsigned, in units of 1/256
+0x014    SCORE         RW      0x08        0x01  [4:0] score shift
+0x018    REQUANT       RW      0x0000      0x01  [4:0] vertex result shift, [12:8] projection result shift
+0x020    BETA0         RW      0x3F800000  0x01  FP32 weight of relation 0
+0x024    BETA1         RW      0x3F800000  0x01  FP32 weight of relation 1
+0x028    BETA2         RW      0x3F800000  0x01  FP32 weight of relation 2
+0x02C    BETA3         RW      0x3F800000  0x01  FP32 weight of relation 3
+0x040    NEIGHBORS     RO      0           0x01  Neighbor rows gathered
+0x044    CYCLES        RO      0           0x01  Core cycles with STATUS.BUSY set
+0x048    CONFLICTS     RO      0           0x01  Core cycles in which a ready gather request was held back by a fill write
+0x04C    MAX_LATENCY   RO      0           0x01  [3:0] largest request-to-operand gather latency seen, in core cycles
+0x054    FILL_WAITS    RO      0           0x02  Core cycles in which the tile was ready for a fill beat and none was offered (below)
+0x058    RESULT_WAITS  RO      0           0x02  Core cycles in which a result row was offered and not taken (below)
+=======  ============  ======  ==========  ====  ===========================================================================
+
+ID reads 0x48470110 in version 0x01 and 0x48470210 in version 0x02. In
+version 0x01 the addresses 0x054 and 0x058 are unmapped: they get SLVERR like
+every other address not in the map, 0x050 among them in both versions. STATUS.BUSY is 1 while a descriptor waits in the task
 input buffer or for its turn to issue, while a load is open, or while an
 issued task has not yet passed its last result row to the result output
 stage. STATUS.LOAD_OPEN is 1 while a load is open. STATUS.RESTART is 1 while
@@ -221,6 +230,47 @@ NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
 MAX_LATENCY belong to the core domain and are cleared by a core reset and by
 CONTROL[0]. The throughput figure of the workload run is NEIGHBORS divided by
 CYCLES.
+
+Wait counters (version 0x02)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FILL_WAITS and RESULT_WAITS split the busy cycles by the stream that held the
+tile up. Each counts core cycles from what the ports show at the rising edge of
+``core_clk`` that ends the cycle, so that a testbench on the ports can count it
+exactly:
+
+* FILL_WAITS counts a cycle in which ``fill_ready`` is high and
+  ``fill_valid`` is low, once the restart phase is over, that is, in every
+  cycle after the edge at which the restart phase took its marker beat. The
+  cycles of the restart phase are not counted: the tile is dropping what the
+  router held from before the reset, and a wait there is no shortage of rows.
+  Outside the restart phase, ``fill_ready`` is high while a load is open and
+  the fill input buffer has room, and in the two cycles after the edge that
+  took the marker beat. A load stays open after it
+  has taken its last row until the fetcher has written that row, and
+  ``fill_ready`` stays high as long as the buffer has room; those cycles count
+  too, because from the ports the tile is ready and a beat sent then is taken,
+  to wait in the buffer for the next load. Between loads, with ``fill_ready``
+  low, nothing is counted, whatever the router holds.
+* RESULT_WAITS counts a cycle in which ``res_valid`` is high and
+  ``res_ready`` is low.
+
+Both are 32-bit counters that wrap around, belong to the core domain and are
+cleared by a core reset and by CONTROL[0] exactly as NEIGHBORS, CYCLES and
+CONFLICTS are. A clear acts at the first core edge after the edge at which the
+write's B response is raised: an event in the cycle that this edge ends is
+lost, and events in later cycles count. A core reset clears them at edges k+3
+to m+2 of *Resets*, and a read whose data is taken at one of those edges
+returns 0. Since ``fill_ready`` and ``res_valid`` are low after edge k+2 until
+edge m+3, the first cycle that can count after the reset ends at edge m+4,
+and FILL_WAITS counts nothing until the marker beat has been taken. A cfg reset
+leaves both as they were. A read returns the count of the cycles that ended
+before the edge at which ``axil_rvalid`` rises.
+
+For software, a VERTEX-bound layer shows few waits of either kind, a layer
+limited by the router's fill rows shows FILL_WAITS growing with CYCLES, and
+one limited by the write-back block shows RESULT_WAITS doing so. A cycle can
+count in both.
 
 ERROR reads the OR of the bits of both domains. BAD_DESC, RING_OVERFILL and
 FILL_FIRST are set by the core domain and cleared by a core reset. AXI_ERROR

@@ -1,0 +1,51 @@
+# hga_tile release 1.2: the wait counters as an ECO on the routed 1.1 database
+include = "signoff/hga_tile.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/hga_tile.v"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into a two-flop synchronizer in its own domain"
+
+# Reserved descriptor bits
+[[allow]]
+what = "unread_input"
+names = ["task_data[9]", "task_data[10]", "task_data[11]", "task_data[12]", "task_data[13]", "task_data[14]", "task_data[15]", "task_data[26]", "task_data[27]", "task_data[28]", "task_data[29]", "task_data[30]", "task_data[31]", "task_data[32]", "task_data[33]", "task_data[34]", "task_data[35]", "task_data[36]", "task_data[37]", "task_data[38]", "task_data[39]", "task_data[40]", "task_data[41]", "task_data[42]", "task_data[43]", "task_data[44]", "task_data[45]", "task_data[46]", "task_data[47]", "task_data[48]", "task_data[49]", "task_data[50]", "task_data[51]", "task_data[52]", "task_data[53]", "task_data[54]", "task_data[55]", "task_data[56]", "task_data[57]", "task_data[58]", "task_data[59]"]
+reason = "reserved descriptor fields, which the specification says the tile ignores"
