@@ -72,15 +72,16 @@ test-check-scan-chains: $(CHECK_DEF) tests/scan/break_chain.tcl
 # Unknown control outputs after reset
 # The RTL runs in four states from power-up, once for each reset case.
 XCHECK_DIR := $(SCAN_DIR)/xcheck
+XCHECK_RTL ?= rtl
 XCHECK_CASES := both core cfg
 XCHECK_SIM = $(SIM) $(1)/hga_pkg.sv $$(ls $(1)/*.sv | grep -v /hga_pkg.sv) \
   $(SRAM_MODELS) -v $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv --top xcheck_tb +reset=$(2)
 
 .PHONY: xcheck test-xcheck
-xcheck: $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv $(wildcard rtl/*.sv)
+xcheck: $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv $(wildcard $(XCHECK_RTL)/*.sv)
 	@mkdir -p $(XCHECK_DIR)
 	for reset in $(XCHECK_CASES); do \
-	  $(call XCHECK_SIM,rtl,$$reset) > $(XCHECK_DIR)/$$reset.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/$$reset.log; exit 1; }; \
+	  $(call XCHECK_SIM,$(XCHECK_RTL),$$reset) > $(XCHECK_DIR)/$$reset.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/$$reset.log; exit 1; }; \
 	  grep "^reset $$reset:" $(XCHECK_DIR)/$$reset.log; \
 	  grep -q "^XCHECK PASS" $(XCHECK_DIR)/$$reset.log || exit 1; \
 	done
@@ -89,7 +90,7 @@ xcheck: $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv $(wildcard rtl/*.sv)
 test-xcheck: $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv tests/xcheck/drop_reset.tcl
 	@mkdir -p $(XCHECK_DIR)
 	for broken in hga_ctrl.sv:axil_bvalid hga_fuse.sv:res_valid; do \
-	  tclsh tests/xcheck/drop_reset.tcl rtl $(XCHECK_DIR)/bad_rtl $${broken%%:*} $${broken##*:} || exit 1; \
+	  tclsh tests/xcheck/drop_reset.tcl $(XCHECK_RTL) $(XCHECK_DIR)/bad_rtl $${broken%%:*} $${broken##*:} || exit 1; \
 	  for reset in $(XCHECK_CASES); do \
 	    if $(call XCHECK_SIM,$(XCHECK_DIR)/bad_rtl,$$reset) > $(XCHECK_DIR)/bad_$$reset.log 2>&1; then \
 	      echo "X check passed without the reset of $$broken"; exit 1; \
