@@ -44,6 +44,8 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/hga_tile_eco.toml
 
+include tools/eco_layout.mk
+
 $(ECO_SRC)/applied: $(call src,$(RTL) $(sort $(wildcard rtl/models/*.sv)) tb/hga_tile_tb.sv eco/rtl.patch eco/tb.patch)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -61,7 +63,7 @@ eco-bench: $(ECO_SRC)/applied
 
 # Everything from committed files
 .PHONY: all
-all: gds layout-picture final-picture congestion-picture views test-pin-skew eco
+all: gds layout-picture final-picture congestion-picture views test-pin-skew eco eco-all
 
 # Model and cases
 .PHONY: model cases

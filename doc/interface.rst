@@ -234,26 +234,33 @@ CYCLES.
 Wait counters (version 0x02)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-FILL_WAITS and RESULT_WAITS split the busy cycles by the stream that held the
-tile up. Each counts core cycles from what the ports show at the rising edge of
-``core_clk`` that ends the cycle, so that a testbench on the ports can count it
-exactly:
+FILL_WAITS and RESULT_WAITS tell which stream held the tile up. Each counts
+core cycles from what the ports show at the rising edge of ``core_clk`` that
+ends the cycle, so that a testbench on the ports can count it exactly:
 
 * FILL_WAITS counts a cycle in which ``fill_ready`` is high and
   ``fill_valid`` is low, once the restart phase is over, that is, in every
   cycle after the edge at which the restart phase took its marker beat. The
   cycles of the restart phase are not counted: the tile is dropping what the
   router held from before the reset, and a wait there is no shortage of rows.
-  Outside the restart phase, ``fill_ready`` is high while a load is open and
-  the fill input buffer has room, and in the two cycles after the edge that
-  took the marker beat. A load stays open after it
-  has taken its last row until the fetcher has written that row, and
-  ``fill_ready`` stays high as long as the buffer has room; those cycles count
-  too, because from the ports the tile is ready and a beat sent then is taken,
-  to wait in the buffer for the next load. Between loads, with ``fill_ready``
-  low, nothing is counted, whatever the router holds.
 * RESULT_WAITS counts a cycle in which ``res_valid`` is high and
   ``res_ready`` is low.
+
+Outside the restart phase, ``fill_ready`` follows STATUS.LOAD_OPEN one cycle
+late, and is low while the fill input buffer is full. It is also high in the
+two cycles after the edge that took the marker beat. A load stays open after
+its last row has been taken until the fetcher has written that row, or, for a
+LOAD_ADJ in drop mode, until the edge that takes its last row. The cycles in
+which ``fill_ready`` is still high after the last row count too, the cycle
+after the load closes among them, because from the ports the tile is ready:
+a beat sent then is taken and waits in the buffer for the next load. The
+cycle in which the next load opens is not counted, since ``fill_ready`` rises
+only after it.
+
+Both counters count whatever STATUS.BUSY shows. A result row held back by
+``res_ready`` is counted also after the tile has gone idle behind it, so
+RESULT_WAITS can exceed CYCLES, and FILL_WAITS counts the two cycles after a
+marker beat on an idle tile.
 
 Both are 32-bit counters that wrap around, belong to the core domain and are
 cleared by a core reset and by CONTROL[0] exactly as NEIGHBORS, CYCLES and
@@ -267,10 +274,10 @@ and FILL_WAITS counts nothing until the marker beat has been taken. A cfg reset
 leaves both as they were. A read returns the count of the cycles that ended
 before the edge at which ``axil_rvalid`` rises.
 
-For software, a VERTEX-bound layer shows few waits of either kind, a layer
-limited by the router's fill rows shows FILL_WAITS growing with CYCLES, and
-one limited by the write-back block shows RESULT_WAITS doing so. A cycle can
-count in both.
+For software, a layer limited by the tile's own gather shows few waits of
+either kind, one limited by the router's fill rows shows FILL_WAITS growing
+with CYCLES, and one limited by the write-back block shows RESULT_WAITS doing
+so. A cycle can count in both.
 
 ERROR reads the OR of the bits of both domains. BAD_DESC, RING_OVERFILL and
 FILL_FIRST are set by the core domain and cleared by a core reset. AXI_ERROR

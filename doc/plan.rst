@@ -621,6 +621,62 @@ holds all register-domain flops. Chain i runs from ``scan_in[i]`` to
 both modes.
 
 
+Wait counters and the 1.2 ECO
+-----------------------------
+
+Release 1.2 adds FILL_WAITS and RESULT_WAITS to the register map (Tahiti-HGA
+tile interface, section *Wait counters (version 0x02)*), so that software can
+tell a tile held up by the router's fill rows from one held up by the
+write-back block. The counters sit in ``hga_ctrl`` beside NEIGHBORS, CYCLES
+and CONFLICTS, in the same core-domain block, and share its reset and clear.
+The fill event comes from the ``fill_ready`` register, the ``fill_valid`` pin,
+the drop phase flag and the head of the fill input buffer, which together tell
+when the restart phase has taken its marker beat. The result event comes from
+the ``res_valid`` register of ``hga_fuse`` and the ``res_ready`` pin. ID[15:8]
+becomes 0x02.
+
+The register domain reads the new counters as it reads the 1.1 ones. The read
+multiplexer takes the core value at the cfg edge that raises ``axil_rvalid``,
+which is an ordinary synchronous path of one core cycle with the 30 ps of pin
+skew in its uncertainty, so all 32 bits come from one core edge. CONTROL[0]
+clears them through the same toggle and pulse as the 1.1 counters.
+
+Unlike the other stream inputs, ``fill_valid`` and ``res_ready`` now also pass
+a gate into the enables of 32 counter bits at the west end of the core before
+they reach a register. The path stays inside the 563 ps that the 380 ps budget
+leaves in the tile and needs no exception, and because the pins' minimum input
+delay is zero it takes a few hold buffers.
+
+We make the change as an ECO on the routed 1.1 database instead of a new run
+of the flow, so that the layout that chip integration has changes only where
+the counters go. The 1.1 RTL, scripts and database stay as they are, and
+``make`` rebuilds 1.1 first and the ECO from it:
+
+1. The patched RTL (``eco/rtl.patch``, applied to a copy under ``build/``) is
+   synthesized with the 1.1 settings. ``flow/eco_cones.tcl`` collects from that
+   netlist the fan-in cones of the 64 new registers and of the registers whose
+   next state the patch changes: the read data and read response, the write
+   response and the bus error bit. A cone stops at registers, macros and input
+   pins, which the 1.1 database has under the same names.
+2. ``flow/eco_function.tcl`` reads the 1.1 database, adds the cones' cells
+   under new names, connects them to the same-named registers and pins, and
+   removes each old cell once nothing reads it. A new cell starts at the mean
+   place of the cells it connects to and is legalized into free sites with
+   every 1.1 cell locked.
+3. Each counter gets a leaf buffer of its own, a twin of the leaf that clocks
+   the nearest 1.1 counter, on that leaf's parent net. The 64 registers are
+   scan flops and join core chain 0 after the nearest register on the ungated
+   clock, and only that chain is stitched again.
+4. Every net whose pins changed is routed again from an incremental global
+   route. Setup is then repaired to a 10 ps margin and hold to 5 ps with every
+   1.1 cell held as it is, the fill goes back, and GDS, parasitics and
+   hand-off views are written as for 1.1.
+
+The ECO has its own sign-off configuration with the same locked limits, a
+``[frozen]`` table with the 1.1 database as start, and targets of its own for
+the cells it may add, move and resize.
+
+
 Sizes and outline
 -----------------
 

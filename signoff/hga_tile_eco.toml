@@ -1,5 +1,5 @@
 # hga_tile release 1.2: the wait counters as an ECO on the routed 1.1 database
-include = "signoff/hga_tile.limits.toml"
+include = ["signoff/hga_tile.limits.toml", "signoff/hga_tile_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -42,10 +42,61 @@ reason = "scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken into a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each taken into a three-flop synchronizer in its own domain"
 
 # Reserved descriptor bits
 [[allow]]
 what = "unread_input"
 names = ["task_data[9]", "task_data[10]", "task_data[11]", "task_data[12]", "task_data[13]", "task_data[14]", "task_data[15]", "task_data[26]", "task_data[27]", "task_data[28]", "task_data[29]", "task_data[30]", "task_data[31]", "task_data[32]", "task_data[33]", "task_data[34]", "task_data[35]", "task_data[36]", "task_data[37]", "task_data[38]", "task_data[39]", "task_data[40]", "task_data[41]", "task_data[42]", "task_data[43]", "task_data[44]", "task_data[45]", "task_data[46]", "task_data[47]", "task_data[48]", "task_data[49]", "task_data[50]", "task_data[51]", "task_data[52]", "task_data[53]", "task_data[54]", "task_data[55]", "task_data[56]", "task_data[57]", "task_data[58]", "task_data[59]"]
 reason = "reserved descriptor fields, which the specification says the tile ignores"
+
+# The start: the routed 1.1 database
+# Ports, pins, outline, placement and clock tree are kept. The exceptions, by name, are in the
+# included file that flow/eco_frozen.py writes from the ECO's own list: the counters' registers
+# and leaf buffers that join the clock tree, and the start cells that the ECO removed.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 adds two counters to the signed-off 1.1 layout; the exceptions are the registers, leaf buffers and removed dead cells of that change"
+
+[[rebuilt]]
+committed = "signoff/hga_tile_eco.frozen.toml"
+built = "build/eco/layout/eco_frozen.toml"
+
+# Own targets of the ECO, set from the patched synthesis before the ECO ran
+# The patched synthesis gives 833 cells in the cones of the added and changed registers and 64
+# registers (flow/eco_cones.tcl). With two leaf buffers and at most 50 buffers for timing and
+# hold repair, at most 949 cells may be added. No start cell may move or change its master.
+[[goal]]
+figure = "cells_added"
+max = 949
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# Faults of 1.1, planted in the RTL before the ECO's patch is applied
+[[fault]]
+patch = "tests/faults/restart_on_fill_first.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_drain_spacing.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/vertex_without_entries.patch"
+build = "make eco-src"
+fails = "bench"
