@@ -5,7 +5,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
 # Synthesis of the patched RTL with the 1.1 settings
-$(ECO_SYNTH_DIR)/hga_tile.v: $(ECO_SRC)/applied $(call src,constraints/func.sdc tools/synth.tcl)
+$(ECO_SYNTH_DIR)/hga_tile.v: $(call src,$(ECO_RTL) constraints/func.sdc tools/synth.tcl)
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTH) 16 $(ECO_SYNTH_DIR) $(ECO_SRC)/rtl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 
