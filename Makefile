@@ -43,6 +43,7 @@ SIGNOFF := signoff run $(CONFIG)
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/hga_tile_eco.toml
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 include tools/eco_layout.mk
 
@@ -54,12 +55,21 @@ $(ECO_SRC)/applied: $(call src,$(RTL) $(sort $(wildcard rtl/models/*.sv)) tb/hga
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/tb.patch
 	touch $@
 
+# The patched files are stamped once the patches are applied, so that what they feed is
+# redone only where their content changed
+$(STAMPS)/$(ECO_SRC)/%.sha: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_SRC)/$* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 .PHONY: eco-src eco-bench
 eco-src: $(ECO_SRC)/applied
 
 # The patched bench, coverage and mutants on the patched RTL
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+-include tools/eco.mk
 
 # Everything from committed files
 .PHONY: all

@@ -318,3 +318,84 @@ and the findings concern what the change first left out.
        The specification says when the two result credits bind.
      - ``make model``, and the estimate of the shadow case against the
        bench's busy cycles (1,423 against 1,451 at 16 lanes)
+
+Review of the wait counters
+---------------------------
+
+Before the 1.2 ECO, the patch that adds FILL_WAITS and RESULT_WAITS was
+reviewed against the requirements, the specification and the interface, by
+working cases through the patched RTL cycle by cycle with a port-level model
+of both counters: an event in the cycle of a CONTROL[0] clear, a wrap from
+0xFFFFFFFD, a core reset and a cfg reset in mid-traffic, a read in the first
+cycles after each reset, the restart phase with a load opened before the
+marker and a marker held back by the router, back-pressure across the end of
+a vertex, scan shift, the crossing of the read to ``cfg_clk``, and the rest of
+the register map. The model matched the RTL after every core edge in 12 bench
+cases and in a directed case of its own, and none of those cases showed a
+fault in the counters. The findings concern the text, the tests and the
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - minor
+     - The interface said that ``fill_ready`` is high while a load is open
+       and that nothing counts between loads. It follows the load one cycle
+       late: after a LOAD_FEAT of two rows closes, ``fill_ready`` stays high
+       for one more cycle with no load open, and FILL_WAITS counts it, while
+       the first cycle of the next load is not counted. A LOAD_ADJ in drop
+       mode closes on its last row, not when the fetcher writes it.
+     - The interface says that ``fill_ready`` follows STATUS.LOAD_OPEN one
+       cycle late and that the cycle after a load closes counts, and gives
+       the drop-mode close. The RTL is 1.1's and stays.
+     - Every read of FILL_WAITS in the patched bench against its port count
+       (``test=edges``, ``test=overfill``)
+   * - E2
+     - minor
+     - The interface said that the counters split the busy cycles. With
+       ``res_ready`` held low behind one empty VERTEX, CYCLES read 47 and
+       RESULT_WAITS 109 after 100 cycles, and in ``test=stalls`` 214 result
+       waits fell while STATUS.BUSY was low.
+     - The interface says that both count whatever STATUS.BUSY shows and
+       that RESULT_WAITS can exceed CYCLES. Gating them by BUSY would keep
+       a testbench from counting them at the ports.
+     - ``test=stalls`` in the patched bench
+   * - E3
+     - serious
+     - The first bench patch only expected version 0x02. A counter that
+       counts in the restart phase, one that takes ``res_ready`` for its
+       inverse and one that neither reset nor CONTROL[0] clears each passed
+       ``test=stalls``, ``test=reset_core`` and ``test=workload``.
+     - The bench patch counts both events at the ports and checks every
+       read of 0x054 and 0x058 exactly, around the clear and both resets.
+       Mutants of the new lines are planted by the ECO's sign-off.
+     - ``eco/tb.patch``, the ``[[fault]]`` entries of
+       ``signoff/hga_tile_eco.toml``
+   * - E4
+     - minor
+     - The ECO's first sign-off configuration had no ``[frozen]`` table and
+       no targets of its own, dropped the three planted faults of 1.1, and
+       called the reset synchronizers two-flop where they have three.
+     - The configuration has the ``[frozen]`` table with the 1.1 database
+       as start, the ECO's goals, the 1.1 faults planted before the patch is
+       applied, and the right stage count.
+     - ``signoff run signoff/hga_tile_eco.toml``
+   * - E5
+     - minor
+     - The integration notes and the specification say that every port is
+       registered at the pin. After the patch ``fill_valid`` and
+       ``res_ready`` each enable 32 counter bits through one gate, some
+       160 um from their pins. No budget breaks: the review estimated
+       180 ps of slack at SS.
+     - Both documents state the exception. The RTL stays, since a register
+       at each pin would move every edge of the counters' definition by one.
+     - Sign-off timing of the ECO's layout in both modes and the port skew
+       check
+

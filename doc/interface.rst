@@ -86,8 +86,11 @@ A fill row carries no address. It belongs to the load that is open, that is,
 the oldest LOAD_FEAT, LOAD_WEIGHT or LOAD_ADJ that has issued and has not yet
 taken all its rows. Only one load is open at a time. ``fill_ready`` is high
 while a load is open and the two-row fill input buffer has room, and during
-the restart phase after a core reset. Rows sent before their load has issued
-wait.
+the restart phase after a core reset. It follows the open load one cycle
+late, and stays high for two cycles after the edge that takes the restart
+phase's marker beat. Rows sent before their load has issued wait, at the
+port, or in the buffer where ``fill_ready`` was still high after an earlier
+load or after the marker.
 
 ``fill_first`` marks the first row of each load, and ``fill_restart`` marks a
 beat that is not a row but the restart marker. ``fill_data`` and
@@ -217,7 +220,8 @@ Address  Name          Access  Reset       From  Fields
 0x058    RESULT_WAITS  RO      0           0x02  Core cycles in which a result row was offered and not taken (below)
 =======  ============  ======  ==========  ====  ===========================================================================
 
-ID reads 0x48470110 in version 0x01 and 0x48470210 in version 0x02. In
+At 16 lanes ID reads 0x48470110 in version 0x01 and 0x48470210 in version
+0x02, and at 32 lanes 0x48470120 and 0x48470220. In
 version 0x01 the addresses 0x054 and 0x058 are unmapped: they get SLVERR like
 every other address not in the map, 0x050 among them in both versions. STATUS.BUSY is 1 while a descriptor waits in the task
 input buffer or for its turn to issue, while a load is open, or while an
@@ -266,7 +270,10 @@ Both are 32-bit counters that wrap around, belong to the core domain and are
 cleared by a core reset and by CONTROL[0] exactly as NEIGHBORS, CYCLES and
 CONFLICTS are. A clear acts at the first core edge after the edge at which the
 write's B response is raised: an event in the cycle that this edge ends is
-lost, and events in later cycles count. A core reset clears them at edges k+3
+lost, and events in later cycles count. A clear whose B response has been
+raised always acts, also when a cfg reset follows, because the cfg logic that
+raised the response is still out of reset in the next core cycle. A core
+reset clears them at edges k+3
 to m+2 of *Resets*, and a read whose data is taken at one of those edges
 returns 0. Since ``fill_ready`` and ``res_valid`` are low after edge k+2 until
 edge m+3, the first cycle that can count after the reset ends at edge m+4,

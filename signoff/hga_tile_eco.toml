@@ -100,3 +100,52 @@ fails = "bench"
 patch = "tests/faults/vertex_without_entries.patch"
 build = "make eco-src"
 fails = "bench"
+
+# Faults in the wait counters, each caught by the bench
+[[fault]]
+patch = "tests/faults/eco_fill_wait_in_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_fill_wait_while_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_fill_wait_phase_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_result_wait_on_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_waits_kept_by_control.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_waits_kept_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_waits_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_waits_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_result_waits_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_id_version_01.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_waits_unmapped_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_clear_keeps_own_edge.patch"
+fails = "bench"
