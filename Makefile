@@ -3,7 +3,8 @@
 #   make            synthesis, layout to GDS and the hand-off views
 #   make ci         the checks that CI runs on every landing
 #   make signoff    a clean rebuild to GDS, the project's own checks with the views' read-back,
-#                   the whole sign-off run, and the hand-off SPEF against the sign-off's own
+#                   the whole sign-off run, and the hand-off SPEF against the sign-off's own, for
+#                   release 1.1 and then for the 1.2 ECO on its database
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -71,6 +72,20 @@ eco-bench: $(ECO_SRC)/applied
 
 -include tools/eco.mk
 
+# The ECO's LEF must equal the 1.1 LEF: the ECO draws nothing that the abstract shows. The
+# comparison must fail on a LEF with one pin moved.
+ECO_LEF_CHECK = cmp $(ECO_START_DIR)/views/hga_tile.lef $(1) > $(ECO_DIR)/lef_compare.txt 2>&1
+
+.PHONY: eco-lef test-eco-lef
+eco-lef:
+	$(call ECO_LEF_CHECK,$(ECO_DIR)/layout/views/hga_tile.lef) || { cat $(ECO_DIR)/lef_compare.txt; exit 1; }
+	@echo "the ECO's LEF equals the 1.1 LEF"
+
+test-eco-lef:
+	python3 tests/views/move_pin.py $(ECO_DIR)/layout/views/hga_tile.lef 'res_data[0]' $(ECO_DIR)/pin_moved.lef
+	if $(call ECO_LEF_CHECK,$(ECO_DIR)/pin_moved.lef); then echo "LEF comparison passed a moved pin"; exit 1; fi
+	cat $(ECO_DIR)/lef_compare.txt
+
 # Everything from committed files
 .PHONY: all
 all: gds layout-picture final-picture congestion-picture views test-pin-skew eco eco-all
@@ -96,9 +111,10 @@ early: $(LAYOUT_DIR)/placed.def
 
 # CI: the bench, the bench at 32 lanes with its bad inputs, the flow through placement with
 # its checks, equivalence of the placed netlist, the early sign-off and the floorplan check,
-# which must fail on a bad floorplan
+# which must fail on a bad floorplan, and the patched bench of release 1.2 with the wrap test
 .PHONY: ci
-ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan
+ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
+  eco-bench eco-wrap
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
@@ -179,12 +195,15 @@ placement-review: $(LAYOUT_DIR)/placed.def
 # Whole sign-off from a clean build
 .PHONY: signoff signoff-clean
 signoff-clean:
-	rm -rf build/synth build/layout build/signoff
+	rm -rf build/synth build/layout build/signoff build/eco
 signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics
+	$(MAKE) eco-checks eco-wrap eco-lef test-eco-lef
+	signoff run $(ECO_CONFIG)
+	$(ECO_MAKE) check-parasitics test-check-parasitics SIGNOFF_PARASITICS=build/signoff/hga_tile_eco/parasitics
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.

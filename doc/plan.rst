@@ -668,7 +668,7 @@ the counters go. The 1.1 RTL, scripts and database stay as they are, and
    scan flops and join core chain 0 after the nearest register on the ungated
    clock, and only that chain is stitched again.
 4. Every net whose pins changed is routed again from an incremental global
-   route. Setup is then repaired to a 10 ps margin and hold to 5 ps with every
+   route. Setup is then repaired to a 10 ps margin and hold to 9 ps with every
    1.1 cell held as it is, the fill goes back, and GDS, parasitics and
    hand-off views are written as for 1.1.
 

@@ -73,6 +73,7 @@ set cells [dict create]
 set pins {}
 set sources [dict create]
 set visited [dict create]
+set clocks {}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -123,6 +124,7 @@ foreach register $registers {
   lappend pins [list $name D [$net getName]]
   if {$kind eq "new"} {
     lappend pins [list $name QN [[[$inst findITerm QN] getNet] getName]]
+    lappend clocks [list $name [[[$inst findITerm CLK] getNet] getName]]
   }
   trace $net
 }
@@ -143,6 +145,11 @@ puts $stream "}"
 puts $stream "set eco_pins {"
 foreach pin $pins {
   puts $stream "  [list $pin]"
+}
+puts $stream "}"
+puts $stream "set eco_clocks {"
+foreach clock $clocks {
+  puts $stream "  [list $clock]"
 }
 puts $stream "}"
 puts $stream "set eco_sources {"

@@ -35,10 +35,6 @@ proc report_line {text} {
   puts "ECO: $text"
 }
 
-proc is_register {inst} {
-  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
-}
-
 # Scan chains of the start, traced back from each scan_out
 proc traced_chain {chain} {
   set flops {}
@@ -71,167 +67,8 @@ set snapshot [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 
-# Registers
-# A new register is the scan twin of its synthesized flop. A changed register
-# keeps its cell and loses its old D net, whose cone is swept below.
-set new_registers {}
-set old_d_nets {}
-foreach register $eco_registers {
-  lassign $register name master kind
-  set inst [$block findInst $name]
-  if {$kind eq "new"} {
-    if {$inst ne "NULL"} {
-      error "$name is in the 1.1 database already"
-    }
-    if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.+)$} $master -> suffix]} {
-      error "$name is a $master, which has no scan twin"
-    }
-    set inst [odb::dbInst_create $block [$db findMaster SDFH$suffix] $name]
-    lappend new_registers $inst
-  } else {
-    if {$inst eq "NULL" || ![is_register $inst]} {
-      error "$name is not a register of the 1.1 database"
-    }
-    set d_pin [$inst findITerm D]
-    lappend old_d_nets [[$d_pin getNet] getName]
-    $d_pin disconnect
-  }
-}
-
-# Sources
-# A cone starts at registers, macros and input ports. An input port is taken
-# where its buffer chain meets logic, behind the port buffer and any hold
-# buffers in front of it.
-proc port_logic_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[lindex $loads 0] findITerm Y] getNet]
-  }
-}
-
-set net_map [dict create]
-foreach source $eco_sources {
-  lassign $source net_name kind name pin
-  if {$kind eq "port"} {
-    dict set net_map $net_name [port_logic_net $name]
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "source $name of net $net_name is not in the database"
-  }
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_$net_name"]
-    $iterm connect $net
-  }
-  dict set net_map $net_name $net
-}
-
-# Cone cells
-# Names keep their unit and take an eco_ prefix, because synthesis numbers its
-# cells afresh and a synthesized name can belong to another 1.1 cell.
-proc eco_name {name} {
-  if {[regexp {^([^./]+)\.(.*)$} $name -> unit tail]} {
-    return "$unit.eco_$tail"
-  }
-  return "eco_$name"
-}
-
-set new_cells {}
-set cell_names [dict create]
-foreach cell $eco_cells {
-  lassign $cell name master
-  set new_name [eco_name $name]
-  if {[$block findInst $new_name] ne "NULL"} {
-    error "$new_name is in the 1.1 database already"
-  }
-  set master_cell [$db findMaster $master]
-  if {$master_cell eq "NULL"} {
-    error "no master $master for $name"
-  }
-  lappend new_cells [odb::dbInst_create $block $master_cell $new_name]
-  dict set cell_names $name $new_name
-}
-
-foreach pin $eco_pins {
-  lassign $pin name pin_name net_name
-  if {[dict exists $cell_names $name]} {
-    set inst [$block findInst [dict get $cell_names $name]]
-  } else {
-    set inst [$block findInst $name]
-  }
-  if {![dict exists $net_map $net_name]} {
-    dict set net_map $net_name [odb::dbNet_create $block "eco_$net_name"]
-  }
-  [$inst findITerm $pin_name] connect [dict get $net_map $net_name]
-}
-
-# Dead cells
-# The old cones of the changed registers lose their loads. A cell goes once
-# nothing reads any of its outputs, and the sweep follows its inputs back.
-set removed_cells {}
-set work $old_d_nets
-while {[llength $work] > 0} {
-  set work [lassign $work net_name]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver ""
-  set read 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      set read 1
-    }
-  }
-  if {$read} {
-    continue
-  }
-  if {$driver eq ""} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  if {[is_register $driver] || [[$driver getMaster] isBlock] || [string match ICG* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set inputs {}
-  set outputs_read 0
-  foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lappend inputs [$pin_net getName]
-    } elseif {$pin_net ne $net} {
-      foreach other [$pin_net getITerms] {
-        if {[$other isInputSignal]} {
-          set outputs_read 1
-        }
-      }
-    }
-  }
-  if {$outputs_read} {
-    continue
-  }
-  lappend removed_cells [$driver getName]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  lappend work {*}$inputs
-}
+set eco_scan_twins 1
+source flow/eco_patch.tcl
 report_line "cells of the patched cones  [llength $new_cells] and [llength $new_registers] registers"
 report_line "cells removed               [llength $removed_cells]"
 
@@ -524,8 +361,11 @@ if {$violations > 0} {
 # so it keeps its master and place and buffers go on the nets. Setup is
 # repaired to a margin, because the counters' increment paths come out of
 # synthesis some 900 ps deep, and a repair to zero slack left -0.1 ps once the
-# repaired nets were routed. The hold margin is below the 1.1 database's worst
-# hold slack, so no 1.1 path is repaired unless the change moved it.
+# repaired nets were routed. The hold margin is 9 ps, just below the 1.1
+# database's worst hold slack by the same extraction (9.8 ps at FF), so no 1.1
+# path is repaired unless the change moved it, and the new read paths into
+# axil_rdata, which the 38 ps of crossing uncertainty makes the closest, do not
+# become the tile's worst. With 5 ps they did, at +7.1 ps in sign-off.
 proc repair_eco {setup_margin hold_margin drc_report} {
   set misses [routed_misses $hold_margin]
   foreach corner {slow fast} {
@@ -613,7 +453,7 @@ report_slack $report_file "routed ECO"
 for {set round 1} {$round <= 3} {incr round} {
   set repair_report $layout_dir/reports/eco_drc_repair_$round.rpt
   file delete $repair_report
-  set rerouted [repair_eco 10.0 5.0 $repair_report]
+  set rerouted [repair_eco 10.0 9.0 $repair_report]
   if {$rerouted == 0} {
     break
   }

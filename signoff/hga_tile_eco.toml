@@ -3,8 +3,11 @@ include = ["signoff/hga_tile.limits.toml", "signoff/hga_tile_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
+# The synthesized netlist is the 1.1 one with the same change (flow/eco_netlist.tcl), which the
+# ECO's netlist follows apart from what layout adds. make eco-equiv proves both equal to the
+# patched RTL, and the rtl check compares the final netlist with the patched RTL again.
 [files]
-synth = "build/eco/synth/hga_tile.v"
+synth = "build/eco/netlist/hga_tile.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
