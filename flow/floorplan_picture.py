@@ -134,8 +134,8 @@ def unit_of(name):
     prefix = name.split(".", 1)[0] if "." in name else ""
     if prefix in UNIT_OF_PREFIX:
         return UNIT_OF_PREFIX[prefix]
-    # Glue logic of the top module
-    if re.fullmatch(r"_\d+_", name):
+    # Glue logic of the top module, also where the 1.2 ECO added it
+    if re.fullmatch(r"(eco_)?_\d+_", name):
         return "ctrl"
     return "flow"
 
@@ -351,7 +351,10 @@ def smooth(array):
 
 
 # Cells by unit
-def floorplan_picture(design, masters, width_px, path, show_pins):
+MARK_COLOUR = (0, 0, 0)
+
+
+def floorplan_picture(design, masters, width_px, path, show_pins, mark=None, mark_label=None):
     die = design["die"]
     macros, cells = split_components(design, masters)
     canvas, margin = picture_canvas(die, width_px, legend_px=30)
@@ -373,11 +376,23 @@ def floorplan_picture(design, masters, width_px, path, show_pins):
     alpha = numpy.clip(total / 0.3, 0.0, 1.0)[..., None]
     canvas.image = canvas.image * (1.0 - alpha) + shade * alpha
 
+    # Marked cells in solid colour over the units, such as those that an ECO added
+    marked = kdb.Region()
+    if mark:
+        for name, _, box in cells:
+            if re.search(mark, name):
+                marked.insert(kdb.Box(*box))
+        if marked.is_empty():
+            fail(f"no cell matches {mark}")
+        canvas.paint(marked, MARK_COLOUR)
+
     draw_macros(canvas, macros, label_px=11)
     draw_outline(canvas, die, core_box(design))
     if show_pins:
         draw_pins(canvas, design["pins"], die)
     entries = [(label, colour) for _, label, colour in UNITS]
+    if mark:
+        entries.append((mark_label or "marked cells", MARK_COLOUR))
     if show_pins:
         entries.append(("signal pins", PIN_COLOUR))
     draw_legend(canvas, entries, die[0], die[1] - margin - canvas.length(16), text_px=11)
@@ -594,6 +609,8 @@ def main():
     parser.add_argument("--lef", action="append",
                         help="LEF file, repeated (default: every LEF of the platform)")
     parser.add_argument("--pins", action="store_true", help="mark the signal pins at the die edge")
+    parser.add_argument("--mark", help="draw the cells whose names match this regular expression in black")
+    parser.add_argument("--mark-label", help="legend entry of the marked cells")
     parser.add_argument("--density", help="density map to this PNG")
     parser.add_argument("--slices", help="area by unit along x and the density figures to this text file")
     parser.add_argument("--bin", type=float, default=5.0, help="density bin in um")
@@ -625,7 +642,7 @@ def main():
     if macro_count == 0:
         fail(f"no macros in {args.def_file}")
 
-    floorplan_picture(design, masters, args.width, args.png_file, args.pins)
+    floorplan_picture(design, masters, args.width, args.png_file, args.pins, args.mark, args.mark_label)
     if args.density or args.slices:
         bins = density_bins(design, masters, args.bin)
         if args.density:
