@@ -338,3 +338,43 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,013, 59,505 placed cells
      - release-1.1.rst
+   * - 1.2 ECO, counters on the existing clock leaves, repair to zero slack
+     - eco/rtl.patch on 5e70207 (flow before d4cbd4e)
+     - ECO routed and repaired (flow's timer)
+     - +0.5
+     - 0
+     - +4.0 (fast), a 1.1 leaf 8 ps late
+     - 0
+     - 0
+     - 907 cells added, 260 removed, one start cell moved by repair
+     - eco-1.2.rst
+   * - 1.2 ECO, own leaf buffers, repair to zero slack
+     - eco/rtl.patch on 5e70207 (flow before d4cbd4e)
+     - ECO routed and repaired (flow's timer)
+     - -0.1
+     - -0.1
+     - +5.6 (fast)
+     - 0
+     - 0
+     - 907 cells added, 260 removed
+     - eco-1.2.rst
+   * - 1.2 ECO, own leaf buffers, 10 ps setup and 5 ps hold margins
+     - eco/rtl.patch on 5e70207 (flow d4cbd4e)
+     - sign-off timing and layout, PASS
+     - +20.1
+     - 0
+     - +7.1 (FF), on a new read path
+     - 0
+     - 0
+     - 10,076, 907 cells added, 260 removed
+     - eco-1.2.rst
+   * - 1.2 ECO sign-off, 9 ps hold margin, ECO-changed synthesized netlist
+     - eco/rtl.patch on 5e70207 (flow efe062c)
+     - whole sign-off of hga_tile_eco, SIGNOFF PASS, --record
+     - +20.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,077, 60,161 placed cells, 916 added, 260 removed
+     - eco-1.2.rst
