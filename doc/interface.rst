@@ -221,14 +221,15 @@ Address  Name          Access  Reset       From  Fields
 =======  ============  ======  ==========  ====  ===========================================================================
 
 At 16 lanes ID reads 0x48470110 in version 0x01 and 0x48470210 in version
-0x02, and at 32 lanes 0x48470120 and 0x48470220. In
-version 0x01 the addresses 0x054 and 0x058 are unmapped: they get SLVERR like
-every other address not in the map, 0x050 among them in both versions. STATUS.BUSY is 1 while a descriptor waits in the task
-input buffer or for its turn to issue, while a load is open, or while an
-issued task has not yet passed its last result row to the result output
-stage. STATUS.LOAD_OPEN is 1 while a load is open. STATUS.RESTART is 1 while
-the task stream waits for its RESTART descriptor or the fill stream for its
-marker beat.
+0x02, and at 32 lanes 0x48470120 and 0x48470220. In version 0x01 the addresses
+0x054 and 0x058 are unmapped: they get SLVERR like every other address not in
+the map, 0x050 among them in both versions.
+
+STATUS.BUSY is 1 while a descriptor waits in the task input buffer or for its
+turn to issue, while a load is open, or while an issued task has not yet
+passed its last result row to the result output stage. STATUS.LOAD_OPEN is 1
+while a load is open. STATUS.RESTART is 1 while the task stream waits for its
+RESTART descriptor or the fill stream for its marker beat.
 
 NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
 MAX_LATENCY belong to the core domain and are cleared by a core reset and by
@@ -273,9 +274,8 @@ write's B response is raised: an event in the cycle that this edge ends is
 lost, and events in later cycles count. A clear whose B response has been
 raised always acts, also when a cfg reset follows, because the cfg logic that
 raised the response is still out of reset in the next core cycle. A core
-reset clears them at edges k+3
-to m+2 of *Resets*, and a read whose data is taken at one of those edges
-returns 0. Since ``fill_ready`` and ``res_valid`` are low after edge k+2 until
+reset clears them at edges k+3 to m+2 of *Resets*, and a read whose data is
+taken at one of those edges returns 0. Since ``fill_ready`` and ``res_valid`` are low after edge k+2 until
 edge m+3, the first cycle that can count after the reset ends at edge m+4,
 and FILL_WAITS counts nothing until the marker beat has been taken. A cfg reset
 leaves both as they were. A read returns the count of the cycles that ended

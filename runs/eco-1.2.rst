@@ -114,30 +114,30 @@ The 1.1 column is sign-off 7 (runs/recovery-1.1.rst, equal to the release 1.1 ru
 column this run. Slacks are in the functional mode; the shift mode's hold equals it at each
 corner.
 
-======================================  ======================  ======================
-figure                                  1.1                     1.2
-======================================  ======================  ======================
-cells added / removed                   -                       916 / 260
-start cells moved / resized             -                       0 / 0
-nets routed again (sign-off's count)    -                       1,962
-placed cells                            59,505                  60,161
-synthesized cells (sign-off's netlist)  53,225                  53,916
-cell area, utilization                  10,013 um2, 44.6%       10,077 um2, 44.8%
-wire length                             529,108 um              534,791 um
-setup at SS / TT / FF                   +20.1 / +277.2 / +336.7 ps   +20.1 / +209.6 / +284.2 ps
-hold at SS / TT / FF                    +28.7 / +18.0 / +8.8 ps      +28.4 / +18.0 / +8.8 ps
-port registers, skew at SS              840, 23.1 ps            904, 22.5 ps
-clock slew at TT                        33.8 ps                 38.7 ps
-power, sign-off counting                118.2 mW                118.2 mW
-power without the SRAMs                 27.82 mW                27.83 mW
-static drop VDD / VSS                   1.87% / 1.44%           1.86% / 1.44%
-SLVT share                              6.39%                   6.40%
-workload, 16 lanes (scaled)             0.4541 (0.908)          0.4541 (0.908)
-gather latency                          4 cycles                4 cycles
-bench cycles (added reads)              8,295                   8,351
-coverage, lines / branches              98.9% / 98.4%           98.9% / 98.4%
-mutants                                 27/30, 20/20            27/30, 20/20
-======================================  ======================  ======================
+======================================  ==========================  ==========================
+figure                                  1.1                         1.2
+======================================  ==========================  ==========================
+cells added / removed                   -                           916 / 260
+start cells moved / resized             -                           0 / 0
+nets routed again (sign-off's count)    -                           1,962
+placed cells                            59,505                      60,161
+synthesized cells (sign-off's netlist)  53,225                      53,916
+cell area, utilization                  10,013 um2, 44.6%           10,077 um2, 44.8%
+wire length                             529,108 um                  534,791 um
+setup at SS / TT / FF                   +20.1 / +277.2 / +336.7 ps  +20.1 / +209.6 / +284.2 ps
+hold at SS / TT / FF                    +28.7 / +18.0 / +8.8 ps     +28.4 / +18.0 / +8.8 ps
+port registers, skew at SS              840, 23.1 ps                904, 22.5 ps
+clock slew at TT                        33.8 ps                     38.7 ps
+power, sign-off counting                118.2 mW                    118.2 mW
+power without the SRAMs                 27.82 mW                    27.83 mW
+static drop VDD / VSS                   1.87% / 1.44%               1.86% / 1.44%
+SLVT share                              6.39%                       6.40%
+workload, 16 lanes (scaled)             0.4541 (0.908)              0.4541 (0.908)
+gather latency                          4 cycles                    4 cycles
+bench cycles (added reads)              8,295                       8,351
+coverage, lines / branches              98.9% / 98.4%               98.9% / 98.4%
+mutants                                 27/30, 20/20                27/30, 20/20
+======================================  ==========================  ==========================
 
 Setup at SS is the same 1.1 path in the fusion drain. At TT and FF the worst setup path is now
 ``res_ready`` into the RESULT_WAITS enables (+209.6 ps at TT), which the 380 ps input budget
