@@ -378,3 +378,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,077, 60,161 placed cells, 916 added, 260 removed
      - eco-1.2.rst
+   * - release 1.2: make signoff in a clean clone, then --release on the ECO
+     - eco/rtl.patch on 5e70207 (release commit 9144d48)
+     - both whole sign-offs, SIGNOFF PASS, record 22 of 22 equal in each
+     - +20.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,077, 60,161 placed cells
+     - release-1.2.rst

@@ -25,8 +25,10 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-The 1.2 column comes from the sign-off run of the 1.2 ECO on its own layout, built from commit
-efe062c ([runs/eco-1.2.rst](runs/eco-1.2.rst), the `hga_tile_eco` rows of runs/signoff.csv).
+The 1.2 column comes from the release 1.2 run, `make signoff` in a clean clone of commit
+9144d48 ([runs/release-1.2.rst](runs/release-1.2.rst)), whose figures equal those of the ECO's
+sign-off run in [runs/eco-1.2.rst](runs/eco-1.2.rst) (the `hga_tile_eco` rows of
+runs/signoff.csv).
 The 1.1 column comes from the release 1.1 run, `make signoff` in a clean clone of commit
 8a93329 ([runs/release-1.1.rst](runs/release-1.1.rst)), whose figures equal those of sign-off 7
 in [runs/signoff.csv](runs/signoff.csv) and [runs/recovery-1.1.rst](runs/recovery-1.1.rst).
@@ -154,6 +156,15 @@ Open or noted:
 
 
 ## Release 1.2
+
+Release 1.2 is commit 9144d48 (tag v1.2 where the repository keeps tags). From a clean clone
+of it, with an empty HOME and an empty build folder, `make signoff` rebuilt the 1.1 layout and
+the 1.2 ECO on it, passed the project's own checks and the views' read-back on both layouts,
+and ended in SIGNOFF PASS for both sign-off configurations with every recorded figure equal,
+in 95.5 minutes; `signoff run signoff/hga_tile_eco.toml --release` on the same build then gave
+SIGNOFF PASS with no open item (runs/release-1.2.rst). Signed off: the tile with the wait
+counters at core_clk 943 ps and cfg_clk 1,886 ps in both modes, at SS and FF, in the frozen
+outline, with the 1.1 database as the frozen start, and what stays open is listed above.
 
 Release 1.2 adds FILL_WAITS (0x054) and RESULT_WAITS (0x058) to the register map and raises
 ID's version field to 0x02 (doc/interface.rst). CYCLES counts every busy cycle, so a tile with
