@@ -1,5 +1,7 @@
-# Fan-in cones of the registers that release 1.2 adds or changes, read from the patched
-# netlist and written as a Tcl file that the ECO stage applies to the 1.1 database
+# Fan-in cones of the registers that a change adds or changes, read from the new netlist and
+# written as a Tcl file that flow/eco_patch.tcl applies to the start design. Release 1.2 used
+# it for the wait counters on the 1.1 database, and a later fix on the 1.3 database names its
+# own registers in ECO_NEW_REGISTERS and ECO_CHANGED_REGISTERS (glob patterns).
 
 source flow/settings.tcl
 set patched_netlist $::env(ECO_NETLIST)
@@ -12,13 +14,10 @@ link_design $design
 set block [ord::get_db_block]
 
 # Registers of the change
-# The patch adds FILL_WAITS and RESULT_WAITS. It also changes the next state of the read data
-# and read response (two more addresses in the map, the ID constant), of the write response
-# and of the bus error bit (the new addresses are no longer unmapped). Every other register
-# keeps the cone that it has in the 1.1 database, and the equivalence check of the ECO's
-# netlist against the patched RTL shows whether this list is whole.
-set new_patterns {u_ctrl.count_fill_waits* u_ctrl.count_result_waits*}
-set changed_patterns {u_ctrl.axil_rdata* u_ctrl.axil_rresp* u_ctrl.axil_bresp* u_ctrl.error_axi*}
+# Every other register keeps the cone that it has in the start design, and the equivalence
+# check of the changed netlist against the new RTL shows whether the lists are whole.
+set new_patterns $::env(ECO_NEW_REGISTERS)
+set changed_patterns $::env(ECO_CHANGED_REGISTERS)
 
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
@@ -33,7 +32,7 @@ proc matches {name patterns} {
   return 0
 }
 
-# Register names of the 1.1 netlist
+# Register names of the start netlist
 set start_registers [dict create]
 set stream [open $start_netlist]
 while {[gets $stream line] >= 0} {
@@ -57,7 +56,7 @@ foreach inst [$block getInsts] {
     error "$name is new in the patched netlist but not among the registers that the ECO adds"
   }
   if {!$is_new && [matches $name $new_patterns]} {
-    error "$name is already in the 1.1 netlist"
+    error "$name is already in the start netlist"
   }
   if {$is_new} {
     lappend registers [list $name [[$inst getMaster] getName] new]

@@ -1,7 +1,7 @@
-# The functional change of release 1.2 on a 1.1 design, a routed database or a netlist
+# A functional change on a start design, a routed database or a netlist
 #
 # Applies the cones that flow/eco_cones.tcl took from the patched synthesis: new and changed
-# registers, the cones' cells under new names, their connections to the same-named 1.1
+# registers, the cones' cells under new names, their connections to the same-named start
 # registers, macros and input ports, and the removal of the old cones. The caller sets
 # eco_scan_twins, reads the cones file and gets new_registers, new_cells and removed_cells.
 
@@ -23,7 +23,7 @@ foreach register $eco_registers {
   set inst [$block findInst $name]
   if {$kind eq "new"} {
     if {$inst ne "NULL"} {
-      error "$name is in the 1.1 design already"
+      error "$name is in the start design already"
     }
     if {$eco_scan_twins} {
       if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.+)$} $master -> suffix]} {
@@ -35,7 +35,7 @@ foreach register $eco_registers {
     lappend new_registers $inst
   } else {
     if {$inst eq "NULL" || ![is_register $inst]} {
-      error "$name is not a register of the 1.1 design"
+      error "$name is not a register of the start design"
     }
     set d_pin [$inst findITerm D]
     lappend old_d_nets [[$d_pin getNet] getName]
@@ -72,7 +72,7 @@ foreach source $eco_sources {
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "source $name of net $net_name is not in the 1.1 design"
+    error "source $name of net $net_name is not in the start design"
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -85,7 +85,7 @@ foreach source $eco_sources {
 
 # Cone cells
 # Names keep their unit and take an eco_ prefix, because synthesis numbers its
-# cells afresh and a synthesized name can belong to another 1.1 cell.
+# cells afresh and a synthesized name can belong to another start cell.
 proc eco_name {name} {
   if {[regexp {^([^./]+)\.(.*)$} $name -> unit tail]} {
     return "$unit.eco_$tail"
@@ -99,7 +99,7 @@ foreach cell $eco_cells {
   lassign $cell name master
   set new_name [eco_name $name]
   if {[$block findInst $new_name] ne "NULL"} {
-    error "$new_name is in the 1.1 design already"
+    error "$new_name is in the start design already"
   }
   set master_cell [$db findMaster $master]
   if {$master_cell eq "NULL"} {

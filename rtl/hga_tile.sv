@@ -235,6 +235,8 @@ module hga_tile #(
     .cp_pshift      (cp_pshift),
     .cp_beta        (cp_beta),
     .st_neighbor    (st_neighbor),
+    .st_res_valid   (res_valid),
+    .st_res_ready   (res_ready),
     .st_conflict    (st_conflict),
     .st_lat_valid   (st_lat_valid),
     .st_lat         (st_lat)

@@ -54,7 +54,7 @@ synthesis, the sign-off's equiv check ended after 1,937 s with 302 of 14,514 reg
 next states undecided (u_attn.product and others), because the ECO's netlist keeps the 1.1
 structure in every unit and the new synthesis has its own. flow/eco_netlist.tcl therefore
 applies the same cones to the 1.1 synthesized netlist, and that netlist is the ECO's
-synthesized netlist. eqcheck proves it and the ECO's final netlist equal to the patched RTL
+synthesized netlist. The equivalence checker proves it and the ECO's final netlist equal to the patched RTL
 (``make eco-equiv``), and the sign-off's rtl check compares the final netlist with the patched
 RTL again.
 

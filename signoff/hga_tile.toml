@@ -62,3 +62,52 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/vertex_without_entries.patch"
 fails = "bench"
+
+# Faults in the wait counters, each caught by the bench
+[[fault]]
+patch = "tests/faults/waits_fill_wait_in_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_fill_wait_while_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_fill_wait_phase_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_result_wait_on_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_kept_by_control.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_kept_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_result_waits_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_id_version_01.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_unmapped_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/waits_clear_keeps_own_edge.patch"
+fails = "bench"

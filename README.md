@@ -83,8 +83,8 @@ top), each seen to fail on a bad input. RTL was frozen at commit 1f15704 with th
 changes followed, each reviewed and tested: the restart markers after a core reset (commit
 c6b4ca3, runs/rtl-freeze.rst), and in 1.1 the fusion drain of LANES/8 accumulators a cycle
 (runs/fuse-drain.rst, rows D1 to D5 of doc/design_review.rst). Release 1.2's wait counters
-are a patch in eco/ that make applies to a copy of the RTL, reviewed (rows E1 to E5) and
-tested by a patched bench, and the rtl/ folder, the bench and the 1.1 flow are unchanged.
+were reviewed (rows E1 to E5) and made as an ECO on the 1.1 layout; since then rtl/ holds the
+1.1 RTL with that change and the bench is the 1.2 bench.
 
 The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
 limits, which include the frozen outline, and the project's own checks pass on the same
@@ -148,10 +148,10 @@ Open or noted:
   the 1.1 worst, and the RESULT_WAITS leaf has the tile's largest clock slew at TT, 38.7 ps.
 - The ECO's sign-off compares its final netlist with the 1.1 synthesized netlist changed by
   the same cones. Against the whole synthesis of the patched RTL the equivalence check left 302
-  registers undecided after 32 minutes; eqcheck proves both netlists equal to the patched RTL
+  registers undecided after 32 minutes; the equivalence checker proves both netlists equal to the patched RTL
   (runs/eco-1.2.rst).
 - A wrap of the wait counters is tested only from a forced start value in an RTL simulation
-  (`make eco-wrap`), and the sign-off's mutant draw put no mutant into the new logic; twelve
+  (`make waits-wrap`), and the sign-off's mutant draw put no mutant into the new logic; twelve
   planted faults of that logic each fail the patched bench.
 
 
@@ -190,16 +190,14 @@ ECO*; runs/eco-1.2.rst):
 - The touched nets are routed incrementally, setup and hold are repaired on the change only
   (17 hold buffers), and fill, GDS and the hand-off views are written as for 1.1.
 
-`make` rebuilds release 1.1 in build/layout exactly as before, and the ECO from it in
-build/eco. `make signoff` runs both sign-off configurations, signoff/hga_tile.toml on the 1.1
-layout and signoff/hga_tile_eco.toml on the ECO's, each with the project's own checks and the
-views' read-back. The 1.2 hand-off views are those of `make eco-views`, in
-`build/eco/layout/views/`.
+Since then rtl/ holds the 1.1 RTL with the 1.2 change, the bench is the 1.2 bench and the
+ECO's patches and sign-off configuration have left the main line, so a later commit no longer
+rebuilds the 1.1 layout or the ECO. Each release rebuilds from its own commit in a clean clone
+(see *Rebuilding a release* below).
 
 ## Release 1.1
 
-Release 1.1 is commit 8a93329 (tag v1.1 where the repository keeps tags); `make` on a later
-commit rebuilds its layout in build/layout unchanged. From a clean clone of it, with an empty
+Release 1.1 is commit 8a93329 (tag v1.1 where the repository keeps tags). From a clean clone of it, with an empty
 HOME and an empty build folder, `make signoff` rebuilt synthesis, the layout to GDS and the hand-off views,
 passed the project's own checks and the views' read-back, and ended in SIGNOFF PASS with every
 recorded figure equal, in 39 minutes; `signoff run signoff/hga_tile.toml --release` on the
@@ -241,13 +239,23 @@ of it, with an empty HOME and an empty build folder, `make signoff` rebuilt synt
 layout to GDS and the hand-off views, passed the project's own checks and the views'
 read-back, and ended in SIGNOFF PASS with every recorded figure equal, in 52 minutes
 (runs/release-1.0.rst). `signoff run signoff/hga_tile.toml --release` on the same build
-then gave SIGNOFF PASS as well, with no open item. To rebuild it, check out that commit in a
-clean clone and run `make signoff` there:
-
-    git clone <repository> hga-1.0 && cd hga-1.0 && git checkout 9fdde38 && make signoff
+then gave SIGNOFF PASS as well, with no open item.
 
 The same tools serve both releases. Release 1.0's hand-off SPEF lacks the vias' resistance
 and its LEF obstructs the M9 straps (runs/handoff-1.1.rst).
+
+## Rebuilding a release
+
+Each release rebuilds from its own commit, in a clean clone with an empty build folder, with
+the tools listed below:
+
+    git clone <repository> hga-1.2 && cd hga-1.2 && git checkout 9144d48 && make signoff
+
+| release | commit | `make signoff` builds | views |
+|---|---|---|---|
+| 1.0 | 9fdde38 | the 1.0 layout and its sign-off | build/layout/views |
+| 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
+| 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 
 ## Building
 
@@ -261,8 +269,7 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | `make` | synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files, for 1.1; then the 1.2 ECO with its views and its equivalence with the patched RTL |
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test, and the patched 1.2 bench with coverage, mutants and the wrap test |
 | `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, then the whole sign-off run, for 1.1 and then for the 1.2 ECO |
-| `make eco-layout`, `eco-views`, `eco-equiv`, `eco-checks` | the 1.2 ECO on the routed 1.1 database, its GDS and hand-off views, its netlists against the patched RTL, and the project's own checks on its layout |
-| `make eco-bench`, `eco-wrap`, `eco-lef` | the patched bench with coverage and mutants, the counters' wrap from a forced value, and the 1.2 LEF against 1.1's, each with its bad input where it has one |
+| `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS, TT and FF, the timing models against the flat tile, the LEF, the GDS and the supply straps in a small top, each check with its bad input; `make check-parasitics` compares the SPEF with a sign-off run's extraction |
 | `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
