@@ -21,7 +21,7 @@ $(LAYOUT_DIR)/scan.odb $(LAYOUT_DIR)/scan.def &: $(call src,flow/scan_swap.tcl f
 $(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def &: $(call src,flow/pdn.tcl flow/settings.tcl) $(LAYOUT_DIR)/scan.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call src,flow/place.tcl flow/spares.tcl flow/version_bits.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/settings.tcl $(LAYOUT_SDC)) $(LAYOUT_DIR)/pdn.odb
 	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 $(LAYOUT_DIR)/layout.png: $(call src,flow/picture.tcl) $(LAYOUT_DIR)/placed.def

@@ -41,6 +41,10 @@ set_reset_inputs {core_rst_n cfg_rst_n}
 # a unit output, which cost an inverter on the QN of 2,086 registers. Logic shared by two
 # units is grouped into the top and counts as other.
 set_keep_hierarchy -all -across
+# The map version keeps its ports, and each of its bits gets a tie cell of its own, so that
+# a metal fix can move one bit.
+set_keep_hierarchy -ports hga_version_ties
+set_tie_cells -per_port
 
 # Sources
 set sources [list $rtl_dir/hga_pkg.sv]
@@ -72,6 +76,16 @@ synthesize -stages $out_dir/stages
 # Netlist and reports
 # The hints pair each inferred gate with the enable that it stands for in the equivalence check.
 write_hints $out_dir/stages
+# Tie cells of the map version, one a bit
+set version_ties {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ TIE*" *] {
+    if {[string match *u_version* [get_full_name $cell]]} {
+        lappend version_ties $cell
+    }
+}
+if {[llength $version_ties] != 8} {
+    error "expected 8 tie cells of the map version, found [llength $version_ties]"
+}
 write_netlist -flat -paths $out_dir/hga_tile.v
 report_results > $out_dir/results.txt
 report_checks -path_count 10 -format end > $out_dir/worst_ends.txt
