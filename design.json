@@ -7,6 +7,7 @@
     "rtl/hga_sram_feat.sv",
     "rtl/hga_sram_weight.sv",
     "rtl/hga_sram_adj.sv",
+    "rtl/hga_version_ties.sv",
     "rtl/hga_ctrl.sv",
     "rtl/hga_fetch.sv",
     "rtl/hga_xbar.sv",

@@ -116,7 +116,13 @@ module hga_ctrl #(
   localparam logic [9:0] REG_RESULT_WAITS = 10'h016;
 
   // Register map version in ID[15:8]: 2 adds FILL_WAITS and RESULT_WAITS
-  localparam logic [7:0] MAP_VERSION = 8'h02;
+  logic [7:0] map_version;
+
+  hga_version_ties #(
+    .VERSION (8'h02)
+  ) u_version (
+    .version (map_version)
+  );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -362,7 +368,7 @@ module hga_ctrl #(
     read_value  = '0;
     read_mapped = 1'b1;
     case (read_index)
-      REG_ID:          read_value = {16'h4847, MAP_VERSION, 8'(LANES)};
+      REG_ID:          read_value = {16'h4847, map_version, 8'(LANES)};
       REG_CONTROL:     read_value = '0;
       REG_STATUS:      read_value = {28'd0, core_up & restart_wait, ~core_up, core_up & load_open,
                                      core_up & core_busy};
