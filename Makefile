@@ -35,6 +35,7 @@ include tools/layout.mk
 -include tools/checks.mk
 include tools/bench32.mk
 -include tools/waits.mk
+-include tools/drain_reset.mk
 
 SIGNOFF := signoff run $(CONFIG)
 
@@ -50,6 +51,7 @@ model:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_drain_reset.py
 
 # Bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -66,7 +68,7 @@ early: $(LAYOUT_DIR)/placed.def
 # which must fail on a bad floorplan, and the wrap test of the wait counters
 .PHONY: ci
 ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
-  waits-wrap
+  waits-wrap drain-reset test-drain-reset
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
@@ -95,6 +97,30 @@ test-check-placed: $(LAYOUT_DIR)/placed.def
 	if $(call CHECK_PLACED,$(LAYOUT_DIR)/checks/bad_macro.log,$(LAYOUT_DIR)/checks/overlap.def,$(LAYOUT_SDC)); then \
 	  echo "placed check passed overlapping macros"; exit 1; fi
 	@echo "placed check fails on all three bad inputs"
+
+# Spare cells by type and unit region, their ties and open outputs, the map version's ties and
+# the nearest free-running clock leaf of each spare flop
+SPARE_REPORT = DEF=$(1) REPORT=$(2) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) flow/spare_report.tcl > /dev/null 2>&1
+
+.PHONY: spare-report test-spare-report
+spare-report: $(LAYOUT_DIR)/final.def
+	@$(call SPARE_REPORT,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/reports/spares.rpt); status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(LAYOUT_DIR)/reports/spares.log; exit $$status
+
+# The report must fail on a spare output that drives logic, on a spare input off its tie and on
+# a map version bit without its open tie
+test-spare-report: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/checks/spares
+	DEF=$(LAYOUT_DIR)/final.def BAD_DIR=$(LAYOUT_DIR)/checks/spares LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(OPENROAD) -log $(LAYOUT_DIR)/checks/spares/bad.log tests/spares/bad_spares.tcl > /dev/null
+	@for bad in output_used:drives input_open:is.not.tied version_partner_missing:has.no.tie.of.the.other.value; do \
+	  name=$${bad%%:*}; \
+	  if $(call SPARE_REPORT,$(LAYOUT_DIR)/checks/spares/$$name.def,$(LAYOUT_DIR)/checks/spares/$$name.rpt); then \
+	    echo "spare report passed $$name.def"; exit 1; \
+	  fi; \
+	  grep -m 1 -E "FAIL .*$${bad#*:}" $(LAYOUT_DIR)/checks/spares/$$name.rpt || exit 1; \
+	done
+	@echo "spare report fails on all three bad inputs"
 
 # Synthesized cells by unit and kind, placed cells by class, and hold buffers by the paths they serve
 .PHONY: cell-classes test-cell-classes

@@ -388,3 +388,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,077, 60,161 placed cells
      - release-1.2.rst
+   * - core resets in the fusion drain, 16 and 32 lanes
+     - 43e0ee7
+     - drain-reset: 9 core resets pass at both lane counts, both planted faults caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drain-reset.rst

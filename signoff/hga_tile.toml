@@ -111,3 +111,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/waits_clear_keeps_own_edge.patch"
 fails = "bench"
+
+# Faults of a core reset in the fusion drain, each caught by the drain-reset run
+[[fault]]
+patch = "tests/faults/drain_valid_kept_by_core_reset.patch"
+command = "make drain-reset"
+says = "BENCH FAIL stale row"
+
+[[fault]]
+patch = "tests/faults/regfile_reset_by_core.patch"
+command = "make drain-reset"
+says = "BENCH FAIL in core reset"
