@@ -294,14 +294,26 @@ proc clock_of {flop} {
   return none
 }
 
+# Spare flops stay off the chains, with scan input and clock tied low.
 set flops {}
+set spare_flops 0
+set problems {}
 foreach inst $std_cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
     lappend flops $inst
+    continue
+  }
+  incr spare_flops
+  foreach pin {SI CLK} {
+    if {[lindex [trace_back [[$inst findITerm $pin] getNet]] 0] ne "tie"} {
+      lappend problems "spare flop [$inst getName] has its $pin untied"
+    }
   }
 }
 set predecessor [dict create]
-set problems {}
 set tied 0
 foreach flop $flops {
   set link [trace_back [[$flop findITerm SI] getNet]]
@@ -374,7 +386,7 @@ if {[lindex $lengths 8] > $longest} {
 }
 judge scan_chains [expr {[llength $flops] > 0 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? "[llength $problems] problems, first [lindex $problems 0]" \
-    : "[llength $flops] flops in 9 chains, flops/inversions [join $summary { }]"}]
+    : "[llength $flops] flops in 9 chains, flops/inversions [join $summary { }], $spare_flops spare flops tied off"}]
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

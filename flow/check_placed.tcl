@@ -28,11 +28,25 @@ proc verdict {name ok text} {
 # Constraints
 # A name that matches nothing is only a warning to the timer, so the make rule also fails on
 # the timer's "not found" warnings in this session's log.
+# The spare flops' clock pins are tied until a fix uses them, so their unclocked pins are
+# counted apart. Any other line of check_setup fails the check.
 read_sdc $sdc_file
 sta::with_output_to_variable setup_text { check_setup -verbose }
-set setup_text [string trim $setup_text]
-verdict constrained [expr {$setup_text eq ""}] \
-  [expr {$setup_text eq "" ? "check_setup is clean" : [lindex [split $setup_text "\n"] 0]}]
+set findings {}
+set spare_clocks 0
+foreach line [split [string trim $setup_text] "\n"] {
+  if {[regexp {^\s+spare_[^/]+/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+    lappend findings $line
+  }
+}
+set unclocked [regexp -inline {There are ([0-9]+) unclocked register} $setup_text]
+if {[llength $unclocked] && [lindex $unclocked 1] != $spare_clocks} {
+  lappend findings "[lindex $unclocked 1] unclocked register pins, of which $spare_clocks are spare flops"
+}
+verdict constrained [expr {[llength $findings] == 0}] \
+  [expr {[llength $findings] == 0 ? "check_setup is clean but for $spare_clocks spare flop clock pins" : [lindex $findings 0]}]
 
 # Macros
 set core [$block getCoreArea]

@@ -215,32 +215,61 @@ proc place_sram {inst x side} {
 }
 
 # Bank row
-# The fetcher and crossbar take the centre, with the weight buffer to the west
-# and the adjacency ring to the east, both with their pins toward the centre.
-# Two mirrored bank pairs follow on each side, pins facing the pair channel.
-set centre_x [expr {$margin_x + $core_width / 2.0}]
-set weight_x [snap_x [expr {$centre_x - $centre_width / 2.0 - $weight_width}] down]
-set ring_x [snap_x [expr {$centre_x + $centre_width / 2.0}] up]
+# Every macro turns its pins toward the fetcher and crossbar in the centre, so that no bank
+# bus has to cross its own bank. The weight buffer, whose 256-bit read and write buses are
+# the widest, stands next to the centre on the west. Each macro's pins face a channel of
+# their own that holds the bank read registers and the SRAM input hold buffers, and the row
+# is centred in the core. bank_row_order in the settings gives the order from west to east.
+set macro_by_role [dict create weight $weight_buffer ring $adjacency_ring]
+dict for {index inst} $banks {
+  dict set macro_by_role bank$index $inst
+}
+set bank_channel [expr {ceil(($pair_channel + 2 * $macro_row_halo) / 2.0 / $site_width) * $site_width}]
 # Macros placed back to back keep a gap, because their obstructions on M1 to M4 reach their
 # edges and two of them 20 nm apart break the metal spacing rule.
 set back_gap 0.54
-set x(3) [snap_x [expr {$weight_x - $back_gap - $bank_width}] down]
-set x(2) [snap_x [expr {$x(3) - $pair_channel - $bank_width}] down]
-set x(1) [snap_x [expr {$x(2) - $back_gap - $bank_width}] down]
-set x(0) [snap_x [expr {$x(1) - $pair_channel - $bank_width}] down]
-set x(4) [snap_x [expr {$ring_x + $ring_width + $back_gap}] up]
-set x(5) [snap_x [expr {$x(4) + $bank_width + $pair_channel}] up]
-set x(6) [snap_x [expr {$x(5) + $bank_width + $back_gap}] up]
-set x(7) [snap_x [expr {$x(6) + $bank_width + $pair_channel}] up]
-if {$x(0) < $margin_x || $x(7) + $bank_width > $margin_x + $core_width} {
+
+set row {}
+set row_gaps {}
+set side east
+foreach role $bank_row_order {
+  if {$role eq "centre"} {
+    set side west
+    lset row_gaps end $centre_width
+    continue
+  }
+  lappend row [list [dict get $macro_by_role $role] $side]
+  lappend row_gaps [expr {$side eq "east" ? $bank_channel : $back_gap}]
+}
+# On the east side a macro's channel lies to its west, between it and its neighbour.
+for {set index 1} {$index < [llength $row]} {incr index} {
+  if {[lindex $row $index 1] eq "west" && [lindex $row [expr {$index - 1}] 1] eq "west"} {
+    lset row_gaps [expr {$index - 1}] $bank_channel
+  }
+}
+set row_gaps [lrange $row_gaps 0 end-1]
+
+set row_width 0.0
+foreach item $row {
+  set row_width [expr {$row_width + [lindex [size_um [[lindex $item 0] getMaster]] 0]}]
+}
+foreach gap $row_gaps {
+  set row_width [expr {$row_width + $gap}]
+}
+set centre_x [expr {$margin_x + $core_width / 2.0}]
+set next_x [snap_x [expr {$centre_x - $row_width / 2.0}] down]
+if {$next_x < $margin_x || $next_x + $row_width > $margin_x + $core_width} {
   error "the bank row does not fit the core"
 }
-
-place_sram $weight_buffer $weight_x east
-place_sram $adjacency_ring $ring_x west
-foreach index {0 1 2 3 4 5 6 7} side {east west east west east west east west} {
-  place_sram [dict get $banks $index] $x($index) $side
+foreach item $row gap [concat $row_gaps 0] {
+  lassign $item inst side
+  place_sram $inst $next_x $side
+  set next_x [snap_x [expr {$next_x + [lindex [size_um [$inst getMaster]] 0] + $gap}] up]
 }
+puts [format "Floorplan: bank row %.3f um wide, bank channel %.3f um, centre %.3f um" \
+  $row_width $bank_channel $centre_width]
+set row_west [[[lindex $row 0 0] getBBox] xMin]
+set row_east [[[lindex $row end 0] getBBox] xMax]
 
 # Routing channel above the bank row
 # The channel is kept for the bank buses on M2 and M4, which must pass the
@@ -248,35 +277,14 @@ foreach index {0 1 2 3 4 5 6 7} side {east west east west east west east west} {
 # use it, and it starts above the weight buffer's halo.
 set channel_bottom [expr {$bank_y + $tallest_macro + $macro_row_halo - $margin_y}]
 set channel_bottom [expr {$margin_y + ceil($channel_bottom / $row_height - 1e-6) * $row_height}]
-create_blockage -soft -region [list $x(0) $channel_bottom [expr {$x(7) + $bank_width}] \
+create_blockage -soft -region [list [expr {double($row_west) / $dbu}] $channel_bottom [expr {double($row_east) / $dbu}] \
   [expr {$channel_bottom + $channel_height}]]
 
 # Pins
-set die_third [expr {$die_width / 3.0}]
-set centre_third [list $die_third [expr {2 * $die_third}]]
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-set_io_pin_constraint -pin_names [port_names {fill_* task_* core_clk}] \
-  -region bottom:[join $centre_third -]
-set_io_pin_constraint -pin_names [port_names {res_*}] \
-  -region top:[join $centre_third -]
-set_io_pin_constraint -pin_names [port_names {axil_* cfg_clk cfg_rst_n core_rst_n scan_*}] \
-  -region left:*
-
-# South pins stay off the macros, whose obstructions would lengthen the way in.
-set excludes {}
-foreach inst [list $weight_buffer $adjacency_ring] {
-  set box [$inst getBBox]
-  lappend excludes -exclude [format "bottom:%.3f-%.3f" \
-    [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box xMax]) / $dbu + 1.0}]]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2 {*}$excludes
+# The accelerator's floorplan holds the tile's abstract, so every signal pin stays where
+# release 1.2 put it (north: res_*; south centre third: fill_*, task_*, core_clk; west: the
+# rest). flow/pins.tcl is generated from that layout.
+source flow/pins.tcl
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -23,6 +23,20 @@ file delete $timing_report
 foreach {layers share} {M2 0 M3 0.25 M4 0 M5-M7 0} {
   set_global_routing_layer_adjustment $layers $share
 }
+# M6 over the macros
+# M1 to M4 are blocked over the SRAMs, so every horizontal wire that crosses one takes M6.
+# The plan keeps M6 over each macro to 60% of its tracks, and the router is given a little
+# less so that detailed routing can stray from its guides.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] \
+      [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+      [expr {double([$box yMax]) / $dbu}]] -layer M6 -adjustment $macro_m6_adjustment
+  }
+}
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 report_wire_length -summary -global_route > $report_dir/global_route_wire.rpt
 

@@ -16,6 +16,22 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Map version ties
+# Beside the tie cell of each bit of ID[15:8] stands a tie of the other value with its output
+# open, so that a metal fix can move the bit to it. Both stay as they are through repair.
+source flow/version_bits.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+dict for {bit tie} [version_ties $block] {
+  set other [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]
+  set partner [odb::dbInst_create $block [$db findMaster $other] version_spare_bit$bit]
+  $partner setLocation {*}[$tie getLocation]
+  $partner setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  $partner setDoNotTouch 1
+}
+global_connect
+
 # Each remaining tie load gets its own tie cell beside it, because repair
 # would otherwise buffer the shared tie nets.
 set tie_cell [lindex [get_lib_cells */TIELOx1_ASAP7_75t_L] 0]
@@ -36,6 +52,7 @@ unset_case_analysis $scan_case
 repair_design
 set_case_analysis 0 $scan_case
 
+source flow/spares.tcl
 detailed_placement
 check_placement
 

@@ -101,6 +101,8 @@ proc set_via_resistance {} {
 # M8 and M9 carry the power mesh and nothing else.
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Share of M6 tracks over a macro that global routing keeps back
+set macro_m6_adjustment 0.2
 
 # Floorplan
 # The outline is frozen at RTL freeze: 394 rows of 6,895 sites make the core
@@ -118,6 +120,8 @@ set macro_row_halo 2.0
 set channel_height 10.0
 # Fetcher, crossbar port registers, segment buffer and fill entry registers
 set centre_width 40.0
+# Macros from west to east; those west of the centre face east and the rest face west
+set bank_row_order {bank0 bank1 bank2 bank3 weight centre bank4 bank5 bank6 bank7 ring}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -128,4 +132,6 @@ set channel_density 0.6
 
 # Placement
 set place_density 0.65
+# Spare gates and flops as a share of the placed function cells
+set spare_share 0.015
 set port_buffer_master BUFx4_ASAP7_75t_L

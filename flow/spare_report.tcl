@@ -1,0 +1,217 @@
+# Spare cells of a placed or routed DEF: count by type and by unit region, ties and open
+# outputs, and the nearest free-running core_clk leaf of each spare flop
+
+source flow/settings.tcl
+read_physical
+set def_file $layout_dir/final.def
+if {[info exists ::env(DEF)]} {
+  set def_file $::env(DEF)
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_file $layout_dir/reports/spares.rpt
+if {[info exists ::env(REPORT)]} {
+  set report_file $::env(REPORT)
+}
+
+# Spares and their clusters
+# A spare is named spare_<cluster>_<type>_<index>, and its cluster names the unit region.
+set faults {}
+set spares {}
+set ties {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_([a-z]+)[0-9]+_tie_[0-9]+$} $name]} {
+    lappend ties $inst
+  } elseif {[regexp {^spare_([a-z_]+?)[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> region type]} {
+    lappend spares [list $inst $region [[$inst getMaster] getName]]
+  } elseif {[string match spare_* $name]} {
+    lappend faults "$name: name outside the spare scheme"
+  }
+}
+if {[llength $spares] == 0} {
+  lappend faults "no spare cell in $def_file"
+}
+
+# Ties and open outputs
+# Every input pin of a spare is on a net that a spare tie drives and that only spares read,
+# and no output pin of a spare drives anything.
+foreach item $spares {
+  set inst [lindex $item 0]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend faults "$pin is not tied"
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match spare_*_tie_* [[$driver getInst] getName]]} {
+      lappend faults "$pin is on [$net getName], which no spare tie drives"
+    }
+  }
+}
+foreach tie $ties {
+  foreach iterm [$tie getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend faults "[$tie getName] drives nothing"
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![string match spare_* [[$load getInst] getName]]} {
+        lappend faults "[$net getName] also reaches [[$load getInst] getName]"
+      }
+    }
+  }
+}
+
+# Map version ties
+# Each bit's tie drives the read logic, and a tie of the other value with its output open
+# stands within reach of it.
+source flow/version_bits.tcl
+set version_lines {}
+if {[catch {version_ties $block} version_map]} {
+  lappend faults "map version: $version_map"
+  set version_map {}
+}
+set version_value 0
+dict for {bit tie} $version_map {
+  set high [string match TIEHI* [[$tie getMaster] getName]]
+  set version_value [expr {$version_value | ($high << $bit)}]
+  set partner [$block findInst version_spare_bit$bit]
+  if {$partner eq "NULL"} {
+    lappend faults "map version bit $bit has no tie of the other value"
+    continue
+  }
+  if {[string match TIEHI* [[$partner getMaster] getName]] == $high} {
+    lappend faults "map version bit $bit: version_spare_bit$bit has the same value"
+  }
+  set partner_net [[version_tie_output $partner] getNet]
+  if {$partner_net ne "NULL" && [llength [$partner_net getITerms]] > 1} {
+    lappend faults "version_spare_bit$bit drives [$partner_net getName]"
+  }
+  lassign [$tie getLocation] tie_x tie_y
+  lassign [$partner getLocation] partner_x partner_y
+  set distance [expr {double(abs($tie_x - $partner_x) + abs($tie_y - $partner_y)) / $dbu}]
+  if {$distance > 5.0} {
+    lappend faults "version_spare_bit$bit stands $distance um from the tie of bit $bit"
+  }
+  lappend version_lines [format "ID\[%2d\]  %-26s %-20s %-20s %6.1f" [expr {$bit + 8}] \
+    [$tie getName] [[$tie getMaster] getName] [[$partner getMaster] getName] $distance]
+}
+
+# Free-running leaves of core_clk
+# A leaf net drives register clock pins and reaches the clock port through buffers and
+# inverters only, with no clock gate ahead of it.
+proc free_running {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+        && ![string match spare_* [[$iterm getInst] getName]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {$clocks_registers && [free_running $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+  }
+}
+
+# Report
+set counts [dict create]
+set regions [dict create]
+set flops {}
+foreach item $spares {
+  lassign $item inst region master
+  dict incr counts $master
+  dict incr regions $region
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+  }
+}
+set report [open $report_file w]
+puts $report "Spare cells of $def_file: [llength $spares] cells and [llength $ties] ties"
+puts $report ""
+puts $report [format "%-26s %6s" type cells]
+foreach master [lsort [dict keys $counts]] {
+  puts $report [format "%-26s %6d" $master [dict get $counts $master]]
+}
+puts $report ""
+puts $report [format "%-26s %6s" "unit region" cells]
+foreach region [lsort [dict keys $regions]] {
+  puts $report [format "%-26s %6d" $region [dict get $regions $region]]
+}
+puts $report ""
+puts $report [format "Map version 0x%02X from its tie cells" $version_value]
+puts $report [format "%-7s %-26s %-20s %-20s %6s" bit "tie" "value cell" "other value, open" "um"]
+foreach line [lsort $version_lines] {
+  puts $report $line
+}
+puts $report ""
+if {[llength $leaves] == 0} {
+  lappend faults "no free-running core_clk leaf found"
+} else {
+  set farthest 0.0
+  puts $report [format "%-34s %-28s %12s" "spare flop" "nearest free-running leaf" "distance um"]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [$net getName]
+      }
+    }
+    set farthest [expr {max($farthest, $best_distance)}]
+    puts $report [format "%-34s %-28s %12.1f" [$flop getName] $best $best_distance]
+  }
+  puts $report ""
+  puts $report [format "farthest spare flop from a free-running leaf driver: %.1f um" $farthest]
+}
+foreach fault $faults {
+  puts $report "FAIL $fault"
+}
+close $report
+if {[llength $faults]} {
+  puts "FAIL spares: [llength $faults] faults, first: [lindex $faults 0]"
+  exit 1
+}
+puts "PASS spares: [llength $spares] cells and [llength $ties] ties, inputs tied and outputs open"
