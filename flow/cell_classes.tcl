@@ -30,7 +30,7 @@ proc cell_class {name master} {
     FILLER_* { return fill }
     TAP_* - PHY_EDGE_* { return tap }
     hold* { return hold }
-    clkbuf* - clkload* - *_clk_buffer - cfg_clk_delay* { return clock }
+    clkbuf* - clkload* - *_clk_buffer* - cfg_clk_delay* { return clock }
     rebuffer* - split* - load_slew* - remap* - repair* - gain* - wire* - max_length* { return repair }
     input* - output* { return port }
   }
