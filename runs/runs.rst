@@ -388,3 +388,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,077, 60,161 placed cells
      - release-1.2.rst
+   * - clock tree without gate moves, from the clock tree stage to extraction
+     - 43e0ee7 (rtl/ of 1.2)
+     - extracted final DEF, clock report and cell classes
+     - +31.1
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 9,997, 58,794 placed cells, 2,590 hold buffers
+     - clock-1.3.rst
