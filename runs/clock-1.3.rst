@@ -77,18 +77,17 @@ cause                             release flow  no gate       SRAMs within
 fill and task inputs              1,230         1,218         1,219
 other inputs (AXI4-Lite, scan,    128           134           130
 result)
-gated against ungated registers   30            14            20
-registers behind two gates        284           504           492
+gated against ungated registers   18            14            20
+registers behind two gates        194           504           492
 cfg_clk into core_clk             217           336           339
 core_clk into cfg_clk             48            54            55
 SRAM pins                         262           12            600
-scan links                        see below     304           331
-other paths under one gate        212           14            21
+scan links                        297           304           331
+other paths under one gate        17            14            21
 total                             2,411         2,590         3,207
 ================================  ============  ============  ============
 
-In the release flow column the scan links were not told apart from the other paths of one
-gate and of two gates. Of the 504 buffers behind two gates without the moves, 249 sit between
+Of the 504 buffers behind two gates without the moves, 249 sit between
 ``u_xbar.u_younger_gate`` and ``u_older_gate`` and 196 between ``u_mac.u_delay_gate`` and the
 inferred gates of the MAC rows (``clockgate$_21`` to ``$_24``).
 
