@@ -101,12 +101,17 @@ clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	    -log $(LAYOUT_DIR)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done
 
-# The report must fail when the window is tightened to 1 ps
+# The report must fail when the window or the tree skew limit is tightened to 1 ps
 test-clock-report: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
 	if CORNER=slow SKEW_WINDOW_SHARE=0 SKEW_WINDOW_FLOOR=1 REPORT=$(LAYOUT_DIR)/reports/clock_tight.rpt \
 	    DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef $(LAYOUT_ENV) \
 	    $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/clock_tight.log flow/clock_report.tcl; then \
 	  echo "clock report passed a 1 ps window"; exit 1; \
+	fi
+	if CORNER=slow TREE_SKEW_LIMIT=1 REPORT=$(LAYOUT_DIR)/reports/clock_tight_tree.rpt \
+	    DEF=$(LAYOUT_DIR)/final.def SPEF=$(LAYOUT_DIR)/final.spef $(LAYOUT_ENV) \
+	    $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/clock_tight_tree.log flow/clock_report.tcl; then \
+	  echo "clock report passed a 1 ps tree skew limit"; exit 1; \
 	fi
 
 # Hand-off views: a timing model for each corner in a session of its own, then the LEF,

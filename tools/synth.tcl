@@ -41,10 +41,6 @@ set_reset_inputs {core_rst_n cfg_rst_n}
 # a unit output, which cost an inverter on the QN of 2,086 registers. Logic shared by two
 # units is grouped into the top and counts as other.
 set_keep_hierarchy -all -across
-# The map version keeps its ports, and each of its bits gets a tie cell of its own, so that
-# a metal fix can move one bit.
-set_keep_hierarchy -ports hga_version_ties
-set_tie_cells -per_port
 
 # Sources
 set sources [list $rtl_dir/hga_pkg.sv]
@@ -53,7 +49,7 @@ foreach file [lsort [glob $rtl_dir/*.sv]] {
         lappend sources $file
     }
 }
-read_rtl -top hga_tile -parameter LANES=$lanes $sources
+read_rtl -top hga_tile -parameter LANES=$lanes -define HGA_TIE_CELLS $sources
 
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
@@ -63,6 +59,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
+# Both tie cells of each map version bit stay, so that a metal fix can choose either one
+set version_ties [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
+if {[llength $version_ties] != 16} {
+    error "expected 16 tie cells of the map version, found [llength $version_ties]"
+}
+set_dont_touch $version_ties
 
 # Inferred clock gates
 # An enable shared by 64 register bits or more gets a gate of the kit in place of a hold
@@ -76,16 +78,6 @@ synthesize -stages $out_dir/stages
 # Netlist and reports
 # The hints pair each inferred gate with the enable that it stands for in the equivalence check.
 write_hints $out_dir/stages
-# Tie cells of the map version, one a bit
-set version_ties {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ TIE*" *] {
-    if {[string match *u_version* [get_full_name $cell]]} {
-        lappend version_ties $cell
-    }
-}
-if {[llength $version_ties] != 8} {
-    error "expected 8 tie cells of the map version, found [llength $version_ties]"
-}
 write_netlist -flat -paths $out_dir/hga_tile.v
 report_results > $out_dir/results.txt
 report_checks -path_count 10 -format end > $out_dir/worst_ends.txt
