@@ -98,9 +98,23 @@ test-check-placed: $(LAYOUT_DIR)/placed.def
 	  echo "placed check passed overlapping macros"; exit 1; fi
 	@echo "placed check fails on all three bad inputs"
 
+# M6 over the macros, against the plan's 60% of the tracks that the power straps leave free.
+# The check must fail with the bar lowered to 10%.
+.PHONY: check-m6 test-check-m6
+check-m6: $(LAYOUT_DIR)/final.def
+	python3 flow/bank_tracks.py $(LAYOUT_DIR)/final.def --limit 60 | tee $(LAYOUT_DIR)/reports/bank_tracks.rpt
+
+test-check-m6: $(LAYOUT_DIR)/final.def
+	@if python3 flow/bank_tracks.py $(LAYOUT_DIR)/final.def --limit 10 > /dev/null 2>&1; then \
+	  echo "M6 check passed a 10% bar"; exit 1; \
+	fi
+	@echo "M6 check fails with a 10% bar"
+
 # Spare cells by type and unit region, their ties and open outputs, the map version's ties and
 # the nearest free-running clock leaf of each spare flop
-SPARE_REPORT = DEF=$(1) REPORT=$(2) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) flow/spare_report.tcl > /dev/null 2>&1
+SPARE_TOTAL := $(shell grep -o 'placed_cells - [0-9]*' $(CONFIG) | grep -o '[0-9]*$$')
+SPARE_REPORT = DEF=$(1) REPORT=$(2) SPARE_TOTAL=$(SPARE_TOTAL) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) \
+  flow/spare_report.tcl > /dev/null 2>&1
 
 .PHONY: spare-report test-spare-report
 spare-report: $(LAYOUT_DIR)/final.def
@@ -122,12 +136,23 @@ test-spare-report: $(LAYOUT_DIR)/final.def
 	done
 	@echo "spare report fails on all three bad inputs"
 
-# Synthesized cells by unit and kind, placed cells by class, and hold buffers by the paths they serve
-.PHONY: cell-classes test-cell-classes
+# Synthesized cells by unit and kind, placed cells by class, and hold buffers by the paths they
+# serve. Release 1.3 holds the hold buffers to the 2,651 of release 1.2.
+HOLD_BUFFER_LIMIT ?= 2651
+HOLD_BUFFERS_WITHIN = awk -v limit=$(1) '$$1 == "hold" && $$2 ~ /^[0-9]+$$/ { found = 1; within = $$2 <= limit } \
+  END { exit !(found && within) }' $(LAYOUT_DIR)/reports/cell_classes.rpt
+
+.PHONY: cell-classes test-cell-classes test-hold-buffers
 cell-classes: $(LAYOUT_DIR)/final.def $(LAYOUT_NETLIST)
 	$(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_DIR)/synth_cells.log flow/synth_cells.tcl
 	DEF=$(LAYOUT_DIR)/final.def LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(LAYOUT_DIR)/cell_classes.log flow/cell_classes.tcl
 	@cat $(LAYOUT_DIR)/reports/synth_cells.rpt $(LAYOUT_DIR)/reports/cell_classes.rpt
+	@$(call HOLD_BUFFERS_WITHIN,$(HOLD_BUFFER_LIMIT)) || { echo "more hold buffers than $(HOLD_BUFFER_LIMIT)"; exit 1; }
+
+# The bound must fail at 100 hold buffers
+test-hold-buffers: cell-classes
+	@if $(call HOLD_BUFFERS_WITHIN,100); then echo "hold buffer bound passed 100"; exit 1; fi
+	@echo "hold buffer bound fails at 100"
 
 # The count must fail on a flop that synthesis never maps to and on a netlist cut short
 test-cell-classes: $(LAYOUT_NETLIST)
@@ -177,6 +202,7 @@ signoff-clean:
 signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
+	$(MAKE) spare-report test-spare-report check-m6 test-check-m6 cell-classes test-hold-buffers
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics
 

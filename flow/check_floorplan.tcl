@@ -294,7 +294,8 @@ proc clock_of {flop} {
   return none
 }
 
-# Spare flops stay off the chains, with scan input and clock tied low.
+# A flop whose clock is tied low is an unused spare and stays off the chains with its scan
+# input tied too. A spare flop that a fix has clocked counts as any other flop.
 set flops {}
 set spare_flops 0
 set problems {}
@@ -302,15 +303,13 @@ foreach inst $std_cells {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {![string match spare_* [$inst getName]]} {
+  if {[lindex [trace_back [[$inst findITerm CLK] getNet]] 0] ne "tie"} {
     lappend flops $inst
     continue
   }
   incr spare_flops
-  foreach pin {SI CLK} {
-    if {[lindex [trace_back [[$inst findITerm $pin] getNet]] 0] ne "tie"} {
-      lappend problems "spare flop [$inst getName] has its $pin untied"
-    }
+  if {[lindex [trace_back [[$inst findITerm SI] getNet]] 0] ne "tie"} {
+    lappend problems "unclocked flop [$inst getName] has its scan input untied"
   }
 }
 set predecessor [dict create]
@@ -386,7 +385,7 @@ if {[lindex $lengths 8] > $longest} {
 }
 judge scan_chains [expr {[llength $flops] > 0 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? "[llength $problems] problems, first [lindex $problems 0]" \
-    : "[llength $flops] flops in 9 chains, flops/inversions [join $summary { }], $spare_flops spare flops tied off"}]
+    : "[llength $flops] flops in 9 chains, flops/inversions [join $summary { }], $spare_flops unclocked spare flops tied off"}]
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -61,10 +61,19 @@ set report_file $layout_dir/reports/clock_$corner.rpt
 if {[info exists ::env(REPORT)]} {
   set report_file $::env(REPORT)
 }
+# Whole tree
+# The skew over all flip-flops of a clock is held to tree_skew_limit. The SRAM clock pins,
+# which climb the tree for hold, are shown with the flip-flops but not held to it.
+set tree_skew_limit 50.0
+if {[info exists ::env(TREE_SKEW_LIMIT)]} {
+  set tree_skew_limit $::env(TREE_SKEW_LIMIT)
+}
+set block [ord::get_db_block]
+
 set report [open $report_file w]
 puts $report "corner $corner, [file tail $def_file]"
-puts $report [format "%-9s %6s %8s %8s %8s %7s %6s %9s %7s  %s" clock sinks "min ps" "mean ps" "max ps" \
-  "skew ps" ports "worst ps" "bar ps" "worst port register"]
+puts $report [format "%-9s %6s %8s %8s %8s %7s %6s %9s %7s %9s %7s  %s" clock sinks "min ps" "mean ps" "max ps" \
+  "skew ps" ports "worst ps" "bar ps" "flop skew" "limit" "worst port register"]
 foreach clock {core_clk cfg_clk} {
   set period [get_property [get_clocks $clock] period]
   set bar [expr {max($window_share * $period, $window_floor)}]
@@ -96,9 +105,17 @@ foreach clock {core_clk cfg_clk} {
       set worst_pin $pin
     }
   }
-  puts $report [format "%-9s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %7.1f  %s" $clock [llength $values] \
-    $earliest $mean $latest [expr {$latest - $earliest}] $ports $worst $bar $worst_pin]
-  if {$ports == 0 || $worst > $bar} {
+  set flop_arrivals {}
+  dict for {pin arrival} $arrivals {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend flop_arrivals $arrival
+    }
+  }
+  set flop_skew [expr {[tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals]}]
+  puts $report [format "%-9s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %7.1f %9.1f %7.1f  %s" $clock [llength $values] \
+    $earliest $mean $latest [expr {$latest - $earliest}] $ports $worst $bar $flop_skew $tree_skew_limit $worst_pin]
+  if {$ports == 0 || $worst > $bar || $flop_skew > $tree_skew_limit} {
     incr failed
   }
 }
@@ -106,6 +123,6 @@ close $report
 puts [read [open $report_file]]
 
 if {$failed > 0} {
-  puts "Clock report: $failed clocks outside the port-register window at $corner"
+  puts "Clock report: $failed clocks outside the port-register window or the tree skew limit at $corner"
   exit 1
 }

@@ -229,6 +229,193 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Fill and task registers early
+# The fill and task inputs have a minimum input delay of zero at the mean clock arrival, so a
+# register that takes one falls short of hold by as much as it is clocked late, and its input
+# takes a string of hold buffers. The clock gate ahead of such registers, or the buffer of
+# their leaf where no gate is, has its clock input moved up the tree one level at a time, as
+# one would for hold between two gates. A move stays only where the hold shortfall of the
+# whole design falls, setup at SS gets no worse, the port registers stay within the skew
+# bound of the mean and the flip-flops within tree_skew_bound of each other, which leaves
+# the clock report's 50 ps some room for routing.
+set tree_skew_bound 40.0
+
+proc hold_shortfall {margin} {
+  set shortfall 0.0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set shortfall [expr {$shortfall + $margin - [get_property $path_end slack]}]
+  }
+  return $shortfall
+}
+
+proc flop_skew {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+proc port_offset {clock_pins} {
+  set mean [lindex [clock_arrivals core_clk] 1]
+  set offset 0.0
+  foreach pin $clock_pins {
+    set offset [expr {max($offset, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $offset
+}
+
+set port_clock_pins {}
+foreach cell [concat \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports {fill_* task_* axil_* res_* scan_in*}] -endpoints_only -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend port_clock_pins [get_pins [get_full_name $cell]/CLK]
+  }
+}
+
+# The clock input that moves the registers of a leaf: the first clock gate's above it, else
+# the leaf buffer's
+proc clock_mover {leaf} {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set mover [[$driver getInst] findITerm A]
+  set net $leaf
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $mover
+}
+
+# Puts the best clock buffer between the parent net and the input. Returns the shortfall and
+# setup it gives, or the old ones where no buffer keeps the bounds.
+proc pad_clock_input {input parent net shortfall setup_worst} {
+  set owner [$input getInst]
+  set pad_name clkbuf_pad_[string map {. _ / _} [$owner getName]]
+  set pad_net [odb::dbNet_create $::block ${pad_name}_net]
+  $pad_net setSigType CLOCK
+  set best ""
+  set best_shortfall $shortfall
+  set best_setup $setup_worst
+  foreach master_name $::clock_buffers {
+    set pad [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $pad_name]
+    $pad setLocation {*}[$owner getLocation]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $parent
+    [$pad findITerm Y] connect $pad_net
+    $input disconnect
+    $input connect $pad_net
+    estimate_parasitics -placement
+    set trial [hold_shortfall $::hold_margin]
+    set trial_setup [sta::worst_slack -max -corner slow]
+    if {$trial < $best_shortfall && $trial_setup >= min($setup_worst, 0.0)
+        && [port_offset $::port_clock_pins] <= $::skew_bound && [flop_skew] <= $::tree_skew_bound} {
+      set best $master_name
+      set best_shortfall $trial
+      set best_setup $trial_setup
+    }
+    $input disconnect
+    odb::dbInst_destroy $pad
+  }
+  if {$best eq ""} {
+    odb::dbNet_destroy $pad_net
+    $input connect $parent
+    return [list $shortfall $setup_worst]
+  }
+  set pad [odb::dbInst_create $::block [[ord::get_db] findMaster $best] $pad_name]
+  $pad setLocation {*}[$owner getLocation]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $parent
+  [$pad findITerm Y] connect $pad_net
+  $input connect $pad_net
+  global_connect
+  puts [format "Clock tree: %s behind %s" [$owner getName] $best]
+  return [list $best_shortfall $best_setup]
+}
+
+set movers [dict create]
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+    -from [get_ports {fill_* task_*}] -group_path_count 100000 -endpoint_path_count 1] {
+  set inst [$block findInst [get_full_name [get_property [get_property $path_end endpoint] instance]]]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set mover [clock_mover [[$inst findITerm CLK] getNet]]
+  if {$mover ne ""} {
+    dict incr movers "[[$mover getInst] getName] [[$mover getMTerm] getName]" \
+      [expr {int(ceil($hold_margin - [get_property $path_end slack]))}]
+  }
+}
+
+set report [open $layout_dir/reports/cts_input_gates.rpt w]
+puts $report [format "%-34s %10s %6s %12s %12s %10s %10s" "clock input" "short ps" levels "before ps" \
+  "after ps" "setup ps" "flop skew"]
+set shortfall [hold_shortfall $hold_margin]
+set setup_worst [sta::worst_slack -max -corner slow]
+foreach {mover missing} [lsort -stride 2 -index 1 -integer -decreasing $movers] {
+  lassign $mover inst_name pin_name
+  set buffer_input [[$block findInst $inst_name] findITerm $pin_name]
+  set leaf "$inst_name/$pin_name"
+  set before $shortfall
+  set levels 0
+  while {1} {
+    set net [$buffer_input getNet]
+    set parent [tree_parent $net]
+    if {$parent eq ""} {
+      break
+    }
+    $buffer_input disconnect
+    $buffer_input connect $parent
+    estimate_parasitics -placement
+    set trial [hold_shortfall $hold_margin]
+    set trial_setup [sta::worst_slack -max -corner slow]
+    set within [expr {[port_offset $port_clock_pins] <= $skew_bound && [flop_skew] <= $tree_skew_bound}]
+    if {$trial < $shortfall && $trial_setup >= min($setup_worst, 0.0) && !$within} {
+      # A whole level is too far. A clock buffer between the parent and the input gives part
+      # of it back, and the one that keeps both bounds with the least shortfall stays.
+      lassign [pad_clock_input $buffer_input $parent $net $shortfall $setup_worst] trial trial_setup
+      if {$trial < $shortfall} {
+        set shortfall $trial
+        set setup_worst $trial_setup
+        incr levels
+        break
+      }
+    }
+    if {$trial >= $shortfall || $trial_setup < min($setup_worst, 0.0) || !$within} {
+      if {[$buffer_input getNet] ne $net} {
+        $buffer_input disconnect
+        $buffer_input connect $net
+      }
+      estimate_parasitics -placement
+      break
+    }
+    set shortfall $trial
+    set setup_worst $trial_setup
+    incr levels
+  }
+  puts $report [format "%-34s %10d %6d %12.1f %12.1f %10.1f %10.1f" $leaf $missing $levels $before \
+    $shortfall $setup_worst [flop_skew]]
+}
+close $report
+read_sdc $sdc_file
+estimate_parasitics -placement
+
 set report_dir $layout_dir/reports
 report_clock_skew > $report_dir/cts_skew_before_repair.rpt
 report_clock_latency >> $report_dir/cts_skew_before_repair.rpt

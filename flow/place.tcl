@@ -17,20 +17,17 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Map version ties
-# Beside the tie cell of each bit of ID[15:8] stands a tie of the other value with its output
-# open, so that a metal fix can move the bit to it. Both stay as they are through repair.
+# Each bit of ID[15:8] has a tie-high and a tie-low cell, and only one drives the bit. Both
+# stay as they are through repair, and the open one stands beside the other, so that a metal
+# fix can move the bit to it.
 source flow/version_bits.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 dict for {bit tie} [version_ties $block] {
-  set other [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]
-  set partner [odb::dbInst_create $block [$db findMaster $other] version_spare_bit$bit]
+  set partner [version_partner $block $tie]
   $partner setLocation {*}[$tie getLocation]
-  $partner setPlacementStatus PLACED
   $tie setDoNotTouch 1
   $partner setDoNotTouch 1
 }
-global_connect
 
 # Each remaining tie load gets its own tie cell beside it, because repair
 # would otherwise buffer the shared tie nets.

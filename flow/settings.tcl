@@ -102,7 +102,7 @@ proc set_via_resistance {} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 # Share of M6 tracks over a macro that global routing keeps back
-set macro_m6_adjustment 0.2
+set macro_m6_adjustment 0.3
 
 # Floorplan
 # The outline is frozen at RTL freeze: 394 rows of 6,895 sites make the core
@@ -132,6 +132,6 @@ set channel_density 0.6
 
 # Placement
 set place_density 0.65
-# Spare gates and flops as a share of the placed function cells
+# Spare gates and flops as a share of the function cells at placement
 set spare_share 0.015
 set port_buffer_master BUFx4_ASAP7_75t_L

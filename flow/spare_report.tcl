@@ -22,7 +22,7 @@ set spares {}
 set ties {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^spare_([a-z]+)[0-9]+_tie_[0-9]+$} $name]} {
+  if {[regexp {^spare_[a-z_]+?[0-9]+_tie_[0-9]+$} $name]} {
     lappend ties $inst
   } elseif {[regexp {^spare_([a-z_]+?)[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> region type]} {
     lappend spares [list $inst $region [[$inst getMaster] getName]]
@@ -92,46 +92,46 @@ set version_value 0
 dict for {bit tie} $version_map {
   set high [string match TIEHI* [[$tie getMaster] getName]]
   set version_value [expr {$version_value | ($high << $bit)}]
-  set partner [$block findInst version_spare_bit$bit]
-  if {$partner eq "NULL"} {
-    lappend faults "map version bit $bit has no tie of the other value"
+  lassign [$tie getLocation] tie_x tie_y
+  if {[catch {version_partner $block $tie} partner]} {
+    lappend faults "map version bit $bit has no tie of the other value: $partner"
     continue
   }
   if {[string match TIEHI* [[$partner getMaster] getName]] == $high} {
-    lappend faults "map version bit $bit: version_spare_bit$bit has the same value"
+    lappend faults "map version bit $bit: [$partner getName] has the same value"
   }
   set partner_net [[version_tie_output $partner] getNet]
   if {$partner_net ne "NULL" && [llength [$partner_net getITerms]] > 1} {
-    lappend faults "version_spare_bit$bit drives [$partner_net getName]"
+    lappend faults "[$partner getName] drives [$partner_net getName]"
   }
-  lassign [$tie getLocation] tie_x tie_y
   lassign [$partner getLocation] partner_x partner_y
   set distance [expr {double(abs($tie_x - $partner_x) + abs($tie_y - $partner_y)) / $dbu}]
   if {$distance > 5.0} {
-    lappend faults "version_spare_bit$bit stands $distance um from the tie of bit $bit"
+    lappend faults "[$partner getName] stands $distance um from the tie of bit $bit"
   }
-  lappend version_lines [format "ID\[%2d\]  %-26s %-20s %-20s %6.1f" [expr {$bit + 8}] \
-    [$tie getName] [[$tie getMaster] getName] [[$partner getMaster] getName] $distance]
+  lappend version_lines [format "ID\[%2d\]  %-26s %-20s %-26s %-20s %6.1f" [expr {$bit + 8}] \
+    [$tie getName] [[$tie getMaster] getName] [$partner getName] [[$partner getMaster] getName] $distance]
 }
 
-# Free-running leaves of core_clk
-# A leaf net drives register clock pins and reaches the clock port through buffers and
-# inverters only, with no clock gate ahead of it.
+# Free-running leaves
+# A leaf net drives register clock pins and reaches its clock port through buffers and
+# inverters only, with no clock gate ahead of it. The port is returned, or nothing.
 proc free_running {net} {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return [expr {[llength [$net getBTerms]] > 0}]
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]
     }
     set master [[$driver getInst] getMaster]
     if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-      return 0
+      return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
-set leaves {}
+set leaves [dict create core_clk {} cfg_clk {}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
     continue
@@ -144,12 +144,19 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$clocks_registers && [free_running $net]} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
-    }
+  if {!$clocks_registers} {
+    continue
   }
+  set clock [free_running $net]
+  set driver [$net getFirstOutput]
+  if {[dict exists $leaves $clock] && $driver ne "NULL"} {
+    dict lappend leaves $clock [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+
+# The sign-off's goal on function cells takes the spares and their ties off the placed cells
+if {[info exists ::env(SPARE_TOTAL)] && [llength $spares] + [llength $ties] != $::env(SPARE_TOTAL)} {
+  lappend faults "[llength $spares] spares and [llength $ties] ties, not the $::env(SPARE_TOTAL) of the sign-off's goal"
 }
 
 # Report
@@ -178,21 +185,24 @@ foreach region [lsort [dict keys $regions]] {
 }
 puts $report ""
 puts $report [format "Map version 0x%02X from its tie cells" $version_value]
-puts $report [format "%-7s %-26s %-20s %-20s %6s" bit "tie" "value cell" "other value, open" "um"]
+puts $report [format "%-7s %-26s %-20s %-26s %-20s %6s" bit "driving tie" "cell" "open tie" "cell" "um"]
 foreach line [lsort $version_lines] {
   puts $report $line
 }
 puts $report ""
-if {[llength $leaves] == 0} {
-  lappend faults "no free-running core_clk leaf found"
-} else {
-  set farthest 0.0
-  puts $report [format "%-34s %-28s %12s" "spare flop" "nearest free-running leaf" "distance um"]
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
+set farthest 0.0
+puts $report [format "%-34s %-28s %8s  %-28s %8s" "spare flop" "nearest core_clk leaf" "um" "nearest cfg_clk leaf" "um"]
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  set line [format "%-34s" [$flop getName]]
+  foreach clock {core_clk cfg_clk} {
+    if {[llength [dict get $leaves $clock]] == 0} {
+      lappend faults "no free-running $clock leaf found"
+      continue
+    }
     set best ""
     set best_distance 1e30
-    foreach leaf $leaves {
+    foreach leaf [dict get $leaves $clock] {
       lassign $leaf net leaf_x leaf_y
       set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
       if {$distance < $best_distance} {
@@ -200,12 +210,15 @@ if {[llength $leaves] == 0} {
         set best [$net getName]
       }
     }
-    set farthest [expr {max($farthest, $best_distance)}]
-    puts $report [format "%-34s %-28s %12.1f" [$flop getName] $best $best_distance]
+    if {$clock eq "core_clk"} {
+      set farthest [expr {max($farthest, $best_distance)}]
+    }
+    append line [format " %-28s %8.1f " $best $best_distance]
   }
-  puts $report ""
-  puts $report [format "farthest spare flop from a free-running leaf driver: %.1f um" $farthest]
+  puts $report $line
 }
+puts $report ""
+puts $report [format "farthest spare flop from a free-running core_clk leaf driver: %.1f um" $farthest]
 foreach fault $faults {
   puts $report "FAIL $fault"
 }

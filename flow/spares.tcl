@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 
 set lanes 0
 foreach inst $unit_cells(u_mac) {
-  if {[regexp {^u_mac\.g_lane\[([0-9]+)\]} [$inst getName] -> lane]} {
+  if {[regexp {^u_mac\.g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
     set lanes [expr {max($lanes, $lane + 1)}]
   }
 }
@@ -65,6 +65,10 @@ proc mean_place {insts} {
   list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]
 }
 
+if {$lanes == 0} {
+  error "no MAC lane found among [llength $unit_cells(u_mac)] MAC cells"
+}
+
 set clusters {}
 foreach unit $spare_units {
   set share [expr {int(round(double($cluster_count) * [llength $unit_cells($unit)] / $unit_total))}]
@@ -72,7 +76,7 @@ foreach unit $spare_units {
     for {set lane 0} {$lane < $lanes} {incr lane} {
       set lane_cells {}
       foreach inst $unit_cells(u_mac) {
-        if {[string match "u_mac.g_lane\\\[$lane\\\].*" [$inst getName]]} {
+        if {[regexp "^u_mac\\.g_lane\\\\?\\\[$lane\\\\?\\\]" [$inst getName]]} {
           lappend lane_cells $inst
         }
       }

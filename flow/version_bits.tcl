@@ -1,14 +1,24 @@
 # Map version ties
-# Synthesis gives each bit of ID[15:8] a tie cell of its own in u_ctrl.u_version. A bit is
-# known by the read data register that its tie reaches through the read logic.
+# Each bit of ID[15:8] has a tie-high and a tie-low cell in u_ctrl.u_version.g_bit[N], and
+# one of them drives it. A bit is known by the read data register that its driving tie
+# reaches through the read logic, so a metal fix may move it to either tie. Ties with their
+# output open are skipped.
 proc version_ties {block} {
   set ties [dict create]
   foreach inst [$block getInsts] {
-    if {![string match u_ctrl.u_version.* [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {![string match u_ctrl.u_version.* $name]} {
+      continue
+    }
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[version_tie_output $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
       continue
     }
     set reached {}
-    set nets [list [[lindex [version_tie_output $inst] 0] getNet]]
+    set nets [list $net]
     for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
@@ -53,4 +63,17 @@ proc version_tie_output {inst} {
     }
   }
   error "[$inst getName] has no output"
+}
+
+# The other tie of a bit's pair
+proc version_partner {block tie} {
+  set name [$tie getName]
+  if {[regsub {u_high$} $name u_low other] == 0 && [regsub {u_low$} $name u_high other] == 0} {
+    error "$name is not a tie of a map version pair"
+  }
+  set partner [$block findInst $other]
+  if {$partner eq "NULL"} {
+    error "$name has no partner $other"
+  }
+  return $partner
 }

@@ -46,5 +46,6 @@ write_def $out_dir/input_open.def
 [$nand findITerm A] connect [[[first_spare spare_mac*_tie_*] findITerm L] getNet]
 
 # Map version bit without its open tie
-odb::dbInst_destroy [$block findInst version_spare_bit3]
+source flow/version_bits.tcl
+odb::dbInst_destroy [version_partner $block [dict get [version_ties $block] 3]]
 write_def $out_dir/version_partner_missing.def
