@@ -102,7 +102,8 @@ test-check-placed: $(LAYOUT_DIR)/placed.def
 # The check must fail with the bar lowered to 10%.
 .PHONY: check-m6 test-check-m6
 check-m6: $(LAYOUT_DIR)/final.def
-	python3 flow/bank_tracks.py $(LAYOUT_DIR)/final.def --limit 60 | tee $(LAYOUT_DIR)/reports/bank_tracks.rpt
+	@python3 flow/bank_tracks.py $(LAYOUT_DIR)/final.def --limit 60 > $(LAYOUT_DIR)/reports/bank_tracks.rpt; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/bank_tracks.rpt; exit $$status
 
 test-check-m6: $(LAYOUT_DIR)/final.def
 	@if python3 flow/bank_tracks.py $(LAYOUT_DIR)/final.def --limit 10 > /dev/null 2>&1; then \
@@ -195,6 +196,34 @@ placement-review: $(LAYOUT_DIR)/placed.def
 	$(FLOORPLAN_PICTURE) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/review/placed_units.png --width 2400 --pins \
 	  --density $(LAYOUT_DIR)/review/placed_density.png --slices $(LAYOUT_DIR)/review/placed_slices.txt
 
+# The abstract against release 1.2's
+# Chip integration holds the 1.2 abstract, so the 1.3 LEF must have its size, pins, pin order
+# and pin shapes. The 1.2 LEF is built from its commit in a clone under build/, and the
+# comparison must fail on a LEF with one pin moved.
+RELEASE_12 := 9144d48
+LEF_12_DIR := build/lef-1.2
+
+$(LEF_12_DIR)/hga_tile.lef:
+	rm -rf $(LEF_12_DIR)
+	git clone -q . $(LEF_12_DIR)/src
+	git -C $(LEF_12_DIR)/src checkout -q $(RELEASE_12)
+	$(MAKE) -C $(LEF_12_DIR)/src build/layout/views/hga_tile_typical.lib > $(LEF_12_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(LEF_12_DIR)/build.log; exit 1; }
+	cp $(LEF_12_DIR)/src/build/layout/views/hga_tile.lef $@
+
+.PHONY: check-lef-1.2 test-check-lef-1.2
+check-lef-1.2: $(LEF_12_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@python3 flow/compare_lef.py $(LEF_12_DIR)/hga_tile.lef $(VIEWS_DIR)/hga_tile.lef > $(VIEWS_CHECK_DIR)/lef_1.2.txt; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/lef_1.2.txt; exit $$status
+
+test-check-lef-1.2: $(LEF_12_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/lef_1.2_moved.lef
+	@if python3 flow/compare_lef.py $(LEF_12_DIR)/hga_tile.lef $(VIEWS_CHECK_DIR)/bad/lef_1.2_moved.lef; then \
+	  echo "LEF comparison passed a moved pin"; exit 1; \
+	fi
+
 # Whole sign-off from a clean build
 .PHONY: signoff signoff-clean
 signoff-clean:
@@ -203,6 +232,7 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) spare-report test-spare-report check-m6 test-check-m6 cell-classes test-hold-buffers
+	$(MAKE) check-lef-1.2 test-check-lef-1.2
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics
 
