@@ -399,3 +399,98 @@ sign-off configuration.
      - Sign-off timing of the ECO's layout in both modes and the port skew
        check
 
+
+Since release 1.3 the patched bench of E3 is the locked bench, and the faults
+of E3 and E4 stand in ``signoff/hga_tile.toml``.
+
+
+Review of the 1.3 base layout
+-----------------------------
+
+Before the 1.3 layout was built, the proposed floorplan, spare cells and map
+version cells were reviewed against the requirements and the specification,
+on a trial layout of the proposed flow. The cases were the wire lengths and
+M6 tracks of the bank buses, the weight row and the shadow drain in the new
+row, hold at the fill and task inputs, a metal-only fix in the control unit
+and one beside MAC lane 15 that each need an inverter, a two-input gate and
+a register, a change of the map version from 0x02 to 0x03 by metal and vias
+alone, scan shift with the spares present, and utilization. The pins and
+outline equalled 1.2's, the bank buses, the weight row, the gather path and
+the result row had 250 to 700 ps of slack, the metal change of the version
+needed only M2 and V1, and the spares took 0.33% of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - The lane clusters of spare cells were never made: the cells' names
+       carry escaped brackets (``u_mac.g_lane\[15\]``), which the script's
+       pattern missed, so lanes 3, 8 and 9 had no cluster within 21 to
+       35 um.
+     - The pattern takes the escaped form, and the stage stops when the MAC
+       array has cells but no lane is found.
+     - ``make spare-report``: 16 ``mac_lane`` clusters
+   * - R2
+     - medium
+     - With R1 fixed, the report read the lane clusters' ties as spares and
+       failed a correct layout 64 times.
+     - Ties are recognised first, by name.
+     - ``make spare-report`` and ``test-spare-report``
+   * - R3
+     - medium
+     - After the metal change of the version from 0x02 to 0x03 the report
+       stopped on the tie whose output was now open, and would have flagged
+       the new driver.
+     - Each bit has a tie-high and a tie-low cell in the RTL, and the
+       report takes whichever drives the bit and checks that the other is
+       open, beside it and of the other value. It prints the version.
+     - ``make spare-report`` (Map version 0x02) and its bad input without
+       a pair
+   * - R4
+     - medium
+     - A fix that clocks a spare flop failed the scan check, which judged
+       spare flops by name, and nothing said how to stitch one in.
+     - The check judges a flop by its clock: an unclocked flop must have
+       its scan input tied, and a clocked one is a chain flop. The
+       specification gives the stitching steps.
+     - ``make check-floorplan``
+   * - R5
+     - low
+     - M6 over the weight buffer was 53.1% of all tracks but 60.4% of those
+       that the M6 power straps leave free, and the global routing
+       adjustment let the router use 70% of the plan's count.
+     - M6 use is counted against the free tracks, the adjustment is 30%,
+       and ``make check-m6`` fails above 60%.
+     - ``make check-m6`` and ``test-check-m6``
+   * - R6
+     - low
+     - The bank channels were sized for the bank read registers, but every
+       read register sat with the crossbar in the centre and the channels
+       were 0.3 to 2.5% filled.
+     - The specification says where the read registers sit (82 ps of wire
+       from the SRAM, over 500 ps of slack) and sizes the channels for the
+       halos and hold buffers. No region is added.
+     - Sign-off timing
+   * - R7
+     - low
+     - The report named the nearest leaf of any clock for each spare flop,
+       and gave cfg_clk leaves for the control clusters, where a core fix
+       needs core_clk.
+     - The report gives the nearest free-running leaf of each clock.
+     - ``make spare-report``
+   * - R8
+     - low
+     - With the 1.2 pins, 120 fill pins lie under the weight buffer and 93
+       under bank 3, and global routing has its tightest spot (26 of 25
+       tracks) where their wires leave the strip below the row at the
+       weight buffer's east corner.
+     - None: the pins cannot move, and detailed routing finishes there
+       with no violation. The run record keeps the overflow figure.
+     - Router DRC of the final layout, sign-off DRC

@@ -226,12 +226,27 @@ holds after power-on. The router must keep both streams in order.
 Scan
 ----
 
-The tile has nine scan chains. Chains 0 to 7 (1,773 or 1,774 flops) are on
+The tile has nine scan chains. Chains 0 to 7 (1,781 or 1,782 flops) are on
 ``core_clk`` and chain 8 (263 flops) on ``cfg_clk``, from ``scan_in[i]`` to
 ``scan_out[i]``. Every flop is a scan flop with only an inverting output, so a
 chain of odd length returns its data inverted. The clock gates pass every edge
 while ``scan_en`` is high. Shift is signed off at 5 ns with 40% of the period
-outside the tile on the scan ports.
+outside the tile on the scan ports. The 106 spare flops are on no chain until
+a fix uses one, and a fix that does adds it to a chain, whose length and
+inversion then change (doc/plan.rst, *Spare cells and metal fixes*).
+
+
+Spare cells and the map version
+-------------------------------
+
+From release 1.3 on, the tile carries 53 clusters of spare cells, 848 gates
+and flops with their inputs tied low and their outputs open, and the map
+version in ID[15:8] comes from a tie-high and a tie-low cell a bit. A fix
+after the accelerator's base masks, the map version included, can therefore
+be made in metal and vias alone, and the tile's abstract, pins and size stay
+those of release 1.2. ``make spare-report`` lists every spare by type and
+unit region, the ties of each version bit, and the nearest free-running
+clock leaf of each spare flop.
 
 
 How the views were checked

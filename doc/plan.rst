@@ -600,6 +600,35 @@ Each unit has its clock gates (``ICGx1_ASAP7_75t_L`` behind
 accumulators, the row registers of the MAC array and the result row. The scan
 swap ties their test enables to ``scan_en`` as well.
 
+The core_clk tree is the tree builder's, with LVT buffers and the sinks
+clustered by 24 within 30 um. The clock gates stay where synthesis puts
+them. Release 1.1 moved the gates of registers that were short of hold up the
+tree, which saved 179 hold buffers and cost 120 ps of skew over all core_clk
+registers. Release 1.3 keeps the flip-flops within 50 ps of each other at SS
+and uses three narrower means for hold:
+
+* Each SRAM clock pin is taken off the tree before it is built and hung on
+  the nearest free-running leaf behind a buffer, which then climbs the tree
+  until the SRAM is clocked no later than the registers' mean and its inputs
+  meet the hold margin at FF. The SRAMs are therefore clocked 40 to 75 ps
+  early, and their read paths have the time.
+* The fill and task inputs have a minimum input delay of zero at the mean
+  clock arrival, so a register that takes one is short of hold by as much as
+  it is clocked late. The gate ahead of such registers, or their leaf buffer
+  where no gate is, moves up the tree one level at a time while the hold
+  shortfall falls, setup gets no worse, the port registers stay within 0.6 of
+  the port window of the mean and the flip-flops within 40 ps of each other.
+  Where a whole level is too far, a clock buffer between the parent net and
+  the gate gives part of it back. The fill skid gate takes one level behind a
+  BUFx6f.
+* ``cfg_clk`` gets delay buffers at its root until its mean arrival matches
+  that of ``core_clk``.
+
+The project's clock report (``make clock-report``) gives, for each clock and
+corner, the arrival range of all sinks, the skew of the flip-flops alone,
+which it holds to 50 ps, and the port registers' distance from the mean,
+which it holds to the window. runs/clock-1.3.rst has the figures.
+
 
 Modes and scan
 --------------
@@ -621,8 +650,8 @@ holds all register-domain flops. Chain i runs from ``scan_in[i]`` to
 both modes.
 
 
-Wait counters and the 1.2 ECO
------------------------------
+Wait counters
+-------------
 
 Release 1.2 adds FILL_WAITS and RESULT_WAITS to the register map (Tahiti-HGA
 tile interface, section *Wait counters (version 0x02)*), so that software can
@@ -647,34 +676,12 @@ they reach a register. The path stays inside the 563 ps that the 380 ps budget
 leaves in the tile and needs no exception, and because the pins' minimum input
 delay is zero it takes a few hold buffers.
 
-We make the change as an ECO on the routed 1.1 database instead of a new run
-of the flow, so that the layout that chip integration has changes only where
-the counters go. The 1.1 RTL, scripts and database stay as they are, and
-``make`` rebuilds 1.1 first and the ECO from it:
-
-1. The patched RTL (``eco/rtl.patch``, applied to a copy under ``build/``) is
-   synthesized with the 1.1 settings. ``flow/eco_cones.tcl`` collects from that
-   netlist the fan-in cones of the 64 new registers and of the registers whose
-   next state the patch changes: the read data and read response, the write
-   response and the bus error bit. A cone stops at registers, macros and input
-   pins, which the 1.1 database has under the same names.
-2. ``flow/eco_function.tcl`` reads the 1.1 database, adds the cones' cells
-   under new names, connects them to the same-named registers and pins, and
-   removes each old cell once nothing reads it. A new cell starts at the mean
-   place of the cells it connects to and is legalized into free sites with
-   every 1.1 cell locked.
-3. Each counter gets a leaf buffer of its own, a twin of the leaf that clocks
-   the nearest 1.1 counter, on that leaf's parent net. The 64 registers are
-   scan flops and join core chain 0 after the nearest register on the ungated
-   clock, and only that chain is stitched again.
-4. Every net whose pins changed is routed again from an incremental global
-   route. Setup is then repaired to a 10 ps margin and hold to 9 ps with every
-   1.1 cell held as it is, the fill goes back, and GDS, parasitics and
-   hand-off views are written as for 1.1.
-
-The ECO has its own sign-off configuration with the same locked limits, a
-``[frozen]`` table with the 1.1 database as start, and targets of its own for
-the cells it may add, move and resize.
+Release 1.2 made this change as an ECO on the routed 1.1 database, so that
+the layout that chip integration had changed only where the counters went
+(its commit keeps the ECO's stage and its own sign-off configuration). From
+release 1.3 on, the change is part of the RTL and the whole flow builds it.
+The change against the RTL freeze, with its reason and review, is recorded in
+runs/rtl-freeze.rst and rows E1 to E5 of doc/design_review.rst.
 
 
 Sizes and outline
@@ -691,11 +698,16 @@ Cells                  32 lanes  16 lanes
 First synthesis        71,272    62,106
 RTL freeze             71,792    63,431
 Release 1.0 RTL        70,380    60,143
-Current RTL            69,832    53,225
+Release 1.1 RTL        69,832    53,225
+Current RTL            69,592    53,146
 =====================  ========  ========
 
-Both rows are from the current synthesis. LANES is 16. Its count is 2% over
-the requirement's 52,000 and under the plan's 58,400. The release RTL was 16%
+The last three rows are from the synthesis of their releases. LANES is 16.
+The current count is 2% over the requirement's 52,000 and under the plan's
+58,400. The current RTL has the wait counters of release 1.2 and the map
+version's tie cells. Synthesized whole, it gives 79 cells fewer than 1.1's
+RTL and 770 fewer than the netlist of the 1.2 ECO, which was the 1.1 netlist
+with the counters' cones added. The release RTL was 16%
 over, mostly in the fusion unit, which then drained four accumulators a cycle
 at 16 lanes through four FP32 paths. Two paths are enough at 16 lanes (see
 *Requests, credits and the drain*), and the unit went from 20,840 to 13,736
@@ -710,14 +722,14 @@ inverter, and 7,412 of the 14,450 registers have one.
 =====================  ===========  ===============  ===============  ===================
 Unit                   Requirement  This plan        Release 1.0 RTL  Synthesis, 16 lanes
 =====================  ===========  ===============  ===============  ===================
-Neighbor fetcher       5,000        5,000            1,632            1,669
-Gather crossbar        6,000        6,000            3,389            3,388
-MAC array              20,000       22,000           18,731           18,712
-Attention unit         12,000       12,000           9,053            9,207
-Fusion accumulator     7,000        11,000           20,840           13,736
-Control and registers  2,000        2,400            3,999            3,898
-Other                                                2,499            2,615
-Total                  52,000       58,400           60,143           53,225
+Neighbor fetcher       5,000        5,000            1,632            1,650
+Gather crossbar        6,000        6,000            3,389            3,385
+MAC array              20,000       22,000           18,731           18,556
+Attention unit         12,000       12,000           9,053            9,156
+Fusion accumulator     7,000        11,000           20,840           13,526
+Control and registers  2,000        2,400            3,999            4,263
+Other                                                2,499            2,610
+Total                  52,000       58,400           60,143           53,146
 =====================  ===========  ===============  ===============  ===================
 
 The requirement and plan figures of the MAC array are for 32 lanes. Synthesis
@@ -754,8 +766,8 @@ core is 372.33 x 106.38 um (394 rows of 6,895 sites) and the die 379.89 x
 108.54 um, with a margin of four rows (1.08 um) at the north and south edges
 and 3.78 um at the east and west edges, so the aspect is 3.50. The release
 RTL's netlist of 60,143 cells (10,295 um^2) fills 45.3% at the floorplan. The
-current netlist of 53,225 cells fills 42.86% at the floorplan and 43.67% after
-placement. The outline stays frozen, so the cells recovered after freeze only
+current netlist of 53,146 cells fills 42.94% at the floorplan and 44.2% after
+placement, with the spare cells. The outline stays frozen, so the cells recovered after freeze only
 lower the utilization, and the floorplan check bounds it from above at 46.5%.
 
 The standard cells fill only about a third of the area outside the macros.
@@ -769,43 +781,63 @@ Floorplan
 ::
 
     north: res_* (centre third)
-   +------+--------------------------------------------------------------+
-   | AXI  |  fusion              attention         MAC lanes 0-15         |
-   | regs |----------- channel, bank buses, about 10 um -----------------|
-   |      | F0 | F1  F2 | F3  WB  fetch, xbar  ADJ  F4 | F5  F6 | F7     |
-   +------+--------------------------------------------------------------+
+   +------+-----------------------------------------------------------------+
+   | AXI  |  fusion            attention             MAC lanes 0-15          |
+   | regs |------------ channel, bank buses, 10 um --------------------------|
+   |      |     F0> F1> F2> F3> WB> fetch, xbar <F4 <F5 <F6 <F7 <ADJ          |
+   +------+-----------------------------------------------------------------+
     west: axil_*, cfg_clk, resets, scan_*    south: fill_*, task_*, core_clk
 
-The banks stand upright along the south edge in four mirrored pairs, two each
-side of the centre. All macro pins are on the west side in R0, which is the
-long side. The left bank of each pair is placed MY and the right one R0, so
-both face the channel inside the pair, and that channel holds their bank read
-registers and write steering. Macros stay R0 or MY, so their horizontal M4
-supply stripes cross the vertical M5 straps.
+The ten macros stand upright along the south edge, and every one of them
+turns its pins toward the fetcher and crossbar in the centre (``>`` marks the
+pin side above). All macro pins are on the west side in R0, which is the long
+side, so the macros west of the centre are placed MY and those east of it R0.
+Macros stay R0 or MY, so their horizontal M4 supply stripes cross the vertical
+M5 straps. The weight buffer, whose 256-bit read and write buses are the
+widest, stands next to the centre on the west, and the adjacency ring, with
+its 32-bit buses, at the east end. Each macro has a channel of 6.05 um on its
+pin side, two row halos and room for the SRAM input hold buffers. The centre
+is 40 um wide. The row is 263.75 um long and centred in the core, from x =
+58.05 to 321.80 um.
 
-The fetcher, the crossbar and the fill entry registers take the south centre,
-next to the fill pins. The weight buffer (46.8 um tall) stands west of them
-and the adjacency ring east, both with their pins toward the centre. The eight
-banks, the buffer and the ring take about 200 um of the 371 um south row, and
-the channel starts above the weight buffer. The farthest bank pins are about
-150 um from the crossbar.
+Release 1.2 placed the banks in mirrored pairs facing a shared channel, so the
+inner banks 3 and 4 faced away from the crossbar and their buses crossed
+their own bank. The row was also 24.9 um off centre, and the ring stood
+between the centre and bank 4, where every east bank bus crossed it. That
+layout had M6 over bank 3, the ring and bank 4 at 79, 73 and 67% of the free
+tracks (runs/floorplan-1.3.rst).
 
-A horizontal channel of about 10 um between the bank row and the lanes carries
-the bank buses on M2, M4 and M6. Each pair sends about 276 wires toward the
-centre (two banks of 64 read and 64 write bits plus control), so about 550
-pass over the inner pair on each side. M6 has 656 tracks over a 42 um bank and
-the channel adds about 220 on M2, 210 on M4 and 155 on M6. We plan M6 over the
-banks at no more than 60% use and put the rest in the channel. M1 to M4 are
-blocked over the macros.
+M1 to M4 are blocked over the macros, so every wire that crosses one
+horizontally takes M6. A 42 um bank has 656 M6 tracks, of which the four M6
+power straps over it take 80, and the weight buffer 731, of which 90. We keep
+M6 over each macro to at most 60% of the free tracks. The four west bank
+buses (4 x 138 wires) pass the weight buffer and cannot all fit there, so
+global routing is given 30% fewer M6 tracks over each macro and the rest of
+the buses take the 10 um channel above the row, which a soft placement
+blockage keeps free for them on M2, M4 and M6. ``make check-m6`` holds the
+routed layout to the 60%.
+
+The signal pins stay exactly where release 1.2 has them (``flow/pins.tcl``,
+generated from that layout), so the abstract that chip integration holds does
+not change. The fill pins now enter under the weight buffer and bank 3, and
+their wires leave the strip below the macros at the weight buffer's east
+corner, the tightest spot of global routing.
 
 The units of the north part are not fenced, and the placer puts them where
 their wires pull. Each lane slice holds MAC lane j and attention multiplier j,
 both working on features 2j and 2j+1, so port s feeds lanes 4s to 4s+3. In the
-layout the attention unit takes the north centre beside the result pins, the
-fusion unit the north-west, and the sixteen MAC lanes the east half, where the
-weight row reaches them over the ring and bank 4. The register file sits at the
-west end with the AXI4-Lite pins. The last 30 um of the east end stays empty,
-because no pin or macro draws cells there (runs/placement-centre.rst).
+layout the attention unit takes the north centre, next to the crossbar, the
+sixteen MAC lanes the east half, and the fusion unit the north-west, with the
+register file at the west end by the AXI4-Lite pins. We tried a region that
+keeps the fusion unit between the MAC lanes and the result pins, but it pushed
+the attention unit, which the crossbar row and the lanes both pull, to the
+west end, and the wire grew by half with overflow in global routing, so the
+fusion unit stays where its wires put it (runs/floorplan-1.3.rst). The bank
+read registers likewise sit with the crossbar in the centre and not in the
+channels, at 82 ps of wire from the SRAM pins with over 500 ps of slack. The
+east end, 338.9 to 376.1 um, holds only the last MAC cells (10% density)
+because no pin draws cells there. A lower placement density fills it and
+gains setup, but raises M6 over the weight buffer past the 60%.
 
 ===============================  ===================  ====
 Ports                            Edge                 Pins
@@ -814,6 +846,65 @@ fill_*, task_*, core_clk         South, centre third  327
 res_*                            North, centre third  258
 axil_*, cfg_clk, resets, scan_*  West                 128
 ===============================  ===================  ====
+
+
+Spare cells and metal fixes
+---------------------------
+
+The tile is instantiated 64 times on the accelerator's base masks, so a fix
+after tape-out must use metal and vias only. Placement therefore adds
+clusters of spare cells, chosen for the fixes this block would need: an
+inverted or gated enable, a changed select, a compare bit, a buffer for hold
+or a long wire, and a missed pipeline stage.
+
+=====================  =====  ===========================================
+Cell                   Count  Use
+=====================  =====  ===========================================
+INVx1                  2      inversion, and the multiplexer's select
+BUFx2                  2      hold or drive
+NAND2x1, NOR2x1        1, 1   gating
+AND2x2, OR2x2          1, 1   gating
+AOI21x1, OAI21x1       1, 1   two-level logic
+AOI22x1                1      two-level logic
+AO22x1                 1      2:1 multiplexer with one inverter, since the
+                              kit has no multiplexer cell
+XOR2x1, XNOR2x1        1, 1   compare and parity
+SDFHx1                 2      pipeline stage, on a scan chain
+=====================  =====  ===========================================
+
+A cluster has these 16 cells, and 1.5% of the function cells at placement
+make the count: 53 clusters and 848 cells for the 56,611 cells of the current
+netlist, about 1.4% of the final function cells. Each MAC lane gets a cluster
+at the mean place of its cells, and the other clusters go to the units in
+proportion to their cells, each at the mean place of an equal share of the
+unit's cells along x: 16 in the lane slices, 3 more for the MAC array, 14 for
+the fusion unit, 9 for attention, 5 for control, 4 for the crossbar and 2 for
+the fetcher. Every input, the flops' D, SI, SE and CLK included, is tied low
+through the cluster's own TIELOx1 cells (at most 10 pins each, 4 a cluster),
+outputs are open, and spares, ties and tie nets are dont_touch, so repair,
+routing and fill keep them. The spare flops are added after the scan chains
+are stitched and stay off them, and with their clocks tied they join no
+clock tree.
+
+A fix that uses a spare flop takes its clock from the nearest free-running
+leaf net of its clock, which ``make spare-report`` lists for each spare flop
+with its distance, and its scan connection by breaking one link of the
+nearest core chain of 1,781 flops: the previous flop's QN to the spare's SI,
+``scan_en`` to its SE, and the spare's QN to the next flop's SI. A spare flop
+adds one inversion to its chain, and a new link may need one of the cluster's
+buffers for hold. ``flow/eco_cones.tcl`` and ``flow/eco_patch.tcl`` take the
+changed cones from a new synthesis and apply them to a database; a metal fix
+maps those cones onto the nearest spares instead of new cells.
+
+The register map version in ID[15:8] is the one function that a metal fix
+must always change. ``hga_version_ties`` gives each of its bits a TIEHIx1 and
+a TIELOx1 cell side by side, of which one drives the bit and the other's
+output is open. Synthesis keeps all sixteen, and placement puts each pair
+together. To go from 0x02 to 0x03, for example, the M2 stub and V1 via that
+join bit 8's net to its TIELO output are removed, and a stub and via join the
+net to the TIEHI beside it. ``make spare-report`` reads the version from the
+ties of the final layout and fails on a spare output that drives logic, a
+spare input off its tie, or a version bit without its pair.
 
 
 Timing budgets

@@ -133,3 +133,39 @@ What is left
   cfg_clk root delay is still set by the mean arrivals and not by the crossings' hold.
 * No whole sign-off run was made. Clock slew and power were measured on two layouts only, and
   the clocks check of the sign-off (port skew, slew at TT) was not run.
+
+On the 1.3 floorplan
+--------------------
+
+The structure above was then built on the 1.3 floorplan (runs/floorplan-1.3.rst), with the
+spare cells and the map version ties, from one synthesis and placement. The clock report now
+gives the skew of the flip-flops apart from that of all sinks, and holds the flip-flops to
+50 ps. The fill and task step of flow/cts.tcl is new: the gate ahead of registers that take
+the fill and task inputs, or their leaf buffer where no gate is, moves up the tree while the
+hold shortfall falls, setup gets no worse, the port registers stay within 28.3 ps of the mean
+and the flip-flops within 40 ps of each other; where a whole level is too far, a clock buffer
+between the parent net and the gate gives part of it back. A whole level for
+``u_ctrl.u_fill_skid_gate`` put the port registers 44.3 ps from the mean and the flip-flops
+62.0 ps apart on the estimate, and with a BUFx6f in front of it the move stayed
+(``reports/cts_input_gates.rpt``).
+
+=============================================  ===============  ===============  ============
+Figure (flow's own, after routing)             No gate moves    Fill gate up     Fill gate up,
+                                                                behind BUFx6f    1.6% spares
+=============================================  ===============  ===============  ============
+flip-flop skew, core_clk, SS                   28.2 ps          16.5 ps          22.9 ps
+all sinks with the SRAM clock pins, SS         95.3 ps          91.5 ps          105.1 ps
+port registers off the mean, SS (bar 47.2)     19.4 ps          14.9 ps          14.5 ps
+hold buffers                                   2,694            2,472            2,921
+repair buffers                                 3,357            3,184            3,172
+setup at SS / hold at FF                       +27.2 / +11.8    +27.6 / +11.9    +30.0 / +12.0
+=============================================  ===============  ===============  ============
+
+The fill step took the buffers on the fill inputs from 782 to 513, and the flip-flops came
+closer together, since the fill skid registers had been the latest. The SRAMs are clocked 40
+to 75 ps before the mean (``u_feat.u_bank2`` and ``u_feat.u_bank3`` four levels up, at about
+158 ps against a mean of 233 ps), which the all-sinks figure shows. The last column, with the
+spare share raised from 1.5 to 1.6% (912 spares), shows how much the count moves with a small
+change of placement: 449 more hold buffers, most on strings that start at AO32x1 cells
+(1,195 against 552). The release keeps 1.5%, and the flow
+repeats its figures exactly for the same inputs.

@@ -32,6 +32,13 @@ Commit      Change                                                          Reas
 c6b4ca3     Restart phase on both streams after a core reset, ended by a    Failing directed test of
             RESTART descriptor and a ``fill_restart`` marker beat, and      review case S2
             STATUS.RESTART                                                  (review-cases.rst)
+bc2cf61,    Fusion drain of LANES/8 accumulators a cycle (release 1.1)      Fusion unit 20,840 cells
+5e70207                                                                     against a plan of 11,000;
+                                                                            review rows D1 to D5
+43e0ee7     FILL_WAITS and RESULT_WAITS, map version 0x02 (release 1.2's    Release 1.2 requirement;
+            patch, made an ECO there, applied to rtl/ for 1.3)              review rows E1 to E5
+41d4ee2     Map version bits from a tie-high and a tie-low cell each in     Metal-only fixes after the
+            ``hga_version_ties``; the function is that of 1.2               base masks; review R3
 ==========  ==============================================================  =========================
 
 The change adds one input port on the south edge and a few flops in the control unit. The
