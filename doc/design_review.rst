@@ -494,3 +494,73 @@ needed only M2 and V1, and the spares took 0.33% of the core.
      - None: the pins cannot move, and detailed routing finishes there
        with no violation. The run record keeps the overflow figure.
      - Router DRC of the final layout, sign-off DRC
+
+
+Review of the 1.3 clock structure
+---------------------------------
+
+The clock structure of release 1.3 (no gate moves, the SRAM clocks' climb,
+the fill and task gates clocked early, the cfg_clk root delay) was reviewed
+on the routed trial layout of the same flow. The cases were the insertion of
+gated and ungated registers at SS and FF and the paths between gate groups,
+hold and setup at the fill and task inputs and onward into the weight buffer,
+the SRAMs clocked early, the crossings between the clocks, the port registers
+at every corner, scan shift, clock slew and the pad buffer ahead of the fill
+skid gate. Every timing case held: hold between gate groups 12.8 to 28.9 ps
+at FF, fill inputs 12.9 ps at FF, SRAM read paths 393 to 675 ps of setup at
+SS, crossings 15.7 ps of hold at FF, port registers 13.3 ps (SS) and 12.0 ps
+(FF) from the mean against 47.2, clock slew 39.6 ps at the flip-flops at TT,
+and the pad buffer on the tree's rules and placed legally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The clock report's flip-flop skew counted 104 of 14,251 flip-flops:
+       it looked instances up by their plain names, which the database only
+       finds escaped when they hold brackets. It read 16.5 ps at SS where
+       the flip-flops span 31.8 ps (FF 15.3 against 26.8 ps).
+     - The report tells flip-flops from SRAMs by their library cell and
+       fails when flip-flops and SRAMs do not add up to the sinks. The cell
+       class report strips the escapes before it looks up cfg registers.
+       The tree stage runs in the router, which finds both forms.
+     - ``make clock-report`` (31.8 ps) and ``test-clock-report``
+   * - C2
+     - low
+     - The specification budgeted 55 ps of setup at an SRAM and a 10%
+       derate of its view, but the constraints derate only its delays, so
+       its 50 ps setup and hold apply as they are at SS and FF. The ring's
+       address hold at FF, 11.1 ps, rests on that typical figure.
+     - The specification states what is derated and that the SRAM checks
+       are estimates. The constraints stay.
+     - Sign-off timing, noted as an estimate
+   * - C3
+     - low
+     - The specification said that the SRAMs are clocked 40 to 75 ps early,
+       but the adjacency ring is clocked at the mean.
+     - The text gives 36 to 75 ps for the banks and the weight buffer and
+       the mean for the ring.
+     - The tree stage's log and ``make clock-report``
+   * - C4
+     - low
+     - The specification said that a move of the fill gate keeps setup from
+       getting worse and the port registers within the window, but the code
+       accepts any worst setup at or above the smaller of its value and
+       zero, and checks the port registers at SS on the placement estimate
+       only.
+     - The specification states the rules as coded; the sign-off holds the
+       port registers at every corner.
+     - ``reports/cts_input_gates.rpt``, sign-off clocks check
+   * - C5
+     - low
+     - The specification called the tree LVT, but the repair after the
+       tree gave 49 of the 74 clock gates their SLVT twins.
+     - The specification says so. No skew fails from it.
+     - SLVT share check

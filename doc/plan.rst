@@ -602,7 +602,8 @@ swap ties their test enables to ``scan_en`` as well.
 
 The core_clk tree is the tree builder's, with LVT buffers and the sinks
 clustered by 24 within 30 um. The clock gates stay where synthesis puts
-them. Release 1.1 moved the gates of registers that were short of hold up the
+them, and the repair after the tree may give a gate its SLVT twin (49 of the
+74 in the release layout). Release 1.1 moved the gates of registers that were short of hold up the
 tree, which saved 179 hold buffers and cost 120 ps of skew over all core_clk
 registers. Release 1.3 keeps the flip-flops within 50 ps of each other at SS
 and uses three narrower means for hold:
@@ -610,14 +611,18 @@ and uses three narrower means for hold:
 * Each SRAM clock pin is taken off the tree before it is built and hung on
   the nearest free-running leaf behind a buffer, which then climbs the tree
   until the SRAM is clocked no later than the registers' mean and its inputs
-  meet the hold margin at FF. The SRAMs are therefore clocked 40 to 75 ps
-  early, and their read paths have the time.
+  meet the hold margin at FF. The feature banks and the weight buffer are
+  therefore clocked 36 to 75 ps early and the adjacency ring at the mean, and
+  their read paths have the time.
 * The fill and task inputs have a minimum input delay of zero at the mean
   clock arrival, so a register that takes one is short of hold by as much as
   it is clocked late. The gate ahead of such registers, or their leaf buffer
   where no gate is, moves up the tree one level at a time while the hold
-  shortfall falls, setup gets no worse, the port registers stay within 0.6 of
-  the port window of the mean and the flip-flops within 40 ps of each other.
+  shortfall falls, the worst setup at SS stays at or above the smaller of its
+  value before and zero, the port registers' late arrivals at SS stay within
+  0.6 of the port window of the mean and the flip-flops within 40 ps of each
+  other, all on the placement estimate. The sign-off then holds the port
+  registers at every corner and the clock report the flip-flops at 50 ps.
   Where a whole level is too far, a clock buffer between the parent net and
   the gate gives part of it back. The fill skid gate takes one level behind a
   BUFx6f.
@@ -912,8 +917,10 @@ Timing budgets
 
 Setup is checked at the SS corner (0.63 V, 100 C) with 5% OCV and 28 ps of
 uncertainty, hold at SS and FF with 8 ps. The SRAMs have only a typical
-Liberty view, which gives 218 ps clock to output and 50 ps setup, and we
-derate it by 10%. Figures that rest on those values are estimates. The
+Liberty view, which gives 218 ps clock to output and 50 ps setup and hold.
+Its delays are derated by 10%, and its setup and hold times are taken as the
+view gives them at every corner, so figures that rest on them, the SRAMs'
+hold at FF among them, are estimates. The
 register-to-register figures use the SDFHx1 scan flop at SS (about 80 ps clock
 to QN and 30 ps setup at a 40 ps clock slew and a few fF of load).
 
@@ -923,9 +930,9 @@ Cost (ps)                                Flop, flop  Flop, SRAM  SRAM, flop
 Period                                   943         943         943
 Uncertainty                              28          28          28
 Clock to output, derated                 84          84          240
-Setup at the capture                     30          55          30
+Setup at the capture                     30          50          30
 Clock OCV, 5% of about 100 ps each side  10          10          10
-Left for logic and wire, derated         791         766         635
+Left for logic and wire, derated         791         771         635
 =======================================  ==========  ==========  ==========
 
 With the extraction's layer values (M4 and M5 about 20 ohm and 0.18 fF per

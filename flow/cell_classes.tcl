@@ -134,7 +134,7 @@ foreach cell [all_registers -clock cfg_clk -cells] {
   dict set cfg_registers [get_full_name $cell] 1
 }
 proc register_clock {inst} {
-  if {[dict exists $::cfg_registers [$inst getName]]} {
+  if {[dict exists $::cfg_registers [string map {\\ {}} [$inst getName]]]} {
     return cfg_clk
   }
   return core_clk

@@ -105,12 +105,21 @@ foreach clock {core_clk cfg_clk} {
       set worst_pin $pin
     }
   }
+  # Flip-flops are told from the SRAMs by their library cell, since a register name with
+  # brackets is found in the database only in its escaped form.
   set flop_arrivals {}
-  dict for {pin arrival} $arrivals {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-      lappend flop_arrivals $arrival
+  set macro_sinks 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $macro_masters} {
+      incr macro_sinks
+    } else {
+      lappend flop_arrivals [get_property $pin arrival_max_rise]
     }
+  }
+  if {[llength $flop_arrivals] + $macro_sinks != [llength $values]} {
+    puts $report "$clock: [llength $flop_arrivals] flip-flops and $macro_sinks SRAMs of [llength $values] sinks"
+    incr failed
   }
   set flop_skew [expr {[tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals]}]
   puts $report [format "%-9s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %7.1f %9.1f %7.1f  %s" $clock [llength $values] \

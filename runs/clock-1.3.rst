@@ -153,7 +153,7 @@ between the parent net and the gate gives part of it back. A whole level for
 Figure (flow's own, after routing)             No gate moves    Fill gate up     Fill gate up,
                                                                 behind BUFx6f    1.6% spares
 =============================================  ===============  ===============  ============
-flip-flop skew, core_clk, SS                   28.2 ps          16.5 ps          22.9 ps
+flip-flop skew, core_clk, SS (see below)       28.2 ps          31.8 ps          22.9 ps
 all sinks with the SRAM clock pins, SS         95.3 ps          91.5 ps          105.1 ps
 port registers off the mean, SS (bar 47.2)     19.4 ps          14.9 ps          14.5 ps
 hold buffers                                   2,694            2,472            2,921
@@ -161,8 +161,15 @@ repair buffers                                 3,357            3,184           
 setup at SS / hold at FF                       +27.2 / +11.8    +27.6 / +11.9    +30.0 / +12.0
 =============================================  ===============  ===============  ============
 
-The fill step took the buffers on the fill inputs from 782 to 513, and the flip-flops came
-closer together, since the fill skid registers had been the latest. The SRAMs are clocked 40
+The fill step took the buffers on the fill inputs from 782 to 513. The review of the clock
+structure found that the report's flip-flop figure counted only the 104 flip-flops whose
+names have no brackets, because the database finds a bracketed name only in its escaped form
+(review row C1). The fixed report tells flip-flops from SRAMs by their library cell and
+fails when the count does not add up. It reads 31.8 ps at SS and 26.8 ps at FF on the
+release layout (16.5 and 15.3 ps before the fix); the first and last columns were read with
+the old report and their layouts were not kept, so those two figures are not the true skew.
+The tree stage itself runs in the router, which finds the names either way, so its own
+40 ps bound was judged on every flip-flop (37.9 ps on the estimate). The SRAMs are clocked 40
 to 75 ps before the mean (``u_feat.u_bank2`` and ``u_feat.u_bank3`` four levels up, at about
 158 ps against a mean of 233 ps), which the all-sinks figure shows. The last column, with the
 spare share raised from 1.5 to 1.6% (912 spares), shows how much the count moves with a small
