@@ -883,7 +883,7 @@ netlist, about 1.4% of the final function cells. Each MAC lane gets a cluster
 at the mean place of its cells, and the other clusters go to the units in
 proportion to their cells, each at the mean place of an equal share of the
 unit's cells along x: 16 in the lane slices, 3 more for the MAC array, 14 for
-the fusion unit, 9 for attention, 5 for control, 4 for the crossbar and 2 for
+the fusion unit, 10 for attention, 4 for control, 4 for the crossbar and 2 for
 the fetcher. Every input, the flops' D, SI, SE and CLK included, is tied low
 through the cluster's own TIELOx1 cells (at most 10 pins each, 4 a cluster),
 outputs are open, and spares, ties and tie nets are dont_touch, so repair,

@@ -23,7 +23,8 @@ Arrangements
 Name      Arrangement
 ========  =========================================================================
 1.2       Pairs of banks facing shared channels, weight buffer and ring beside the
-          centre, row 24.9 um off centre (the 1.1 layout that commit 9144d48 builds)
+          centre, row 24.9 um off centre (the 1.1 layout that commit 9144d48 builds,
+          and M6 on its 1.2 ECO layout)
 v1        Every macro faces the centre with a channel of its own (6.05 um), weight
           buffer west of the centre, ring east of it, row centred
 v2        v1 with the fusion unit in an inclusive region under the result pins
@@ -43,7 +44,7 @@ Name      GR wire    Overflow  Setup, GR  Setup,     M6 over bank 3, weight     
           (um)       (tracks)  (ps)       routed     buffer, ring, bank 4, % of    density
                                           (ps)       free tracks
 ========  =========  ========  =========  =========  ============================  =========
-1.2       662,172    5         -12.8      +10.4      79.3, 65.4, 72.6, 67.2        0.5%
+1.2       662,172    6         -12.8      +10.4      79.3, 65.4, 72.6, 67.2        0.5%
 v1        655,885    1         -17.4      +3.5       49.7, 67.1, 73.5, 54.2        10%
 v2        1,075,485  281       failed     -          -                             -
 v3        970,669    1,346     failed     -          -                             -

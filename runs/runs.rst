@@ -408,3 +408,103 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 9,997, 58,794 placed cells, 2,590 hold buffers
      - clock-1.3.rst
+   * - floorplan 1.2 (rebuilt from 9144d48)
+     - 1.1 RTL
+     - final
+     - +10.4
+     - 0
+     - +12.1 (FF)
+     - 6
+     - 0
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v1, every macro facing the centre
+     - 43e0ee7
+     - final
+     - +3.5
+     - 0
+     - +12.0 (FF)
+     - 1
+     - 0
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v2, fusion region under the result pins
+     - 43e0ee7
+     - global route (failed)
+     - -
+     - -
+     - -
+     - 281
+     - -
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v3, fusion region at the centre
+     - 43e0ee7
+     - global route (failed)
+     - -
+     - -
+     - -
+     - 1,346
+     - -
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v4, ring at the east end
+     - 43e0ee7
+     - final
+     - +23.1
+     - 0
+     - +11.4 (FF)
+     - 3
+     - 0
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v5, fusion region east of attention
+     - 43e0ee7
+     - global route
+     - -90.5
+     - -727.1
+     - -
+     - 46
+     - -
+     - -
+     - floorplan-1.3.rst
+   * - floorplan v6 and v7, density 0.55 and 0.50
+     - 43e0ee7
+     - final
+     - +29.6, +30.5
+     - 0
+     - +11.3, +9.3 (FF)
+     - 5, 2
+     - 0
+     - -
+     - floorplan-1.3.rst
+   * - clock tree, fill gate up behind a pad buffer
+     - 41d4ee2
+     - final
+     - +27.6
+     - 0
+     - +11.9 (FF)
+     - 97
+     - 0
+     - 2,472 hold buffers
+     - clock-1.3.rst
+   * - sign-off of the 1.3 layout
+     - 41d4ee2
+     - sign-off, record failed on two new figures
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - 97
+     - 0
+     - 10,168, 60,633 placed cells
+     - signoff-1.3.rst
+   * - sign-off of the 1.3 layout with --record
+     - 41d4ee2
+     - sign-off
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - 97
+     - 0
+     - 10,168, 60,633 placed cells
+     - signoff-1.3.rst

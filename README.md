@@ -8,152 +8,170 @@ its neighbors of up to four relations from eight feature banks, weights each row
 every relation into an FP32 vertex sum as soon as it ends, so only the finished INT8 row leaves
 the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The core clock is
 1.06 GHz (943 ps); the AXI4-Lite register port runs on a related clock at half that rate.
-Release 1.2 adds two registers that count the cycles in which the tile waited for fill rows
-and for the write-back block, made as an ECO on the routed 1.1 layout.
+Release 1.3 is the base layout for the accelerator's tape-out: the function of release 1.2,
+built through every layer with spare cells and a metal-programmable map version, so that a
+later fix needs metal and vias only, on a new floorplan and clock tree.
 
-![Floorplan of hga_tile: standard cells by unit, the cells of the 1.2 ECO, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
+![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
-The picture is the final layout of release 1.2 without its routing, with the cells that the
-1.2 ECO added in black at the west end, drawn by `make floorplan-picture`
-(flow/floorplan_picture.py) from the ECO's final DEF.
+The picture is the final layout of release 1.3 without its routing, with the spare cells in
+black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
 [doc/integration.rst](doc/integration.rst), and the design review's findings with the runs that
 cover them are in [doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/runs.rst).
+[runs/](runs/runs.rst). The tools and the steps that each one runs are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
+The 1.3 column comes from the whole sign-off run of the 1.3 layout with `--record`
+([runs/signoff-1.3.rst](runs/signoff-1.3.rst), the `hga_tile` rows of
+[runs/signoff.csv](runs/signoff.csv)) and the project's own reports of the same build.
 The 1.2 column comes from the release 1.2 run, `make signoff` in a clean clone of commit
 9144d48 ([runs/release-1.2.rst](runs/release-1.2.rst)), whose figures equal those of the ECO's
-sign-off run in [runs/eco-1.2.rst](runs/eco-1.2.rst) (the `hga_tile_eco` rows of
-runs/signoff.csv).
-The 1.1 column comes from the release 1.1 run, `make signoff` in a clean clone of commit
-8a93329 ([runs/release-1.1.rst](runs/release-1.1.rst)), whose figures equal those of sign-off 7
-in [runs/signoff.csv](runs/signoff.csv) and [runs/recovery-1.1.rst](runs/recovery-1.1.rst).
-The 1.0 column comes from the release 1.0 run, `make signoff` in a clean clone of commit
-9fdde38 ([runs/release-1.0.rst](runs/release-1.0.rst)). Throughput and latency are measured
-by the bench's workload run, at 16 lanes in the sign-off bench and at 32 lanes by
-`make bench32` on the same RTL. Release 1.1 also set itself two targets of its own: at most
-60,000 placed cells at 16 lanes, and less power without the SRAMs than 1.0. Release 1.2
-adds 656 placed cells of new function to that layout and so ends above the 60,000.
+sign-off run in [runs/eco-1.2.rst](runs/eco-1.2.rst).
+The 1.1 and 1.0 columns come from the release runs of commits 8a93329 and 9fdde38
+([runs/release-1.1.rst](runs/release-1.1.rst), [runs/release-1.0.rst](runs/release-1.0.rst)).
+Throughput and latency are measured by the bench's workload run, at 16 lanes in the sign-off
+bench and at 32 lanes by `make bench32` on the same RTL. Release 1.3 set its own goals before
+its runs: at most the 60,161 placed cells of 1.2 serving the function, at most 1.2's 27.83 mW
+without the SRAMs with the spares included, at most 50 ps of skew over all core_clk
+flip-flops at SS, no more than 1.2's 2,651 hold buffers, M6 over every macro at most the
+plan's 60%, and the 1.2 abstract unchanged.
 
-| target | specification | 1.0 | 1.1 | 1.2 |
+| target | specification | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +28.2 ps; shift +2.61 ns | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns |
-| hold at SS and FF, 8 ps | slack >= 0 | +13.1 ps (FF), +23.8 ps (SS) | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF, a new read path), +28.4 ps (SS) |
+| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) |
 | cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 35.9 ps / 17.6 ps | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904 port registers) |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) |
 | modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (the specification's 41,233 um2); 48.0% after routing | the same outline; 44.6% after routing | the same outline; 44.8% after routing |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% |
 | layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.86% (13.0 mV), an estimate | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate |
-| SLVT share | at most 28% of cells | 7.2% of 71,542 | 6.4% of 59,505 | 6.4% of 60,161 |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4579 at 16 (0.916 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the RTL outside the control unit is 1.1's |
-| gather latency, request to MAC operand | at most 5 cycles | 4 at 16 and 32 lanes | 4 at 16 and 32 lanes | 4 at 16 lanes |
-| size | about 52,000 placed cells; 1.1: at most 60,000 | 62,916 synthesized; 71,542 placed | 53,225 synthesized (69,832 at 32 lanes); 59,505 placed | 53,916 synthesized (the 1.1 netlist with the change); 60,161 placed |
-| of the placed cells | | 4,719 hold, 3,366 repair, 830 clock tree | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree; the ECO added 916 cells and removed 260 |
-| cell area | | 11,338 um2 | 10,013 um2 | 10,077 um2 |
-| full scan, gating in every unit | nine chains | 8 x 1,862 or 1,863 flops on core_clk, 263 on cfg_clk; 36 clock gates | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1; 74 clock gates |
+| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate |
+| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) |
+| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes |
+| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties |
+| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties |
+| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains |
 | DRC, LVS | no class of error beyond a stock block | pass | pass | pass |
-| power on the workload, estimate | none | 90.6 mW with the SRAMs at the specification's figures (sign-off counting 121.0 mW) | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (sign-off counting 118.2 mW) |
-| power without the SRAMs | 1.1: below 1.0 | 30.58 mW | 27.82 mW | 27.83 mW |
-| clock skew over all registers | none | 28.5 ps | 120.7 ps, from gates moved up the tree for hold | 120.7 ps |
-| hand-off views | read as chip integration reads them | SDCs equal at every endpoint, models within 2.5 ps under the accelerator's 5% OCV, LEF and GDS pass | also at TT; SPEF equal to the sign-off's extraction; every M9 strap fed from the Pad layer in a small top | as 1.1, read back the same way; the LEF equals 1.1's |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | 12 of 12 with the counters checked; 98.9%, 98.4%; 27/30, 20/20; 15 planted faults caught |
+| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) |
+| power without the SRAMs | 1.3: at most 27.83 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included |
+| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold |
+| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run |
 
-The project's own checks on the 1.1 layout: scan shift through all nine chains, no unknown
-output after either reset, the SLVT share, the skew of the port registers (26.9 ps at SS against
-47.2 ps), the floorplan and placed-design checks and the views' read-back. The same checks
-passed on the 1.2 layout (26.3 ps), with the four-state check on the patched RTL, and the 1.2
-LEF equals the 1.1 LEF.
+The project's own checks on the 1.3 layout: scan shift through all nine chains, no unknown
+output after either reset, the SLVT share, the skew of the port registers and of all
+flip-flops (the clock report), the floorplan and placed-design checks, the spare report with
+the map version 0x02 read from its ties, M6 over the macros, the hold buffer bound, the
+views' read-back, the parasitics against the sign-off's extraction, and the 1.3 LEF against
+the 1.2 LEF built from its commit.
 
 ## Closed and open
 
 Closed: the RTL at full size with its bench, reference model and specification; constraints
-for both modes; synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill,
-GDS and the hand-off views, whose timing models carry a clock pin skew check; equivalence of
-the synthesized and the placed netlist with the RTL; the project's own checks (scan shift
-through every chain, four-state outputs after each reset, SLVT share, skew at the port
-registers, floorplan and placed-design checks, the views' pin skew check, the read-back of
-the hand-off SDCs, parasitics, timing models, LEF and GDS, and the supply straps fed in a small
-top), each seen to fail on a bad input. RTL was frozen at commit 1f15704 with the outline. Two
-changes followed, each reviewed and tested: the restart markers after a core reset (commit
-c6b4ca3, runs/rtl-freeze.rst), and in 1.1 the fusion drain of LANES/8 accumulators a cycle
-(runs/fuse-drain.rst, rows D1 to D5 of doc/design_review.rst). Release 1.2's wait counters
-were reviewed (rows E1 to E5) and made as an ECO on the 1.1 layout; since then rtl/ holds the
-1.1 RTL with that change and the bench is the 1.2 bench.
-
-The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the locked
-limits, which include the frozen outline, and the project's own checks pass on the same
-layout. Release 1.1 recovered 12,037 placed cells and 2.76 mW against 1.0 in the same outline
-and limits (runs/recovery-1.1.rst): the scan chains are ordered by clock leaf and the routed
-hold repair only touches endpoints that miss (runs/scan-leaf-order.rst), synthesis optimizes
-across the unit borders and gates enables of 64 bits or more (runs/synthesis-cells.rst), the
-fusion drain is narrower, and the SRAM clocks meet the hold margin at the fast corner.
-Release 1.2 is the 1.1 layout with the wait counters put in by a functional ECO, whose own
-sign-off configuration (signoff/hga_tile_eco.toml) has the same locked limits, a [frozen]
-table with the 1.1 database as start and its own goals, and ends in SIGNOFF PASS
-(runs/eco-1.2.rst).
+for both modes; synthesis, floorplan, power grid, scan, placement, spare cells, clock trees,
+routing, fill, GDS and the hand-off views; equivalence of the synthesized and the placed
+netlist with the RTL; the project's own checks listed above, each seen to fail on a bad
+input. RTL was frozen at commit 1f15704 with the outline, and every change since has a
+reason and a review (runs/rtl-freeze.rst): the restart markers after a core reset, the
+narrower fusion drain of 1.1, the wait counters of 1.2, and the map version from tie cells
+of 1.3. The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the
+locked limits and the release's own goals, and the project's own checks pass on the same
+layout.
 
 Open or noted:
 
-- The tile has 53,225 synthesized cells, 2% over the 52,000 planned, and 59,505 placed. The
-  fusion unit, at 13,736 cells, is still above the plan's 7,000 to 11,000. Of the 7,412
-  inverters on register outputs, 2,308 sit between two registers with nothing else between
-  them and 4,535 before logic that would need a larger cell to take the complement, since the
-  kit's scan flops give only QN and the registers keep their polarity (runs/synthesis-cells.rst).
-- About 900 hold buffers stay on the fill inputs, because the specification gives them a
-  minimum input delay of zero, and about 1,100 on paths from feedback multiplexers and
-  inverters into registers behind other clock gates (runs/recovery-1.1.rst).
-- Clock gates that were moved up the tree for hold leave the whole core_clk tree with 120.7
-  ps of skew at SS (28.5 ps in 1.0); the port registers stay within 26.9 ps of the mean.
+- The tile has 53,146 synthesized cells, 2% over the 52,000 planned. The fusion unit, at
+  13,526 cells, is still above the plan's 7,000 to 11,000, and it places in the north-west,
+  about 260 um from the MAC lanes that it drains. A region that held it between the lanes and
+  the result pins pushed the attention unit to the west end and grew the wire by half, so it
+  was not kept; lane-slice regions for MAC lane j with attention multiplier j were not tried
+  (runs/floorplan-1.3.rst). Its drain no longer holds the worst setup path.
+- The east end of the core, x 338.9 to 376.1 um, is 10% filled: a lower placement density
+  fills it but takes M6 over the weight buffer past the plan's 60%.
+- Global routing reports 97 tracks of overflow against the capacity that it is given over the
+  macros (30% of their M6 tracks kept back), with no gcell edge short of real tracks; the
+  tightest spot is where the fill wires leave the strip under the weight buffer. Detailed
+  routing ends with no violation.
+- About 500 hold buffers stay on the fill inputs, whose minimum input delay is zero, and the
+  hold buffer count moves by a few hundred with small changes of placement (2,472 against
+  2,921 with 1.6% spares; runs/clock-1.3.rst). The flow repeats its figures exactly for the
+  same inputs.
+- The SRAM clocks climb the tree for hold, so the tree spans 91.5 ps at SS with the SRAM
+  clock pins counted (31.8 ps over the flip-flops).
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
-  requirements' power estimates, so they are estimates. The sign-off power and drop count
-  each SRAM at its Liberty power plus the specification's figure, so they are about a third
-  above what the estimate needs.
+  requirements' power estimates, so they are estimates; the SRAM setup and hold times are not
+  derated. The sign-off power and drop count each SRAM at its Liberty power plus the
+  specification's figure, so they are about a third above what the estimate needs.
 - The timing models' delay arcs carry no OCV, while their setup and hold arcs do: the
   accelerator must keep the tile instance under its own 5% derate (doc/integration.rst).
 - The SRAM cells in the GDS are empty, since the kit ships no SRAM layout; the accelerator's
   GDS merge must supply them, and DRC and LVS inside them are outside this block's sign-off.
-- Three mutants survive the sign-off run (27 of 30 caught over all modules, 20 of 20 in
-  control logic): the fetcher's reset of its pending fill segments, the clock gate of the
-  configuration copies during a core reset, and the request register's last flag while a
-  request is held. runs/mutant-survivors.rst shows from the specification, and by simulation
-  with every port logged, that none changes what the host sees. No formal proof backs that.
-  The last of them is caught at 32 lanes by the conflicts run, and `make test-bench32` plants
-  it.
-- No bench run resets the core while the fusion unit drains: both core resets of
-  test=reset_core fall on an idle drain, and the locked cases cannot change. That case rests
-  on the design review's reading (runs/fuse-drain.rst).
-- The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes.
-  `make bench32` builds the tile at 32 lanes in the simulator, and its conflicts run holds 163
-  requests, each counted in CONFLICTS, with every row bit exact (runs/bench-32-lanes.rst). The
-  sign-off bench, coverage and mutants see only the 16-lane build, and no 32-lane netlist was
-  simulated.
-- The skewed degree mix runs at 0.4171 neighbors a cycle at 16 lanes (0.4394 in 1.0) and at
-  0.6872 at 32, not the 0.879 that scaling promises, because loads open one at a time in
-  descriptor order and at 32 lanes the short phases no longer cover the next phase's loads
-  (runs/bench-32-lanes.rst).
-- M6 over bank 3, bank 4 and the adjacency ring, beside the crossbar, was 65 to 70% used in
-  1.0 against the plan's 60%, because the inner banks' buses and the weight row cross them;
-  the layout routes with no violation. The east end of the core stays empty
-  (runs/placement-centre.rst).
-- The 1.1 flow's timing ECO stage ran as a no-op, since nothing failed after routing.
-- In release 1.2, `fill_valid` and `res_ready` enable the wait counters through a gate before
-  any register, so those two pins are no longer registered at the pin (doc/integration.rst).
-  The worst hold at FF is now a new read path from a counter into axil_rdata, at +8.8 ps like
-  the 1.1 worst, and the RESULT_WAITS leaf has the tile's largest clock slew at TT, 38.7 ps.
-- The ECO's sign-off compares its final netlist with the 1.1 synthesized netlist changed by
-  the same cones. Against the whole synthesis of the patched RTL the equivalence check left 302
-  registers undecided after 32 minutes; the equivalence checker proves both netlists equal to the patched RTL
-  (runs/eco-1.2.rst).
-- A wrap of the wait counters is tested only from a forced start value in an RTL simulation
-  (`make waits-wrap`), and the sign-off's mutant draw put no mutant into the new logic; twelve
-  planted faults of that logic each fail the patched bench.
+- Three mutants survive the sign-off run (27 of 30 caught, 20 of 20 in control logic): the
+  fetcher's reset of its pending fill segments, the clock gate of the configuration copies
+  during a core reset, and the request register's last flag while a request is held.
+  runs/mutant-survivors.rst shows by simulation that none changes what the host sees; no
+  formal proof backs that.
+- Core resets in the fusion drain are tested by a bench run of their own outside the locked
+  cases (`make drain-reset`, runs/drain-reset.rst), at 16 and 32 lanes, with the results row
+  ready throughout; a row waiting at the output across a reset is not tested.
+- The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes,
+  tested by `make bench32` (runs/bench-32-lanes.rst); the sign-off bench, coverage and mutants
+  see only the 16-lane build, and no 32-lane netlist was simulated. The skewed degree mix
+  runs at 0.4171 neighbors a cycle at 16 lanes and 0.6872 at 32.
+- `fill_valid` and `res_ready` enable the wait counters through a gate before any register,
+  so those two pins are not registered at the pin (doc/integration.rst).
+- The rtl check of the sign-off rests 475 of its 45,002 compare points on 20,000 random
+  cycles rather than a proof.
+- The tree stage looks up registers by their plain names, which the router resolves and
+  OpenROAD does not; it runs in the router only.
 
+
+## Release 1.3
+
+Release 1.3 is the layout that the accelerator's 64 tile instances carry on its base masks.
+Its function is exactly that of release 1.2 (map version 0x02), its pins, pin order, outline
+and abstract are those of 1.2, and it is built by the whole flow from rtl/. What changed, and
+why:
+
+- **The 1.2 function in the RTL.** rtl/ holds the 1.1 RTL with the wait counters of 1.2, and
+  the bench is the 1.2 bench. The ECO's patches and sign-off configuration left the main line;
+  the 1.2 commit keeps them.
+- **Spare cells.** 53 clusters of 16 cells (inverters, buffers, NAND2, NOR2, AND2, OR2, AOI21,
+  OAI21, AOI22, AO22 as the multiplexer, XOR2, XNOR2 and two scan flops), 848 cells and 212
+  tie cells, one cluster in every lane slice and the rest by unit, with inputs tied low and
+  outputs open, kept through repair and routing and outside the scan chains
+  (doc/plan.rst, *Spare cells and metal fixes*). Without spares any fix after the base masks
+  would need new base masks for the whole accelerator.
+- **Metal-programmable map version.** ID[15:8] comes from a tie-high and a tie-low cell a bit,
+  side by side, so a fix can mark itself to software by metal and vias alone. The version was
+  a constant that synthesis folded into the read logic.
+- **Floorplan.** Every macro faces the crossbar with a channel of its own, the row is centred
+  and the adjacency ring stands at the east end, and global routing keeps M6 over each macro
+  below the plan's 60% of its free tracks. M6 over bank 3, the ring and bank 4 fell from 79,
+  73 and 67% to 48, 0 and 56%, and the wire from 534,791 to 521,329 um
+  (runs/floorplan-1.3.rst).
+- **Clock tree.** The clock gates no longer move up the tree for hold, which had left 120.7 ps
+  of skew; the gate ahead of the fill input registers is clocked a little early instead,
+  within the port window. The flip-flops span 31.8 ps at SS, and hold buffers fell from 2,651
+  to 2,472 (runs/clock-1.3.rst).
+- **Core resets in the fusion drain** are tested by a bench run of their own, in the middle
+  and the last cycle of a drain, at 16 and 32 lanes (runs/drain-reset.rst).
+- **Checks.** `make signoff` also runs the spare report, the M6 check, the hold buffer bound
+  and the comparison of the 1.3 LEF with the 1.2 LEF built from commit 9144d48, each seen to
+  fail on a bad input. The clock report now gives the flip-flops' skew apart from the SRAM
+  pins and holds it to 50 ps.
+
+Placed cells serving the function fell from 60,161 to 59,573, the power without the SRAMs from
+27.83 to 27.61 mW with the spares included, and setup at SS rose from +20.1 to +33.6 ps.
 
 ## Release 1.2
 
@@ -257,6 +275,8 @@ the tools listed below:
 | 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 
+The main line builds release 1.3 (build/layout/views).
+
 ## Building
 
 Required tools, all installed on the build machine: the `signoff` command (the project's
@@ -266,15 +286,21 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files, for 1.1; then the 1.2 ECO with its views and its equivalence with the patched RTL |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check with its bad-input test, and the patched 1.2 bench with coverage, mutants and the wrap test |
-| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, then the whole sign-off run, for 1.1 and then for the 1.2 ECO |
+| `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults |
+| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, then the whole sign-off run and the parasitics check |
+| `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
+| `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
+| `make clock-report` | arrival range, flip-flop skew and port-register skew of each clock at SS and FF |
+| `make check-m6` | M6 use over each macro against the plan's 60% of its free tracks |
+| `make check-lef-1.2` | the 1.3 LEF against the 1.2 LEF, built from commit 9144d48 under build/lef-1.2 |
 | `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS, TT and FF, the timing models against the flat tile, the LEF, the GDS and the supply straps in a small top, each check with its bad input; `make check-parasitics` compares the SPEF with a sign-off run's extraction |
 | `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
 | `make bench32` | the bench at 32 lanes (workload, skewed, conflicts, shadow, project, stalls, edges, core reset) with the fill monitor; `make test-bench32` checks that it fails on its planted faults, the 16-lane build and a raised rate bar |
-| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve |
+| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to 2,651 hold buffers |
+| `make placement-review` | cells by unit, density in slices along the core, and pictures of the placed design |
 | `make floorplan-picture` | the README's picture from the final DEF |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. `build/` holds every
