@@ -508,3 +508,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,168, 60,633 placed cells
      - signoff-1.3.rst
+   * - release 1.3, make signoff in a clean clone and --release
+     - 0bcc035
+     - sign-off, SIGNOFF PASS both, record 24 of 24 equal
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - 97
+     - 0
+     - 10,168, 60,633 placed cells
+     - release-1.3.rst

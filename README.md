@@ -26,9 +26,10 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
-The 1.3 column comes from the whole sign-off run of the 1.3 layout with `--record`
-([runs/signoff-1.3.rst](runs/signoff-1.3.rst), the `hga_tile` rows of
-[runs/signoff.csv](runs/signoff.csv)) and the project's own reports of the same build.
+The 1.3 column comes from the release 1.3 run, `make signoff` in a clean clone of commit
+0bcc035 ([runs/release-1.3.rst](runs/release-1.3.rst)), whose figures equal those of the
+sign-off run with `--record` ([runs/signoff-1.3.rst](runs/signoff-1.3.rst), the `hga_tile` rows
+of [runs/signoff.csv](runs/signoff.csv)), and from the project's own reports of that build.
 The 1.2 column comes from the release 1.2 run, `make signoff` in a clean clone of commit
 9144d48 ([runs/release-1.2.rst](runs/release-1.2.rst)), whose figures equal those of the ECO's
 sign-off run in [runs/eco-1.2.rst](runs/eco-1.2.rst).
@@ -136,6 +137,15 @@ Open or noted:
 
 
 ## Release 1.3
+
+Release 1.3 is commit 0bcc035 (tag v1.3 where the repository keeps tags). From a clean clone
+of it, with an empty HOME, a bare environment and an empty build folder, `make signoff` rebuilt
+synthesis, the layout to GDS and the hand-off views, passed the project's own checks, the
+views' read-back and the comparison with the 1.2 LEF built from its commit, and ended in
+SIGNOFF PASS with every recorded figure equal, in 45.6 minutes; `signoff run
+signoff/hga_tile.toml --release` on the same build then gave SIGNOFF PASS with no open item
+(runs/release-1.3.rst, with the table of 1.2 against 1.3). The views are those of `make views`,
+in `build/layout/views/`.
 
 Release 1.3 is the layout that the accelerator's 64 tile instances carry on its base masks.
 Its function is exactly that of release 1.2 (map version 0x02), its pins, pin order, outline
@@ -274,8 +284,7 @@ the tools listed below:
 | 1.0 | 9fdde38 | the 1.0 layout and its sign-off | build/layout/views |
 | 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
-
-The main line builds release 1.3 (build/layout/views).
+| 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
 
 ## Building
 
