@@ -193,17 +193,18 @@ Register map
 
 Unused bits read 0 and ignore writes.
 
-The map has two versions, told apart by ID[15:8]. Version 0x01 is that of
-releases 1.0 and 1.1. Version 0x02, release 1.2, adds FILL_WAITS and
-RESULT_WAITS and changes nothing else. The column *From* gives the first
-version that has a register.
+The map has three versions, told apart by ID[15:8]. Version 0x01 is that of
+releases 1.0 and 1.1. Version 0x02, releases 1.2 and 1.3, adds FILL_WAITS and
+RESULT_WAITS and changes nothing else. Version 0x03, release 1.4, adds
+STATUS.RESULT_VALID and changes nothing else. The column *From* gives the
+first version that has a register or field.
 
 =======  ============  ======  ==========  ====  ===========================================================================
 Address  Name          Access  Reset       From  Fields
 =======  ============  ======  ==========  ====  ===========================================================================
-0x000    ID            RO      see fields  0x01  [31:16] 0x4847, [15:8] map version (0x01 or 0x02), [7:0] LANES (0x10)
+0x000    ID            RO      see fields  0x01  [31:16] 0x4847, [15:8] map version (0x01, 0x02 or 0x03), [7:0] LANES (0x10)
 0x004    CONTROL       WO      0           0x01  [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS, MAX_LATENCY and, from version 0x02, FILL_WAITS and RESULT_WAITS. Reads 0.
-0x008    STATUS        RO      see text    0x01  [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART
+0x008    STATUS        RO      see text    0x01  [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART, [4] RESULT_VALID (from 0x03)
 0x00C    ERROR         W1C     0           0x01  [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR
 0x010    SLOPE         RW      0x33        0x01  [7:0] LeakyReLU slope for negative scores, unsigned, in units of 1/256
 0x014    SCORE         RW      0x08        0x01  [4:0] score shift
@@ -220,8 +221,9 @@ Address  Name          Access  Reset       From  Fields
 0x058    RESULT_WAITS  RO      0           0x02  Core cycles in which a result row was offered and not taken (below)
 =======  ============  ======  ==========  ====  ===========================================================================
 
-At 16 lanes ID reads 0x48470110 in version 0x01 and 0x48470210 in version
-0x02, and at 32 lanes 0x48470120 and 0x48470220. In version 0x01 the addresses
+At 16 lanes ID reads 0x48470110 in version 0x01, 0x48470210 in version 0x02
+and 0x48470310 in version 0x03, and at 32 lanes 0x48470120, 0x48470220 and
+0x48470320. In versions 0x01 and 0x02 STATUS[4] reads 0. In version 0x01 the addresses
 0x054 and 0x058 are unmapped: they get SLVERR like every other address not in
 the map, 0x050 among them in both versions.
 
@@ -229,7 +231,18 @@ STATUS.BUSY is 1 while a descriptor waits in the task input buffer or for its
 turn to issue, while a load is open, or while an issued task has not yet
 passed its last result row to the result output stage. STATUS.LOAD_OPEN is 1
 while a load is open. STATUS.RESTART is 1 while the task stream waits for its
-RESTART descriptor or the fill stream for its marker beat.
+RESTART descriptor or the fill stream for its marker beat. STATUS.RESULT_VALID
+is ``res_valid`` as the port shows it in the core cycle that ends at the edge
+at which the read takes its data, and 0 while the core domain is in reset
+(see *Resets*).
+
+STATUS.BUSY falls once the last result row has reached the result output
+stage, and that row can wait there behind ``res_ready`` for any time. The tile
+is empty when a single read of STATUS returns BUSY = 0 and RESULT_VALID = 0.
+Software that wants every result row out of the tile, before a core reset or
+before it reads RESULT_WAITS as a final count, waits for that read. A read
+with BUSY = 0 and RESULT_VALID = 1 means that a row still waits at the
+output. Before version 0x03 STATUS cannot tell these two cases apart.
 
 NEIGHBORS, CYCLES and CONFLICTS are 32-bit counters that wrap around. They and
 MAX_LATENCY belong to the core domain and are cleared by a core reset and by
@@ -430,6 +443,12 @@ are taken and dropped until the host's RESTART descriptor and marker beat.
 A read takes its data at the edge at which ``axil_rvalid`` rises. If that is
 a core edge from k+3 to m+2, STATUS.CORE_RESET reads 1 and the core registers
 read their reset values. At any other edge CORE_RESET reads 0.
+
+A result row that waits at the output when a core reset starts is dropped:
+``res_valid`` falls after edge k+2 unless the row was taken at k+2, and the
+row never leaves afterwards. STATUS.RESULT_VALID shows the row in reads that
+take their data at edges up to k+2 and reads 0 from k+3 on, also after the
+reset, until the first result row of a new task.
 
 Cfg reset alone
 ~~~~~~~~~~~~~~~
