@@ -352,9 +352,11 @@ def smooth(array):
 
 # Cells by unit
 MARK_COLOUR = (0, 0, 0)
+HIGHLIGHT_COLOUR = (130, 0, 220)
 
 
-def floorplan_picture(design, masters, width_px, path, show_pins, mark=None, mark_label=None):
+def floorplan_picture(design, masters, width_px, path, show_pins, mark=None, mark_label=None,
+                      highlight=None, highlight_label=None):
     die = design["die"]
     macros, cells = split_components(design, masters)
     canvas, margin = picture_canvas(die, width_px, legend_px=30)
@@ -386,6 +388,18 @@ def floorplan_picture(design, masters, width_px, path, show_pins, mark=None, mar
             fail(f"no cell matches {mark}")
         canvas.paint(marked, MARK_COLOUR)
 
+    # A few cells drawn as squares of 3 um around each, so that they show at this scale
+    if highlight:
+        squares = kdb.Region()
+        half = int(1.5 * design["units"])
+        for name, _, box in cells:
+            if re.search(highlight, name):
+                x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+                squares.insert(kdb.Box(x - half, y - half, x + half, y + half))
+        if squares.is_empty():
+            fail(f"no cell matches {highlight}")
+        canvas.paint(squares, HIGHLIGHT_COLOUR)
+
     draw_macros(canvas, macros, label_px=11)
     draw_outline(canvas, die, core_box(design))
     if show_pins:
@@ -393,6 +407,8 @@ def floorplan_picture(design, masters, width_px, path, show_pins, mark=None, mar
     entries = [(label, colour) for _, label, colour in UNITS]
     if mark:
         entries.append((mark_label or "marked cells", MARK_COLOUR))
+    if highlight:
+        entries.append((highlight_label or "highlighted cells", HIGHLIGHT_COLOUR))
     if show_pins:
         entries.append(("signal pins", PIN_COLOUR))
     draw_legend(canvas, entries, die[0], die[1] - margin - canvas.length(16), text_px=11)
@@ -611,6 +627,8 @@ def main():
     parser.add_argument("--pins", action="store_true", help="mark the signal pins at the die edge")
     parser.add_argument("--mark", help="draw the cells whose names match this regular expression in black")
     parser.add_argument("--mark-label", help="legend entry of the marked cells")
+    parser.add_argument("--highlight", help="draw a violet square around each cell whose name matches this")
+    parser.add_argument("--highlight-label", help="legend entry of the highlighted cells")
     parser.add_argument("--density", help="density map to this PNG")
     parser.add_argument("--slices", help="area by unit along x and the density figures to this text file")
     parser.add_argument("--bin", type=float, default=5.0, help="density bin in um")
@@ -642,7 +660,8 @@ def main():
     if macro_count == 0:
         fail(f"no macros in {args.def_file}")
 
-    floorplan_picture(design, masters, args.width, args.png_file, args.pins, args.mark, args.mark_label)
+    floorplan_picture(design, masters, args.width, args.png_file, args.pins, args.mark, args.mark_label,
+                      args.highlight, args.highlight_label)
     if args.density or args.slices:
         bins = density_bins(design, masters, args.bin)
         if args.density:

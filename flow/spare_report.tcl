@@ -34,10 +34,68 @@ if {[llength $spares] == 0} {
   lappend faults "no spare cell in $def_file"
 }
 
+# Spares that a metal fix has taken, from its record
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set record [open $::env(SPARES_USED)]
+  foreach line [split [read $record] "\n"] {
+    if {[string match spare_* $line]} {
+      dict set used [lindex [split $line "\t"] 0] [lindex [split $line "\t"] 2]
+    }
+  }
+  close $record
+  if {[info exists ::env(SPARES_EXPECTED)] && [dict size $used] != $::env(SPARES_EXPECTED)} {
+    lappend faults "the fix used [dict size $used] spares, not the $::env(SPARES_EXPECTED) of its plan"
+  }
+}
+
+# Used spares
+# Each drives logic from its output, and no input is left on a spare tie.
+set used_lines {}
+set unused {}
+foreach item $spares {
+  set inst [lindex $item 0]
+  if {![dict exists $used [$inst getName]]} {
+    lappend unused $item
+    continue
+  }
+  set inputs {}
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "used spare output $pin drives nothing"
+      } else {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set output_net [$net getName]
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL"} {
+        lappend faults "used spare input $pin has no driver"
+      } elseif {[string match spare_*_tie_* [[$driver getInst] getName]]} {
+        lappend faults "used spare input $pin is still tied"
+      } else {
+        lappend inputs "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+  }
+  if {$loads > 0} {
+    lappend used_lines [format "%-24s %-22s %-24s %5d  %s" [$inst getName] [lindex $item 2] $output_net $loads [join $inputs " "]]
+  }
+}
+dict for {name net} $used {
+  if {[lsearch -exact [lmap item $spares {[lindex $item 0] getName}] $name] < 0} {
+    lappend faults "the fix's record names $name, which is no spare"
+  }
+}
+
 # Ties and open outputs
 # Every input pin of a spare is on a net that a spare tie drives and that only spares read,
 # and no output pin of a spare drives anything.
-foreach item $spares {
+foreach item $unused {
   set inst [lindex $item 0]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
@@ -183,6 +241,26 @@ puts $report [format "%-26s %6s" "unit region" cells]
 foreach region [lsort [dict keys $regions]] {
   puts $report [format "%-26s %6d" $region [dict get $regions $region]]
 }
+if {[info exists ::env(SPARES_USED)]} {
+  puts $report ""
+  puts $report "Spares used by the fix, $::env(SPARES_USED): [llength $used_lines] of [llength $spares]"
+  puts $report [format "%-24s %-22s %-24s %5s  %s" spare cell "net driven" loads inputs]
+  foreach line [lsort $used_lines] {
+    puts $report $line
+  }
+  set left [dict create]
+  foreach item $unused {
+    dict incr left [lindex $item 2]
+  }
+  puts $report ""
+  puts $report [format "%-26s %6s" "left, tied and open" cells]
+  foreach master [lsort [dict keys $left]] {
+    puts $report [format "%-26s %6d" $master [dict get $left $master]]
+  }
+}
+if {[info exists ::env(VERSION)] && $version_value != $::env(VERSION)} {
+  lappend faults [format "map version 0x%02X from the ties, not %s" $version_value $::env(VERSION)]
+}
 puts $report ""
 puts $report [format "Map version 0x%02X from its tie cells" $version_value]
 puts $report [format "%-7s %-26s %-20s %-26s %-20s %6s" bit "driving tie" "cell" "open tie" "cell" "um"]
@@ -227,4 +305,4 @@ if {[llength $faults]} {
   puts "FAIL spares: [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts "PASS spares: [llength $spares] cells and [llength $ties] ties, inputs tied and outputs open"
+puts "PASS spares: [llength $spares] cells and [llength $ties] ties, [llength $used_lines] used by a fix, the rest with inputs tied and outputs open"
