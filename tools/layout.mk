@@ -66,8 +66,12 @@ $(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/glob
 	DEF=$(LAYOUT_DIR)/global_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_ENV) $(ROUTE_OPENROAD) -log $(LAYOUT_DIR)/congestion.log flow/congestion.tcl
 
+# The metal fix of release 1.4 writes the final database of its own layout, which therefore
+# has no finish stage
+ifndef FINAL_FROM_FIX
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(call src,flow/finish.tcl flow/settings.tcl) $(LAYOUT_DIR)/routed.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl
+endif
 
 $(LAYOUT_DIR)/final.gds: $(call src,flow/gds.py) $(LAYOUT_DIR)/final.def
 	LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON_EXE) flow/gds.py
