@@ -285,8 +285,8 @@ test-check-masks: $(FIX_LAYOUT_DIR)/final.gds
 	grep "^FAIL fin 2/0, M6 60/0$$" $(FIX_CHECK_DIR)/bad/masks.txt
 
 # Spares after the fix: the used ones by name and function, the rest tied and open, and map
-# version 0x03 from its ties. The plan maps four gates onto spares.
-FIX_SPARES_EXPECTED := 4
+# version 0x03 from its ties. The plan maps three gates onto spares.
+FIX_SPARES_EXPECTED := 3
 FIX_SPARE_REPORT = DEF=$(1) REPORT=$(2) SPARE_TOTAL=$(SPARE_TOTAL) SPARES_USED=$(FIX_LAYOUT_DIR)/eco_spares_used.txt \
   SPARES_EXPECTED=$(FIX_SPARES_EXPECTED) VERSION=0x03 LAYOUT_DIR=$(FIX_LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) \
   flow/spare_report.tcl > /dev/null 2>&1
@@ -328,8 +328,8 @@ test-fix-lef:
 	cat $(FIX_CHECK_DIR)/lef_compare.txt
 
 # The [frozen] exceptions of the fix's sign-off, from its list of changed nets
-$(FIX_LAYOUT_DIR)/eco_frozen.toml: $(call src,flow/eco_frozen.py) $(FIX_LAYOUT_DIR)/eco_nets.txt
-	python3 flow/eco_frozen.py $(FIX_LAYOUT_DIR)/eco_nets.txt $@
+$(FIX_LAYOUT_DIR)/eco_frozen.toml: $(call src,flow/eco_frozen.py) $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_LAYOUT_DIR)/final.def
+	python3 flow/eco_frozen.py $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_START_DIR)/final.def $(FIX_LAYOUT_DIR)/final.def $@
 
 # The project's checks on the fixed layout: scan shift through every chain, four-state reset on
 # the patched RTL, SLVT share, the clock report, the hand-off views' read-back, masks, spares

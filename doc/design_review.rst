@@ -564,3 +564,177 @@ and the pad buffer on the tree's rules and placed legally.
        tree gave 49 of the 74 clock gates their SLVT twins.
      - The specification says so. No skew fails from it.
      - SLVT share check
+
+
+Review of the 1.4 metal fix
+---------------------------
+
+Before release 1.4 landed, its RTL patch (STATUS.RESULT_VALID and map version
+0x03), the metal patch and the spare mapping were reviewed against the
+requirements, the specification and the interface, on a trial run of the fix
+stage. The reset and read cases were worked through the patched RTL cycle by
+cycle and run on the simulator with the patched bench at 16 and 32 lanes. The
+trial layout was timed in OpenROAD with the project's settings and the trial
+sign-off's parasitics, against the 1.3 layout with its own, and the sign-off
+ran its frozen, structure, LVS and DRC checks on it besides the slack,
+electrical, clock and routing checks of the trial's run. The fix takes a
+BUFx2 beside the res_valid flop, an OR2, a NOR2 and an AO22 beside the read
+data multiplexer and the tie-high of ID[8], and adds 266 um of wire (M2 12,
+M3 30, M4 187 and M5 34 um) on 14 nets. The design's worst setup (+33.6 ps
+at SS) and hold (+10.6 ps at FF) are those of 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - The fix's sign-off fails its frozen check on the trial layout with
+       "1 frozen.except names that match no change: _2781_". The exception
+       list is written from all 14 changed nets, but the one new via of
+       ``_2781_`` lands on the B pin of ``spare_ctrl0_or2_7``, where the tie
+       net had a via of its own, so M1 does not change for that net.
+     - ``flow/eco_frozen.py`` lists a net only when one of its VIA12 places
+       is new or gone between the 1.3 DEF and the fixed DEF (13 nets on the
+       trial), and the committed list is written again. F2 takes ``_2781_``
+       out of the change as well.
+     - Sign-off frozen check of the fixed layout, and its ``[[rebuilt]]``
+       comparison of the list
+   * - F2
+     - low
+     - The core_up term of bit 4 is redundant. The res_valid flop is cleared
+       at each edge after a cycle in which the arm stage or the last stage of
+       the core reset synchronizer was low, and core_up is the last stage,
+       which is the arm stage one edge later. With ``scan_en`` low, res_valid
+       high after any edge implies core_up high, so dropping the term is an
+       equivalent mutant. On it, the reset_core and result_reset runs and the
+       project and result_hold runs pass with the same STATUS reads. The
+       planted fault ``result_valid_unmasked_in_reset`` is a copy of
+       res_valid that only the logic reset clears, not this mutant, and the
+       bench catches it at k+3. In the layout the term costs the OR2 and
+       43.7 um of new wire on the synchronizer's last stage (``_2781_``,
+       0.1 um in 1.3). Its load rises from 1.2 to 8.5 fF and its slew from
+       27.8 to 114.4 ps at SS, which takes 62 ps from every core reset path
+       (worst 240.1 to 177.9 ps) and 110 ps from the read data register of
+       bit 4 (502.4 to 392.6 ps).
+     - The RTL patch reads bit 4 as ``st_res_valid`` alone, with a comment
+       that res_valid falls at the edge at which core_up falls and rises only
+       after core_up has risen. The
+       metal patch drops ``eco_status_masked_n``, so the NOR2 takes the
+       STATUS decode and the buffered res_valid, and the OR2 forms the OR in
+       place of the AO22. That takes three spares, leaves the synchronizer
+       alone and changes 11 nets. The ``nets_rerouted`` goal follows.
+     - ``test=result_reset``, ``test=result_hold``, ``make fix-equiv``,
+       sign-off timing
+   * - F3
+     - low
+     - No run resets the cfg domain alone while a row waits at the output.
+       ``test=reset_cfg`` makes two STATUS reads, neither with RESULT_VALID
+       set. The RTL holds: with a copy of the patched bench that resets cfg
+       for four cfg cycles while the last row of result_hold's second batch
+       waits, the first read after the reset returned 0x10 and the run
+       passed.
+     - ``eco/tb.patch`` adds that step to ``test=result_hold``, expecting
+       STATUS 0x10 in the first read after the cfg reset.
+     - ``test=result_hold``
+   * - F4
+     - low
+     - At 32 lanes the patched RTL gives ID 0x48470320 and the same STATUS
+       bit. Its 32-lane build with the patched bench passed reset_core then
+       result_reset, project then result_hold, and conflicts, which read
+       LANES 0x20 beside version 0x03. Nothing in the Makefile runs these,
+       because ``make bench32`` runs the 1.3 RTL and bench and ``make
+       eco-bench`` only 16 lanes. The metal fix exists only on the 16-lane
+       database, so a 32-lane 1.4 is a new synthesis of the patched RTL.
+     - A 32-lane run of the patched RTL and bench with those three cases
+       beside ``make eco-bench``. The README's notes on 1.4 say that the
+       32-lane build has the change in its RTL only.
+     - The new 32-lane runs
+   * - F5
+     - low
+     - No antenna check judges the new wires. ``check_antennas`` in the
+       finish step gives an empty report and the sign-off marks antennas
+       N/A, both because the kit has no antenna rules, and a metal fix can
+       add no diode. As an estimate, the review traced for each gate input
+       the metal that reaches it before the next layer joins it to a driver.
+       The worst is 23.3 um of M4 at ``spare_ctrl0_or2_7/B`` (``_2781_``),
+       then 13.9 um on ``u_ctrl._1113_``. The 105.8 um of M4 on
+       ``eco_res_valid_n`` reaches the NOR2 only through M5, which also
+       joins the buffer. In 1.3, 51 of 60,528 signal nets have more gate-only
+       M4 than 23.3 um, up to 74.0 um.
+     - None in the layout, and F2 removes the worst wire. The fix's run
+       record says that antennas are unchecked for want of rules and gives
+       these lengths instead of quoting the empty report.
+     - This review's estimate, sign-off antenna check (N/A)
+   * - F6
+     - none
+     - Reads at the edges where res_valid rises and falls. Bit 4 comes from
+       the res_valid flop in the core cycle that ends at the read's data
+       edge, so a read at the rising edge returns 0 and one at the falling
+       edge 1, as the interface states. The bench checks every STATUS read
+       against the port (11 at a change of res_valid in result_hold). On the
+       trial the path over the buffer, NOR2, AO22 and AO32 has 567.8 ps of
+       setup at SS and 62.7 ps of hold at FF, after the 58 and 38 ps of
+       uncertainty between the clocks, with 138.8 um of wire (M4 105.8, M5
+       32.0 um) and 125.8 ps of slew at the BUFx2 against 320 ps.
+     - Holds.
+     - ``test=result_hold``, sign-off timing
+   * - F7
+     - none
+     - Reads at the core reset edges with a row held return 0x10 at k to
+       k+2, 0x04 at k+3 and at m to m+2, and 0x08 (RESTART) at m+3 and m+4,
+       and a row taken at k+2 reads 0x10 at k+2, as the interface (section
+       *Core reset alone*) states, at 16 and 32 lanes.
+     - Holds.
+     - ``test=result_reset``
+   * - F8
+     - none
+     - Paths that the fix loads more, 1.3 against the trial at SS and FF.
+       The buffer stands 16.6 um from the flop, so the flop's net grows from
+       4.0 to 20.7 um and the ``res_valid`` port goes from 372.0 to 352.1 ps
+       of setup (hold 62.1 to 70.9 ps). ``u_ctrl._1113_`` goes from 1,350.9
+       to 1,345.2 ps (hold 92.2 to 94.1 ps) and ``u_ctrl._2710_`` from 45.8
+       to 57.7 ps of hold. The synchronizer's last stage is in F2.
+     - Holds.
+     - Sign-off timing and electrical checks of the fixed layout
+   * - F9
+     - none
+     - After the swap of ID[8] the TIELO drives ``u_ctrl._1134_`` with its
+       own pin alone and no wire, as every open tie and spare output of 1.3
+       does. Its one load moved to the TIEHI's net, 0.3 um on M2 and M3. The
+       sign-off LVS (metal and vias traced to the pins, since the kit has no
+       deck) and structure checks pass, and the spare report reads 0x03
+       from the ties.
+     - Holds.
+     - Sign-off LVS and structure checks, ``make fix-spare-report``
+   * - F10
+     - none
+     - Scan shift. The used spares are combinational and none is on a
+       chain. Of the changed nets only ``_2786_`` is a chain link (res_valid
+       QN to the SI of res_credit), and its hold in shift mode at FF goes
+       from 16.9 to 23.0 ps.
+     - Holds.
+     - Sign-off timing in shift mode, the scan shift simulation
+   * - F11
+     - none
+     - Cut tie nets. The spare report passes with 4 of 848 spares used and
+       every other input tied and output open. The used spares' inputs are
+       all driven, no output drives two nets, and the four tie nets keep 7
+       to 10 pins each and are routed again. The router's DRC report is
+       empty and the routing check finds no violation. The sign-off DRC
+       passed on 84 of 418 windows, which held the control cluster, the
+       synchronizer and parts of both long wires but not the fusion
+       cluster's buffer.
+     - Holds.
+     - ``make fix-spare-report``, sign-off structure, LVS, routing and DRC
+       checks
+
+The changed synthesized netlist was proved equal to the patched RTL. The
+proof for the fixed layout's netlist was still running when this review was
+written, and the sign-off's bench, mutants and gate simulation were not run on
+the trial.

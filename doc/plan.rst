@@ -920,39 +920,40 @@ data register takes ``u_ctrl._2710_``, bit 4 of the read mux, through the
 AO32 ``u_ctrl._5712_``, which adds the read error and enable terms. The new
 term is ORed in ahead of it:
 
-    bit 4 = read mux bit 4 | (STATUS selected & core_up & res_valid)
+    bit 4 = read mux bit 4 | (STATUS selected & res_valid)
 
-The res_valid flop and the core reset synchronizer's last stage give only
-QN, and the STATUS decode in the read mux is active low, so four spares do
-it. Each is the nearest free spare of its function to the cell it serves.
+The RTL reads res_valid without the core_up mask that the other core bits of
+STATUS have, because res_valid falls at the same edge as core_up and rises
+only after it, so the mask would cost the core reset synchronizer a long
+wire and change nothing. The res_valid flop gives only QN, and the STATUS
+decode in the read mux is active low, so three spares do it. Each is the
+nearest free spare of its function to the cell it serves.
 
 =======  ========================  ====================================  ========================
 Gate     Spare                     Inputs                                Drives
 =======  ========================  ====================================  ========================
 BUFx2    ``spare_fuse10_buf_3``    QN of the res_valid flop              long wire to control
-OR2x2    ``spare_ctrl0_or2_7``     STATUS decode (low), core_up (low)    NOR2 input A
-NOR2x1   ``spare_ctrl0_nor2_5``    OR2, buffered res_valid (low)         AO22 inputs A1 and A2
-AO22x1   ``spare_ctrl0_ao22_11``   NOR2 on A1 and A2, read mux bit 4     AO32 input A1 of bit 4
-                                   on B1 and B2
+NOR2x1   ``spare_ctrl0_nor2_5``    STATUS decode (low), buffered         OR2 input A
+                                   res_valid (low)
+OR2x2    ``spare_ctrl0_or2_7``     NOR2, read mux bit 4                  AO32 input A1 of bit 4
 =======  ========================  ====================================  ========================
 
-The AO22 with its pairs joined is an OR2, since the control unit's cluster
-has one OR2 only. The buffer sits 16.6 um from the res_valid flop and drives
-the 120 um to the control unit, so the flop's QN, which also makes the
-``res_valid`` port, sees one short load more. ID[8] moves from its tie-low to
-the tie-high beside it, which gives 0x03.
+The buffer sits 16.6 um from the res_valid flop and drives the 139 um of
+wire to the control unit, so the flop's QN, which also makes the
+``res_valid`` port, sees only 21 um of wire and one load more. ID[8] moves
+from its tie-low to the tie-high beside it, which gives 0x03.
 
 ``eco/metal_patch.tcl`` holds this patch by the 1.3 netlist's own pins and
 nets. ``flow/eco_metal.tcl`` maps it onto the spares of the routed 1.3
 database: the spares' inputs leave their tie nets, their outputs get new
-nets, and no cell is added, moved or resized. The 14 changed nets lose their
+nets, and no cell is added, moved or resized. The 11 changed nets lose their
 wires. In a scratch session every other net becomes special, with its wires
 as fixed special wiring, so the router can neither move nor rip up any of
 them, and the changed nets are routed again on M2 to M5. ``flow/eco_splice.py``
 then puts their new wires into the DEF of the patched database, and
-everything else in it stays as 1.3 wrote it. The same patch adds four new
+everything else in it stays as 1.3 wrote it. The same patch adds three new
 cells to the 1.3 synthesized netlist, which the fix's sign-off takes as its
-synthesized netlist, and both netlists are proved equal to the patched RTL.
+synthesized netlist, and both netlists are compared with the patched RTL.
 
 Only layers M2 to M5 and the vias V1 to V4 change. Every layer below M1, M1
 itself and every layer from V5 up are those of 1.3. A changed net gains or

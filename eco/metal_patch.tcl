@@ -6,11 +6,10 @@
 # function, and in the synthesized netlist a new cell of the spare's type.
 
 # Inputs
-# The res_valid flop and the core reset synchronizer's last stage give only QN, so both nets
-# carry complements. u_ctrl._4143_ is low when the read index is that of STATUS (0x008), and
-# u_ctrl._5711_ gives bit 4 of the read mux ahead of the read error and enable terms.
+# The res_valid flop gives only QN, so its net carries the complement. u_ctrl._4143_ is low
+# when the read index is that of STATUS (0x008), and u_ctrl._5711_ gives bit 4 of the read mux
+# ahead of the read error and enable terms.
 eco_input res_valid_n {u_fuse.res_valid$_SDFFE_PP0P_ QN}
-eco_input core_up_n {u_core_rst.stage3$_DFF_P_ QN}
 eco_input status_read_n {u_ctrl._4143_ Y}
 eco_input read_value_bit4 {u_ctrl._5711_ Y}
 
@@ -18,11 +17,8 @@ eco_input read_value_bit4 {u_ctrl._5711_ Y}
 # The buffer sits at the res_valid flop and drives the long wire to the control unit, so that
 # the flop's own outputs, res_valid among them, see one short load more.
 eco_gate eco_res_valid_n buf {u_fuse.res_valid$_SDFFE_PP0P_} {A res_valid_n}
-eco_gate eco_status_masked_n or2 u_ctrl._5712_ {A status_read_n B core_up_n}
-eco_gate eco_result_valid_read nor2 u_ctrl._5712_ {A eco_status_masked_n B eco_res_valid_n}
-
-# An AO22 with its two pairs joined serves as the OR ahead of the read data register's mux
-eco_gate eco_read_bit4 ao22 u_ctrl._5712_ {A1 eco_result_valid_read A2 eco_result_valid_read B1 read_value_bit4 B2 read_value_bit4}
+eco_gate eco_result_valid_read nor2 u_ctrl._5712_ {A status_read_n B eco_res_valid_n}
+eco_gate eco_read_bit4 or2 u_ctrl._5712_ {A eco_result_valid_read B read_value_bit4}
 eco_connect u_ctrl._5712_ A1 eco_read_bit4
 
 # Map version 0x03

@@ -16,13 +16,22 @@ diff -ru a/rtl/hga_ctrl.sv b/rtl/hga_ctrl.sv
    ) u_version (
      .version (map_version)
    );
-@@ -370,8 +371,8 @@
+@@ -355,6 +356,8 @@
+ 
+   // Read mux
+   // Core values read as their reset values while the core domain is held in reset.
++  // res_valid falls at the edge at which core_up falls and rises only after core_up has
++  // risen, so STATUS.RESULT_VALID takes it without the mask.
+   logic        core_up;
+   logic [9:0]  read_index;
+   logic [31:0] read_value;
+@@ -370,8 +373,8 @@
      case (read_index)
        REG_ID:          read_value = {16'h4847, map_version, 8'(LANES)};
        REG_CONTROL:     read_value = '0;
 -      REG_STATUS:      read_value = {28'd0, core_up & restart_wait, ~core_up, core_up & load_open,
 -                                     core_up & core_busy};
-+      REG_STATUS:      read_value = {27'd0, core_up & st_res_valid, core_up & restart_wait, ~core_up,
++      REG_STATUS:      read_value = {27'd0, st_res_valid, core_up & restart_wait, ~core_up,
 +                                     core_up & load_open, core_up & core_busy};
        REG_ERROR:       read_value = {28'd0, error_axi,
                                       {error_fill_first, error_ring_overfill, error_bad_desc} & {3{core_up}}};

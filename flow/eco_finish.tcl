@@ -9,6 +9,20 @@ set report_dir $layout_dir/reports
 # Antennas on the routed wires
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
+# Wire of the changed nets, by layer
+set changed {}
+set record [open $layout_dir/eco_nets.txt]
+foreach line [split [read $record] "\n"] {
+  if {$line ne "" && ![string match #* $line]} {
+    set net [[ord::get_db_block] findNet [lindex [split $line "\t"] 0]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend changed [get_nets [$net getName]]
+    }
+  }
+}
+close $record
+report_wire_length -net $changed -detailed_route -verbose -file $report_dir/eco_wires.rpt
+
 write_db $layout_dir/final.odb
 set physical_only {}
 foreach vt {L SL} {

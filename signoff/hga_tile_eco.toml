@@ -58,16 +58,16 @@ reason = "reserved descriptor fields, which the specification says the tile igno
 start = "build/layout/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4 is a metal-only fix on the signed-off 1.3 layout: four spare gates and one version tie, wired on M2 to M5"
+reason = "release 1.4 is a metal-only fix on the signed-off 1.3 layout: three spare gates and one version tie, wired on M2 to M5"
 
 [[rebuilt]]
 committed = "signoff/hga_tile_eco.frozen.toml"
 built = "build/eco/layout/eco_frozen.toml"
 
 # Own targets of the fix, set from its plan before the runs
-# No cell is added, removed, moved or resized. The plan changes 14 nets: the 4 nets that the
-# spares drive, the 4 nets that gain a spare input (bit 4 of the read mux also loses its old
-# load), the 4 spare tie nets that lose inputs and the 2 nets of the version tie pair. The four
+# No cell is added, removed, moved or resized. The plan changes 11 nets: the 3 nets that the
+# spares drive, the 3 nets that gain a spare input (bit 4 of the read mux also loses its old
+# load), the 3 spare tie nets that lose inputs and the 2 nets of the version tie pair. The three
 # spares it takes are held by make fix-spare-report.
 [[goal]]
 figure = "cells_added"
@@ -87,7 +87,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 11
 
 # Faults of release 1.3, planted in rtl/ before the patch of eco/ is applied
 [[fault]]
