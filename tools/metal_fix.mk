@@ -29,8 +29,10 @@ $(FIX_NETLIST): $(call src,flow/eco_netlist.tcl flow/eco_spec.tcl flow/settings.
 	ECO_PATCH=eco/metal_patch.tcl ECO_NETLIST_OUT=$@ LAYOUT_DIR=$(ECO_DIR)/netlist \
 	  $(PNR) -log $(ECO_DIR)/netlist/eco_netlist.log flow/eco_netlist.tcl > /dev/null
 
-# Equivalence of the fixed database's netlist and of the changed synthesized netlist with the
-# patched RTL. The registers are those of 1.3, so the 1.3 synthesis gives the stage hints.
+# Equivalence of the changed synthesized netlist and of the fixed database's netlist with the
+# patched RTL. The registers are those of 1.3, so the 1.3 synthesis gives the stage hints. The
+# sign-off proves the fixed netlist equal to the changed synthesized one, which closes the
+# chain, so the build runs only the first proof; the second took longer than the build.
 $(ECO_DIR)/eq/pass: $(FIX_LAYOUT_DIR)/final.v $(ECO_SRC)/applied build/synth/hga_tile.v $(call src,tools/eqcheck/run.sh tools/eqcheck/job.yaml.in)
 	@rm -f $@
 	$(EQUIV) $(FIX_LAYOUT_DIR)/final.v build/synth/stages $(ECO_DIR)/eq 16 $(ECO_SRC)/rtl > $(ECO_DIR)/eq.log 2>&1 || { tail -n 30 $(ECO_DIR)/eq.log; exit 1; }
@@ -48,10 +50,11 @@ FIX_MAKE = $(MAKE) --no-print-directory FINAL_FROM_FIX=1 LAYOUT_DIR=$(FIX_LAYOUT
   CHECK_DEF=$(FIX_LAYOUT_DIR)/final.def SCAN_RECORD=$(FIX_START_DIR)/cts_scan_chains.txt \
   SCAN_FLOPS=$(FIX_START_DIR)/cts_scan_chain_flops.txt
 
-.PHONY: metal-fix fix-netlist fix-equiv fix-views
+.PHONY: metal-fix fix-netlist fix-equiv fix-equiv-layout fix-views
 metal-fix: $(FIX_LAYOUT_DIR)/final.odb
 fix-netlist: $(FIX_NETLIST)
-fix-equiv: $(ECO_DIR)/eq/pass $(ECO_DIR)/eq_netlist/pass
+fix-equiv: $(ECO_DIR)/eq_netlist/pass
+fix-equiv-layout: $(ECO_DIR)/eq/pass
 
 fix-views: $(FIX_LAYOUT_DIR)/final.odb
 	$(FIX_MAKE) gds extract final-picture views test-pin-skew
