@@ -121,7 +121,16 @@
      if (data !== expected)
        fail($sformatf("%s: register 0x%03h expected 0x%08h got 0x%08h", what, address, expected, data));
    endtask
-@@ -1046,8 +1106,8 @@
+@@ -1037,6 +1097,8 @@
+     read_register(ADDR_ID, id);
+     if (id[7:0] != 8'd32)
+       fail($sformatf("test conflicts needs the 32-lane build, ID reads 0x%08h", id));
++    if (id[31:8] != ID_VERSION)
++      fail($sformatf("ID expected 0x%06h20 at 32 lanes, got 0x%08h", ID_VERSION, id));
+     if (end_conflicts <= 0)
+       fail("CONFLICTS stayed 0, so no fill segment ever held a request");
+     $display("FIGURE lanes %0d", id[7:0]);
+@@ -1046,8 +1108,8 @@
    task automatic check_id();
      logic [31:0] id;
      read_register(ADDR_ID, id);
@@ -132,7 +141,7 @@
    endtask
  
    // Three reads sent back to back while the first read data is held back
-@@ -1229,9 +1289,11 @@
+@@ -1229,9 +1291,11 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -145,7 +154,7 @@
  
      case (test_name)
        "workload", "skewed", "shadow", "conflicts": begin
-@@ -1252,12 +1314,17 @@
+@@ -1252,12 +1316,17 @@
        default: ;
      endcase
  
@@ -164,7 +173,7 @@
      cycle_limit = 40000 + 16 * (task_count + fill_count) + 300 * row_count;
      expected_error = main_part.error;
      start_up();
-@@ -1311,9 +1378,19 @@
+@@ -1311,9 +1380,19 @@
        "reset_core": run_reset_core();
        "reset_cfg": run_reset_cfg();
        "reconfig": run_reconfig();
@@ -184,7 +193,7 @@
      $display("FIGURE cycles %0d", core_cycle);
      pass();
    end
-@@ -1616,4 +1693,277 @@
+@@ -1616,4 +1695,321 @@
      end
    endtask
  
@@ -274,12 +283,13 @@
 +    end
 +  endtask
 +
-+  // Two batches, each with its last row held at the output until BUSY has fallen
++  // Two batches, each with its last row held at the output until BUSY has fallen. The second
++  // batch also holds its row through a cfg reset.
 +  task automatic run_result_hold();
 +    write_config(hold_part);
 +    check_counter_clear();
-+    hold_batch(hold_part, 0, 1'b1);
-+    hold_batch(hold_after_part, 1, 1'b0);
++    hold_batch(hold_part, 0, 1'b1, 1'b0);
++    hold_batch(hold_after_part, 1, 1'b0, 1'b1);
 +    check_end_state(hold_after_part.error, 1'b1, hold_part.first_task,
 +                    hold_after_part.first_task + hold_after_part.tasks);
 +    check_id();
@@ -287,7 +297,7 @@
 +
 +  // The held row is then taken at an edge chosen so that a STATUS read takes its data that
 +  // many edges later
-+  task automatic hold_batch(part_t part, int offset, bit read_in_traffic);
++  task automatic hold_batch(part_t part, int offset, bit read_in_traffic, bit cfg_reset);
 +    logic [31:0] status;
 +    int last_row;
 +    int take_edge;
@@ -309,6 +319,8 @@
 +    core_cycles(20 + int'(draw(STREAM_RESULT) % 40));
 +    expect_status(STATUS_RESULT_VALID, "last row of a batch still held");
 +    expect_waits("with the last row held");
++    if (cfg_reset)
++      cfg_reset_with_row_held(last_row);
 +
 +    take_edge = core_cycle + 4;
 +    while (!cfg_edge_at(take_edge + offset))
@@ -333,6 +345,47 @@
 +    $display("last row held from edge %0d and taken at edge %0d, STATUS 0x%08h at edge %0d", held_from,
 +             last_take_edge, status, read_edge);
 +    expect_status(32'h0, "after the held row was taken");
++  endtask
++
++  // Cfg reset alone while the last row waits at the output. The row stays, the core counters
++  // and wait counters keep their counts, and the first access after the reset is a STATUS read
++  // held valid through the release, which must be taken at edge m+4 and return 0x10.
++  task automatic cfg_reset_with_row_held(int last_row);
++    logic [11:0] counters [4];
++    logic [31:0] counts [4];
++    logic [31:0] data;
++    int release_cycle;
++
++    counters = '{ADDR_NEIGHBORS, ADDR_CYCLES, ADDR_CONFLICTS, ADDR_MAX_LATENCY};
++    foreach (counters[index])
++      read_register(counters[index], counts[index]);
++    read_register(12'h050, data, SLVERR);
++    expect_register(ADDR_ERROR, AXI_ERROR, "ERROR before a cfg reset with a row held");
++
++    cfg_rst_n = 1'b0;
++    cfg_cycles(4);
++    if (res_valid !== 1'b1 || rows_received != last_row)
++      fail("held row left the output during the cfg reset");
++    cfg_rst_n = 1'b1;
++    release_cycle = cfg_cycle;
++    read_register(ADDR_STATUS, data);
++    if (read_accept_cycle != release_cycle + 4)
++      fail($sformatf("first read after the cfg reset taken %0d cfg edges after the release, expected 4",
++                     read_accept_cycle - release_cycle));
++    if (data !== STATUS_RESULT_VALID)
++      fail($sformatf("first read after a cfg reset with a row held: STATUS expected 0x%08h got 0x%08h",
++                     STATUS_RESULT_VALID, data));
++    if (res_valid !== 1'b1 || rows_received != last_row)
++      fail("held row left the output before the first read after the cfg reset");
++
++    foreach (counters[index])
++      expect_register(counters[index], counts[index], "core counter across a cfg reset with a row held");
++    expect_waits("across a cfg reset with a row held");
++    expect_register(ADDR_ERROR, 32'h0, "ERROR after a cfg reset with a row held");
++    model_reset();
++    expect_settings("register file after a cfg reset with a row held");
++    $display("cfg reset with a row held: STATUS 0x%08h at edge %0d, counters %0d %0d %0d %0d kept", data,
++             read_edge, counts[0], counts[1], counts[2], counts[3]);
 +  endtask
 +
 +  // Core resets, each with the last row of a round at the output. Round r aims its STATUS reads

@@ -95,6 +95,12 @@ After all but the last row of a batch, the bench holds res_ready low. It reads S
 BUSY falls, and the last read must show BUSY 0 and RESULT_VALID 1. It then lets the row go
 with a read aimed at the edge that takes the row (first batch) or at the edge after it
 (second batch), and reads STATUS as 0 afterwards.
+
+The second batch also holds its row through a reset of the cfg domain alone. The first read
+after that reset is a STATUS read held valid through the release, and it must return 0x10.
+NEIGHBORS, CYCLES, CONFLICTS and MAX_LATENCY must read as they did before the reset, and the
+wait counters must go on counting. The register file reads its reset values, and the row then
+leaves with the value that the model gives, because the tasks in after/ issued before the reset.
 """)
 
 
