@@ -70,6 +70,7 @@ eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 include tools/metal_fix.mk
+include tools/eco_bench32.mk
 
 # Everything from committed files
 .PHONY: all
@@ -99,10 +100,10 @@ early: $(LAYOUT_DIR)/placed.def
 # CI: the bench, the bench at 32 lanes with its bad inputs, the flow through placement with
 # its checks, equivalence of the placed netlist, the early sign-off and the floorplan check,
 # which must fail on a bad floorplan, the wrap test of the wait counters, the drain-reset run
-# and the patched bench of release 1.4 on the patched RTL
+# and the patched bench of release 1.4 on the patched RTL at 16 and 32 lanes, with a bad input
 .PHONY: ci
 ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
-  waits-wrap drain-reset test-drain-reset eco-bench
+  waits-wrap drain-reset test-drain-reset eco-bench eco-bench32 test-eco-bench32
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
@@ -327,6 +328,28 @@ test-fix-lef:
 	if $(call FIX_LEF_CHECK,$(FIX_CHECK_DIR)/bad/pin_moved.lef); then echo "LEF comparison passed a moved pin"; exit 1; fi
 	cat $(FIX_CHECK_DIR)/lef_compare.txt
 
+# The new path from the res_valid flop to the read data register of bit 4, setup at SS and hold
+# at FF with the sign-off's parasitics of the fixed layout. It must fail on the 1.3 layout,
+# which has no such path.
+FIX_SIGNOFF_PARASITICS ?= build/signoff/hga_tile_eco/parasitics
+FIX_PATH = CORNER=$(1) SPEF=$(2) REPORT=$(3) LAYOUT_DIR=$(4) $(OPENROAD) flow/fix_path.tcl > $(3:.rpt=.log) 2>&1
+
+.PHONY: fix-path test-fix-path
+fix-path:
+	@for corner in slow fast; do \
+	  tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  $(call FIX_PATH,$$corner,$(FIX_SIGNOFF_PARASITICS)/$$tag.spef,$(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.rpt,$(FIX_LAYOUT_DIR)) \
+	    || { grep -E "^Error|fix path" $(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.log; exit 1; }; \
+	  grep "^fix path" $(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.log; \
+	done
+
+test-fix-path: $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(FIX_CHECK_DIR)/bad
+	@if $(call FIX_PATH,slow,$(LAYOUT_DIR)/final.spef,$(FIX_CHECK_DIR)/bad/fix_path_1.3.rpt,$(LAYOUT_DIR)); then \
+	  echo "the fix's path report passed the 1.3 layout"; exit 1; \
+	fi
+	grep "no timed path from the res_valid flop" $(FIX_CHECK_DIR)/bad/fix_path_1.3.log
+
 # The [frozen] exceptions of the fix's sign-off, from its list of changed nets
 $(FIX_LAYOUT_DIR)/eco_frozen.toml: $(call src,flow/eco_frozen.py) $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_LAYOUT_DIR)/final.def
 	python3 flow/eco_frozen.py $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_START_DIR)/final.def $(FIX_LAYOUT_DIR)/final.def $@
@@ -353,6 +376,7 @@ signoff: signoff-clean
 	$(MAKE) fix-checks
 	signoff run $(ECO_CONFIG)
 	$(FIX_MAKE) check-parasitics test-check-parasitics SIGNOFF_PARASITICS=build/signoff/hga_tile_eco/parasitics
+	$(MAKE) fix-path test-fix-path
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.
