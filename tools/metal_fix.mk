@@ -33,12 +33,12 @@ $(FIX_NETLIST): $(call src,flow/eco_netlist.tcl flow/eco_spec.tcl flow/settings.
 # patched RTL. The registers are those of 1.3, so the 1.3 synthesis gives the stage hints. The
 # sign-off proves the fixed netlist equal to the changed synthesized one, which closes the
 # chain, so the build runs only the first proof; the second took longer than the build.
-$(ECO_DIR)/eq/pass: $(FIX_LAYOUT_DIR)/final.v $(ECO_SRC)/applied build/synth/hga_tile.v $(call src,tools/eqcheck/run.sh tools/eqcheck/job.yaml.in)
+$(ECO_DIR)/eq/pass: $(FIX_LAYOUT_DIR)/final.v $(call src,$(ECO_RTL)) build/synth/hga_tile.v $(call src,tools/eqcheck/run.sh tools/eqcheck/job.yaml.in)
 	@rm -f $@
 	$(EQUIV) $(FIX_LAYOUT_DIR)/final.v build/synth/stages $(ECO_DIR)/eq 16 $(ECO_SRC)/rtl > $(ECO_DIR)/eq.log 2>&1 || { tail -n 30 $(ECO_DIR)/eq.log; exit 1; }
 	@touch $@
 
-$(ECO_DIR)/eq_netlist/pass: $(FIX_NETLIST) $(ECO_SRC)/applied $(call src,tools/eqcheck/run.sh tools/eqcheck/job.yaml.in)
+$(ECO_DIR)/eq_netlist/pass: $(FIX_NETLIST) $(call src,$(ECO_RTL)) $(call src,tools/eqcheck/run.sh tools/eqcheck/job.yaml.in)
 	@rm -f $@
 	$(EQUIV) $(FIX_NETLIST) build/synth/stages $(ECO_DIR)/eq_netlist 16 $(ECO_SRC)/rtl > $(ECO_DIR)/eq_netlist.log 2>&1 || { tail -n 30 $(ECO_DIR)/eq_netlist.log; exit 1; }
 	@touch $@
