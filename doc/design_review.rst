@@ -738,3 +738,8 @@ The changed synthesized netlist was proved equal to the patched RTL. The
 proof for the fixed layout's netlist was still running when this review was
 written, and the sign-off's bench, mutants and gate simulation were not run on
 the trial.
+
+With F1 to F4 fixed, the released fix takes the BUFx2, the NOR2 and the OR2
+and changes 11 nets with 220 um of wire. Its frozen check passes, and the
+proof for the fixed layout's netlist ended without an answer after its 90
+minute budget (runs/eco-1.4.rst).

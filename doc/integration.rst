@@ -248,6 +248,13 @@ those of release 1.2. ``make spare-report`` lists every spare by type and
 unit region, the ties of each version bit, and the nearest free-running
 clock leaf of each spare flop.
 
+Release 1.4 is such a fix. Its views are those of ``build/eco/layout/views``,
+its LEF equals the 1.3 LEF byte for byte, and of the masks only M2 to M5 and
+V1 to V4 differ from 1.3. The accelerator's software should wait for a read
+of STATUS with BUSY = 0 and RESULT_VALID = 0 before a core reset, and before it
+takes RESULT_WAITS as final (doc/interface.rst). On a tile that reads map
+version 0x02 or lower, STATUS[4] reads 0 and cannot show a waiting row.
+
 
 How the views were checked
 --------------------------

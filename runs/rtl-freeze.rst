@@ -39,6 +39,9 @@ bc2cf61,    Fusion drain of LANES/8 accumulators a cycle (release 1.1)      Fusi
             patch, made an ECO there, applied to rtl/ for 1.3)              review rows E1 to E5
 41d4ee2     Map version bits from a tie-high and a tie-low cell each in     Metal-only fixes after the
             ``hga_version_ties``; the function is that of 1.2               base masks; review R3
+7646dc6     STATUS[4] RESULT_VALID and map version 0x03, as eco/rtl.patch   Release 1.4 requirement;
+            on rtl/ and a metal-only fix on the 1.3 database (rtl/ stays    review rows F1 to F11
+            that of 1.3)
 ==========  ==============================================================  =========================
 
 The change adds one input port on the south edge and a few flops in the control unit. The

@@ -518,3 +518,23 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,168, 60,633 placed cells
      - release-1.3.rst
+   * - 1.4 metal fix, first trial with the core_up mask (four spares, 14 nets)
+     - eco/rtl.patch of bb83dec
+     - sign-off, frozen failed on its exception list
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - -
+     - 0
+     - 10,168, no cell added, moved or resized
+     - eco-1.4.rst
+   * - 1.4 metal fix, three spares and 11 nets, with --record
+     - eco/rtl.patch of 7646dc6
+     - sign-off, frozen failed on two exceptions without a change; passes with those of 9bfda77
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - -
+     - 0
+     - 10,168, no cell added, moved or resized
+     - eco-1.4.rst

@@ -21,3 +21,23 @@ hga_tile,synth_cells,53146
 hga_tile,throughput_at_32_lanes,0.9082
 hga_tile,timed_endpoints,60610
 hga_tile,wire_length_um,521329
+hga_tile_eco,bench_cycles,8351
+hga_tile_eco,bench_gather_latency_cycles,4
+hga_tile_eco,bench_lanes,16
+hga_tile_eco,bench_neighbors_per_cycle,0.4541
+hga_tile_eco,bench_skewed_neighbors_per_cycle,0.4171
+hga_tile_eco,cell_area_um2,10167.8
+hga_tile_eco,core_area_um2,39608.5
+hga_tile_eco,die_area_um2,41233.3
+hga_tile_eco,die_aspect_ratio,3.5
+hga_tile_eco,excepted_endpoints,8
+hga_tile_eco,exceptions,10
+hga_tile_eco,hold_slack_ns,0.010627
+hga_tile_eco,max_delays_ns,7.829
+hga_tile_eco,period_ns,0.943
+hga_tile_eco,power_mw,117.892
+hga_tile_eco,setup_slack_ns,0.033626
+hga_tile_eco,synth_cells,53149
+hga_tile_eco,throughput_at_32_lanes,0.9082
+hga_tile_eco,timed_endpoints,60610
+hga_tile_eco,wire_length_um,521488

@@ -10,12 +10,15 @@ the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The core cl
 1.06 GHz (943 ps); the AXI4-Lite register port runs on a related clock at half that rate.
 Release 1.3 is the base layout for the accelerator's tape-out: the function of release 1.2,
 built through every layer with spare cells and a metal-programmable map version, so that a
-later fix needs metal and vias only, on a new floorplan and clock tree.
+later fix needs metal and vias only, on a new floorplan and clock tree. Release 1.4 is the
+first such fix: STATUS.RESULT_VALID and map version 0x03, made with three spare cells and one
+version tie on the routed 1.3 database, with metal and vias only.
 
 ![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
-The picture is the final layout of release 1.3 without its routing, with the spare cells in
-black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF.
+The picture is the final layout of release 1.4 without its routing, with the spare cells in
+black and the three that the 1.4 fix uses in violet, drawn by `make floorplan-picture`
+(flow/floorplan_picture.py) from the fixed DEF. Its cells and places are those of 1.3.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -26,6 +29,12 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
+The 1.4 column comes from the sign-off of the metal fix on the 1.3 layout
+([runs/eco-1.4.rst](runs/eco-1.4.rst), the `hga_tile_eco` rows of
+[runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build; the
+release run repeats it from a clean clone. Release 1.4 set its own goals before its runs: no
+cell added, removed, moved or resized, at most the plan's 11 nets routed again, the plan's
+three spares used, and every layer below M1, M1 itself and every layer from V5 up unchanged.
 The 1.3 column comes from the release 1.3 run, `make signoff` in a clean clone of commit
 0bcc035 ([runs/release-1.3.rst](runs/release-1.3.rst)), whose figures equal those of the
 sign-off run with `--record` ([runs/signoff-1.3.rst](runs/signoff-1.3.rst), the `hga_tile` rows
@@ -42,31 +51,39 @@ without the SRAMs with the spares included, at most 50 ps of skew over all core_
 flip-flops at SS, no more than 1.2's 2,651 hold buffers, M6 over every macro at most the
 plan's 60%, and the 1.2 abstract unchanged.
 
-| target | specification | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns |
-| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) |
-| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) |
-| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% |
-| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same |
-| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate |
-| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) |
-| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes |
-| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties |
-| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties |
-| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 |
-| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains |
-| DRC, LVS | no class of error beyond a stock block | pass | pass | pass |
-| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) |
-| power without the SRAMs | 1.3: at most 27.83 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included |
-| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold |
-| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run |
+| target | specification | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|
+| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) |
+| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) |
+| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's |
+| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only |
+| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate |
+| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes |
+| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 |
+| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized |
+| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left |
+| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 |
+| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 |
+| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass |
+| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) |
+| power without the SRAMs | 1.3: at most 27.83 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW |
+| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 |
+| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught |
+
+The project's own checks on the 1.4 layout, besides those of 1.3 below: the masks against the
+1.3 GDS built in the same run (every layer below M1, M1 and V5 to M9 unchanged), the spare
+report with the three used spares and version 0x03 read from the ties, the LEF equal to
+1.3's, the new path from the res_valid flop to bit 4 (576.5 ps of setup at SS, 62.2 ps of
+hold at FF), scan shift through all nine chains, four-state reset on the patched RTL, the SLVT
+share, the clock report, the views' read-back and the parasitics.
 
 The project's own checks on the 1.3 layout: scan shift through all nine chains, no unknown
 output after either reset, the SLVT share, the skew of the port registers and of all
@@ -84,12 +101,28 @@ netlist with the RTL; the project's own checks listed above, each seen to fail o
 input. RTL was frozen at commit 1f15704 with the outline, and every change since has a
 reason and a review (runs/rtl-freeze.rst): the restart markers after a core reset, the
 narrower fusion drain of 1.1, the wait counters of 1.2, and the map version from tie cells
-of 1.3. The whole sign-off run on the routed GDS in both modes ends in SIGNOFF PASS under the
-locked limits and the release's own goals, and the project's own checks pass on the same
-layout.
+of 1.3. Release 1.4's change, STATUS.RESULT_VALID and map version 0x03, is a patch on that
+RTL (eco/rtl.patch) made on the 1.3 database as a metal-only fix, reviewed before it landed
+(doc/design_review.rst, rows F1 to F11). The whole sign-off run on the routed GDS in both
+modes ends in SIGNOFF PASS under the locked limits and the release's own goals, for the 1.3
+layout and for the fixed 1.4 layout with the 1.3 database as its frozen start, and the
+project's own checks pass on both.
 
 Open or noted:
 
+- The equivalence checker gave no answer for the fixed 1.4 layout's own netlist against the
+  patched RTL within its 90 minute budget (exit 2), since it could not pair the registers of
+  a netlist written from the DEF. The changed synthesized netlist is proved equal to the
+  patched RTL, and the sign-off proves the fixed netlist equal to that one and compares it
+  with the patched RTL (runs/eco-1.4.rst).
+- The kit has no antenna rules, so antennas on the fix's new wires are unchecked, and a metal
+  fix can add no diode. The longest metal at a gate before a higher layer joins its driver
+  was 23.3 um on the review's trial, on a net that the final fix does not touch.
+- The metal fix exists on the 16-lane database only. At 32 lanes the change is in the RTL,
+  which `make eco-bench32` runs with the patched bench, and a 32-lane 1.4 would need a new
+  synthesis and layout.
+- The sign-off allows twelve bench runs, so the two new runs of the 1.4 bench are chained
+  onto the project and reset_core runs (`+test=project +then=result_hold`).
 - The tile has 53,146 synthesized cells, 2% over the 52,000 planned. The fusion unit, at
   13,526 cells, is still above the plan's 7,000 to 11,000, and it places in the north-west,
   about 260 um from the MAC lanes that it drains. A region that held it between the lanes and
@@ -123,7 +156,8 @@ Open or noted:
   formal proof backs that.
 - Core resets in the fusion drain are tested by a bench run of their own outside the locked
   cases (`make drain-reset`, runs/drain-reset.rst), at 16 and 32 lanes, with the results row
-  ready throughout; a row waiting at the output across a reset is not tested.
+  ready throughout. A row waiting at the output across a core reset is tested by the 1.4
+  bench's result_reset run.
 - The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes,
   tested by `make bench32` (runs/bench-32-lanes.rst); the sign-off bench, coverage and mutants
   see only the 16-lane build, and no 32-lane netlist was simulated. The skewed degree mix
@@ -131,10 +165,41 @@ Open or noted:
 - `fill_valid` and `res_ready` enable the wait counters through a gate before any register,
   so those two pins are not registered at the pin (doc/integration.rst).
 - The rtl check of the sign-off rests 475 of its 45,002 compare points on 20,000 random
-  cycles rather than a proof.
+  cycles rather than a proof on the 1.3 layout, and 668 on the 1.4 layout.
 - The tree stage looks up registers by their plain names, which the router resolves and
   OpenROAD does not; it runs in the router only.
 
+
+## Release 1.4
+
+Release 1.4 is the first fix that the accelerator's base masks allow: metal and vias only, on
+the routed 1.3 database, with its spare cells and its map version ties. The release run, from a
+clean clone with an empty HOME and an empty build folder, is recorded in runs/release-1.4.rst.
+
+STATUS.BUSY falls once the last result row has reached the result output stage, and a row can
+wait there behind `res_ready` for any time, so software could not tell from STATUS that the
+tile was empty: a host that waited for BUSY low before a core reset could lose that row, and
+one that read RESULT_WAITS then could read a count still growing. Map version 0x03 adds
+STATUS[4] RESULT_VALID, which reads `res_valid` (0 while the core is in reset), and the empty
+tile is BUSY = 0 and RESULT_VALID = 0 in one read (doc/interface.rst).
+
+- **The change** is eco/rtl.patch on the 1.3 RTL. rtl/, the locked bench and tests/cases of
+  1.3 stay as they are. The patched bench (eco/tb.patch) checks every STATUS read against the
+  ports, ID at 0x03, a row held until BUSY falls with a cfg reset on the way, and core resets
+  with reads aimed at edges k to k+3 and m to m+4 while a row waits; five planted faults of
+  the new logic fail it.
+- **The fix** (doc/plan.rst, *The 1.4 metal fix*) maps a BUFx2, a NOR2 and an OR2 onto the
+  nearest free spares and moves ID[8] to the tie-high beside it. No cell is added, removed,
+  moved or resized and no filler changes. The 11 changed nets are routed again on M2 to M5
+  with every other net held as fixed wiring, so eight masks change (M2 to M5, V1 to V4). Every
+  layer below M1, M1 itself and V5 to M9 are those of 1.3, and the LEF is 1.3's.
+- **Sign-off** has its own configuration, signoff/hga_tile_eco.toml, with the 1.3 database as
+  the frozen start (base layers, placement, ports, pins, pin order, outline, clock tree, M1 and
+  V5 to M9 kept) and the release's goals. Setup, hold, power and drop are those of 1.3; the new
+  path has 576.5 ps of setup at SS and 62.2 ps of hold at FF.
+
+`make signoff` builds the 1.3 layout, then the fix on it, runs the project's checks on both and
+ends with both sign-offs. The fixed layout's views are in `build/eco/layout/views/`.
 
 ## Release 1.3
 
@@ -285,6 +350,7 @@ the tools listed below:
 | 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
+| 1.4 | the release commit named in runs/release-1.4.rst | the 1.3 layout, then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
 
 ## Building
 
@@ -296,8 +362,11 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults |
-| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, then the whole sign-off run and the parasitics check |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test, the drain-reset run with its planted faults, and the patched 1.4 bench at 16 and 32 lanes |
+| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, the whole sign-off run and the parasitics check; then the 1.4 metal fix on that layout with its checks, its sign-off, the parasitics check and the new path's slack |
+| `make metal-fix` | the 1.4 metal fix on the routed 1.3 database, into build/eco/layout; `make fix-netlist` the same change on the synthesized netlist and `make fix-equiv` its proof against the patched RTL |
+| `make fix-checks` | the fixed layout's views and the project's checks on it: scan shift, four-state reset, SLVT share, clock report, views' read-back, masks against the 1.3 GDS (`make check-masks`), spares after the fix (`make fix-spare-report`) and the LEF against 1.3's, each with its bad input |
+| `make eco-bench` | the patched bench, coverage and mutants on the patched RTL; `make eco-bench32` runs it at 32 lanes and `make test-eco-bench32` on a planted fault |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
@@ -310,7 +379,7 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | `make bench32` | the bench at 32 lanes (workload, skewed, conflicts, shadow, project, stalls, edges, core reset) with the fill monitor; `make test-bench32` checks that it fails on its planted faults, the 16-lane build and a raised rate bar |
 | `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to 2,651 hold buffers |
 | `make placement-review` | cells by unit, density in slices along the core, and pictures of the placed design |
-| `make floorplan-picture` | the README's picture from the final DEF |
+| `make floorplan-picture` | the README's picture from the fixed 1.4 DEF |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. `build/` holds every
 output; it may be a link to a cache folder.
