@@ -538,3 +538,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,168, no cell added, moved or resized
      - eco-1.4.rst
+   * - release 1.4, make signoff in a clean clone and --release
+     - 90a2243
+     - sign-off, SIGNOFF PASS for hga_tile and hga_tile_eco, records 24 of 24 and 22 of 22 equal
+     - +33.6
+     - 0
+     - +10.6 (FF)
+     - 97
+     - 0
+     - 10,168, 60,633 placed cells, 3 spares used
+     - release-1.4.rst

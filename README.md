@@ -32,7 +32,8 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 The 1.4 column comes from the sign-off of the metal fix on the 1.3 layout
 ([runs/eco-1.4.rst](runs/eco-1.4.rst), the `hga_tile_eco` rows of
 [runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build; the
-release run repeats it from a clean clone. Release 1.4 set its own goals before its runs: no
+release run of commit 90a2243 repeated every recorded figure from a clean clone
+([runs/release-1.4.rst](runs/release-1.4.rst)). Release 1.4 set its own goals before its runs: no
 cell added, removed, moved or resized, at most the plan's 11 nets routed again, the plan's
 three spares used, and every layer below M1, M1 itself and every layer from V5 up unchanged.
 The 1.3 column comes from the release 1.3 run, `make signoff` in a clean clone of commit
@@ -173,8 +174,13 @@ Open or noted:
 ## Release 1.4
 
 Release 1.4 is the first fix that the accelerator's base masks allow: metal and vias only, on
-the routed 1.3 database, with its spare cells and its map version ties. The release run, from a
-clean clone with an empty HOME and an empty build folder, is recorded in runs/release-1.4.rst.
+the routed 1.3 database, with its spare cells and its map version ties. Release 1.4 is commit
+90a2243 (tag v1.4 where the repository keeps tags). From a clean clone of it, with an empty
+HOME, a bare environment and an empty build folder, `make signoff` rebuilt the 1.3 layout and
+the fix on it, passed the project's checks on both and ended in SIGNOFF PASS for `hga_tile`
+and `hga_tile_eco` with every recorded figure equal, in 111.4 minutes; `signoff run
+signoff/hga_tile_eco.toml --release` on the same build then gave SIGNOFF PASS with no open
+item (runs/release-1.4.rst, with the table of 1.3 against 1.4).
 
 STATUS.BUSY falls once the last result row has reached the result output stage, and a row can
 wait there behind `res_ready` for any time, so software could not tell from STATUS that the
@@ -350,7 +356,7 @@ the tools listed below:
 | 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
-| 1.4 | the release commit named in runs/release-1.4.rst | the 1.3 layout, then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
+| 1.4 | 90a2243 | the 1.3 layout, then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
 
 ## Building
 
