@@ -39,42 +39,9 @@ include tools/bench32.mk
 
 SIGNOFF := signoff run $(CONFIG)
 
-# Release 1.4 sources
-# The 1.3 RTL and the locked bench stay as they are. The metal fix's RTL and bench are a copy
-# of them with the patches of eco/ applied, under build/eco/src.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_CONFIG := signoff/hga_tile_eco.toml
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-
-$(ECO_SRC)/applied: $(call src,$(RTL) $(sort $(wildcard rtl/models/*.sv)) tb/hga_tile_tb.sv eco/rtl.patch eco/tb.patch)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/rtl.patch
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/tb.patch
-	touch $@
-
-# The patched files are stamped once the patches are applied, so that what they feed is
-# redone only where their content changed
-$(STAMPS)/$(ECO_SRC)/%.sha: $(ECO_SRC)/applied FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_SRC)/$* > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-.PHONY: eco-src eco-bench
-eco-src: $(ECO_SRC)/applied
-
-# The patched bench, coverage and mutants on the patched RTL
-eco-bench: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-
-include tools/metal_fix.mk
-include tools/eco_bench32.mk
-
 # Everything from committed files
 .PHONY: all
-all: gds layout-picture final-picture congestion-picture views test-pin-skew eco metal-fix fix-netlist fix-equiv fix-views
+all: gds layout-picture final-picture congestion-picture views test-pin-skew eco
 
 # Model and cases
 .PHONY: model cases
@@ -99,11 +66,10 @@ early: $(LAYOUT_DIR)/placed.def
 
 # CI: the bench, the bench at 32 lanes with its bad inputs, the flow through placement with
 # its checks, equivalence of the placed netlist, the early sign-off and the floorplan check,
-# which must fail on a bad floorplan, the wrap test of the wait counters, the drain-reset run
-# and the patched bench of release 1.4 on the patched RTL at 16 and 32 lanes, with a bad input
+# which must fail on a bad floorplan, the wrap test of the wait counters and the drain-reset run
 .PHONY: ci
 ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
-  waits-wrap drain-reset test-drain-reset eco-bench eco-bench32 test-eco-bench32
+  waits-wrap drain-reset test-drain-reset
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
@@ -147,9 +113,10 @@ test-check-m6: $(LAYOUT_DIR)/final.def
 	@echo "M6 check fails with a 10% bar"
 
 # Spare cells by type and unit region, their ties and open outputs, the map version's ties and
-# the nearest free-running clock leaf of each spare flop
+# the nearest free-running clock leaf of each spare flop. The ties must give the RTL's map version.
+MAP_VERSION := 0x03
 SPARE_TOTAL := $(shell grep -o 'placed_cells - [0-9]*' $(CONFIG) | grep -o '[0-9]*$$')
-SPARE_REPORT = DEF=$(1) REPORT=$(2) SPARE_TOTAL=$(SPARE_TOTAL) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) \
+SPARE_REPORT = DEF=$(1) REPORT=$(2) SPARE_TOTAL=$(SPARE_TOTAL) VERSION=$(MAP_VERSION) LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) \
   flow/spare_report.tcl > /dev/null 2>&1
 
 .PHONY: spare-report test-spare-report
@@ -158,7 +125,7 @@ spare-report: $(LAYOUT_DIR)/final.def
 	  grep -E "^(PASS|FAIL)" $(LAYOUT_DIR)/reports/spares.log; exit $$status
 
 # The report must fail on a spare output that drives logic, on a spare input off its tie and on
-# a map version bit without its open tie
+# a map version bit without its open tie, and on ties read against another map version
 test-spare-report: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(LAYOUT_DIR)/checks/spares
 	DEF=$(LAYOUT_DIR)/final.def BAD_DIR=$(LAYOUT_DIR)/checks/spares LAYOUT_DIR=$(LAYOUT_DIR) \
@@ -170,7 +137,12 @@ test-spare-report: $(LAYOUT_DIR)/final.def
 	  fi; \
 	  grep -m 1 -E "FAIL .*$${bad#*:}" $(LAYOUT_DIR)/checks/spares/$$name.rpt || exit 1; \
 	done
-	@echo "spare report fails on all three bad inputs"
+	@if $(MAKE) --no-print-directory spare-report MAP_VERSION=0x02 > $(LAYOUT_DIR)/checks/spares/version.log 2>&1; then \
+	  echo "spare report passed the ties against map version 0x02"; exit 1; \
+	fi
+	grep -m 1 "FAIL map version 0x03 from the ties, not 0x02" $(LAYOUT_DIR)/reports/spares.rpt
+	@$(MAKE) --no-print-directory spare-report > /dev/null
+	@echo "spare report fails on all four bad inputs"
 
 # Synthesized cells by unit and kind, placed cells by class, and hold buffers by the paths they
 # serve. Release 1.3 holds the hold buffers to the 2,651 of release 1.2.
@@ -204,17 +176,14 @@ test-cell-classes: $(LAYOUT_NETLIST)
 	grep "DFFLQNx1_ASAP7_75t_L, which has no kind" $(LAYOUT_DIR)/checks/falling_flop.log
 	@echo "synthesized cell count fails on a falling-edge flop and on a cut netlist"
 
-# The README's floorplan picture, generated by flow/floorplan_picture.py from the fixed 1.4 DEF:
-# cells by unit, the spare cells in black, the spares that the fix used in violet, SRAM macros
-# and signal pins, no routing
+# The README's floorplan picture, generated by flow/floorplan_picture.py from the final DEF:
+# cells by unit, the spare cells in black, SRAM macros and signal pins, no routing
 FLOORPLAN_PICTURE = $(PYTHON_EXE) flow/floorplan_picture.py
 
 .PHONY: floorplan-picture test-floorplan-picture placement-review
-floorplan-picture: $(FIX_LAYOUT_DIR)/final.def $(FIX_LAYOUT_DIR)/eco_spares_used.txt
-	$(FLOORPLAN_PICTURE) $(FIX_LAYOUT_DIR)/final.def doc/hga_tile_floorplan.png --pins \
-	  --mark '^spare_' --mark-label "spare cells" \
-	  --highlight "^($$(awk -F '\t' '/^spare_/ {print $$1}' $(FIX_LAYOUT_DIR)/eco_spares_used.txt | paste -sd '|'))$$" \
-	  --highlight-label "1.4 fix"
+floorplan-picture: $(LAYOUT_DIR)/final.def
+	$(FLOORPLAN_PICTURE) $(LAYOUT_DIR)/final.def doc/hga_tile_floorplan.png --pins \
+	  --mark '^spare_' --mark-label "spare cells"
 
 # The picture must fail on a missing DEF and on a DEF without macros
 test-floorplan-picture: $(LAYOUT_DIR)/placed.def
@@ -263,109 +232,10 @@ test-check-lef-1.2: $(LEF_12_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typi
 	  echo "LEF comparison passed a moved pin"; exit 1; \
 	fi
 
-# Checks of the release 1.4 metal fix
-# Masks: every layer below M1 and every metal and via layer that the fix does not need must be
-# those of the 1.3 GDS built in the same run. The comparison must fail on a GDS with one shape
-# added on M6 and one on the fin layer.
-FIX_KEPT_LAYERS := M1,V5,M6,V6,M7,V7,M8,V8,M9
-FIX_CHECK_DIR := $(ECO_DIR)/checks
-
-.PHONY: check-masks test-check-masks
-check-masks: $(LAYOUT_DIR)/final.gds $(FIX_LAYOUT_DIR)/final.gds
-	@mkdir -p $(FIX_CHECK_DIR)
-	@$(PYTHON_EXE) flow/compare_masks.py $(LAYOUT_DIR)/final.gds $(FIX_LAYOUT_DIR)/final.gds \
-	  --keep $(FIX_KEPT_LAYERS) > $(FIX_CHECK_DIR)/masks.txt; status=$$?; cat $(FIX_CHECK_DIR)/masks.txt; exit $$status
-
-test-check-masks: $(FIX_LAYOUT_DIR)/final.gds
-	@mkdir -p $(FIX_CHECK_DIR)/bad
-	$(PYTHON_EXE) tests/eco/add_shape.py $(FIX_LAYOUT_DIR)/final.gds $(FIX_CHECK_DIR)/bad/extra_shapes.gds 60/0 2/0
-	@if $(PYTHON_EXE) flow/compare_masks.py $(FIX_LAYOUT_DIR)/final.gds $(FIX_CHECK_DIR)/bad/extra_shapes.gds \
-	    --keep M6 --only M6,fin > $(FIX_CHECK_DIR)/bad/masks.txt; then \
-	  echo "mask comparison passed a GDS with added shapes"; exit 1; \
-	fi
-	grep "^FAIL fin 2/0, M6 60/0$$" $(FIX_CHECK_DIR)/bad/masks.txt
-
-# Spares after the fix: the used ones by name and function, the rest tied and open, and map
-# version 0x03 from its ties. The plan maps three gates onto spares.
-FIX_SPARES_EXPECTED := 3
-FIX_SPARE_REPORT = DEF=$(1) REPORT=$(2) SPARE_TOTAL=$(SPARE_TOTAL) SPARES_USED=$(FIX_LAYOUT_DIR)/eco_spares_used.txt \
-  SPARES_EXPECTED=$(FIX_SPARES_EXPECTED) VERSION=0x03 LAYOUT_DIR=$(FIX_LAYOUT_DIR) $(OPENROAD) -log $(2:.rpt=.log) \
-  flow/spare_report.tcl > /dev/null 2>&1
-
-.PHONY: fix-spare-report test-fix-spare-report
-fix-spare-report: $(FIX_LAYOUT_DIR)/final.def
-	@mkdir -p $(FIX_LAYOUT_DIR)/reports
-	@$(call FIX_SPARE_REPORT,$(FIX_LAYOUT_DIR)/final.def,$(FIX_LAYOUT_DIR)/reports/spares.rpt); status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(FIX_LAYOUT_DIR)/reports/spares.log; exit $$status
-
-# The report must fail on the 1.3 layout, whose spares the fix's record names as used, and on
-# the fixed layout without the record
-test-fix-spare-report: $(FIX_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def
-	@mkdir -p $(FIX_CHECK_DIR)/bad
-	@if $(call FIX_SPARE_REPORT,$(LAYOUT_DIR)/final.def,$(FIX_CHECK_DIR)/bad/spares_1.3.rpt); then \
-	  echo "spare report passed the 1.3 layout as fixed"; exit 1; \
-	fi
-	grep -m 1 "^FAIL used spare output spare_.* drives nothing" $(FIX_CHECK_DIR)/bad/spares_1.3.rpt
-	grep "^FAIL map version 0x02 from the ties, not 0x03" $(FIX_CHECK_DIR)/bad/spares_1.3.rpt
-	@if $(call SPARE_REPORT,$(FIX_LAYOUT_DIR)/final.def,$(FIX_CHECK_DIR)/bad/spares_unlisted.rpt); then \
-	  echo "spare report passed used spares without the fix's record"; exit 1; \
-	fi
-	grep -m 1 "^FAIL spare_.* drives " $(FIX_CHECK_DIR)/bad/spares_unlisted.rpt
-
-# The fixed layout's LEF must equal the 1.3 LEF: the fix draws nothing that the abstract
-# shows. The comparison must fail on a LEF with one pin moved.
-FIX_LEF_CHECK = cmp $(LAYOUT_DIR)/views/hga_tile.lef $(1) > $(FIX_CHECK_DIR)/lef_compare.txt 2>&1
-
-.PHONY: fix-lef test-fix-lef
-fix-lef:
-	@mkdir -p $(FIX_CHECK_DIR)
-	$(call FIX_LEF_CHECK,$(FIX_LAYOUT_DIR)/views/hga_tile.lef) || { cat $(FIX_CHECK_DIR)/lef_compare.txt; exit 1; }
-	@echo "the fixed layout's LEF equals the 1.3 LEF"
-
-test-fix-lef:
-	@mkdir -p $(FIX_CHECK_DIR)/bad
-	python3 tests/views/move_pin.py $(FIX_LAYOUT_DIR)/views/hga_tile.lef 'res_data[0]' $(FIX_CHECK_DIR)/bad/pin_moved.lef
-	if $(call FIX_LEF_CHECK,$(FIX_CHECK_DIR)/bad/pin_moved.lef); then echo "LEF comparison passed a moved pin"; exit 1; fi
-	cat $(FIX_CHECK_DIR)/lef_compare.txt
-
-# The new path from the res_valid flop to the read data register of bit 4, setup at SS and hold
-# at FF with the sign-off's parasitics of the fixed layout. It must fail on the 1.3 layout,
-# which has no such path.
-FIX_SIGNOFF_PARASITICS ?= build/signoff/hga_tile_eco/parasitics
-FIX_PATH = CORNER=$(1) SPEF=$(2) REPORT=$(3) LAYOUT_DIR=$(4) $(OPENROAD) flow/fix_path.tcl > $(3:.rpt=.log) 2>&1
-
-.PHONY: fix-path test-fix-path
-fix-path:
-	@for corner in slow fast; do \
-	  tag=$$([ $$corner = slow ] && echo SS || echo FF); \
-	  $(call FIX_PATH,$$corner,$(FIX_SIGNOFF_PARASITICS)/$$tag.spef,$(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.rpt,$(FIX_LAYOUT_DIR)) \
-	    || { grep -E "^Error|fix path" $(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.log; exit 1; }; \
-	  grep "^fix path" $(FIX_LAYOUT_DIR)/reports/fix_path_$$corner.log; \
-	done
-
-test-fix-path: $(LAYOUT_DIR)/final.spef
-	@mkdir -p $(FIX_CHECK_DIR)/bad
-	@if $(call FIX_PATH,slow,$(LAYOUT_DIR)/final.spef,$(FIX_CHECK_DIR)/bad/fix_path_1.3.rpt,$(LAYOUT_DIR)); then \
-	  echo "the fix's path report passed the 1.3 layout"; exit 1; \
-	fi
-	grep "no timed path from the res_valid flop" $(FIX_CHECK_DIR)/bad/fix_path_1.3.log
-
-# The [frozen] exceptions of the fix's sign-off, from its list of changed nets
-$(FIX_LAYOUT_DIR)/eco_frozen.toml: $(call src,flow/eco_frozen.py) $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_LAYOUT_DIR)/final.def
-	python3 flow/eco_frozen.py $(FIX_LAYOUT_DIR)/eco_nets.txt $(FIX_START_DIR)/final.def $(FIX_LAYOUT_DIR)/final.def $@
-
-# The project's checks on the fixed layout: scan shift through every chain, four-state reset on
-# the patched RTL, SLVT share, the clock report, the hand-off views' read-back, masks, spares
-# and the LEF
-.PHONY: fix-checks
-fix-checks: fix-views $(FIX_LAYOUT_DIR)/eco_frozen.toml
-	$(FIX_MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks
-	$(MAKE) check-masks test-check-masks fix-spare-report test-fix-spare-report fix-lef test-fix-lef
-
 # Whole sign-off from a clean build
 .PHONY: signoff signoff-clean
 signoff-clean:
-	rm -rf build/synth build/layout build/signoff build/eco
+	rm -rf build/synth build/layout build/signoff
 signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
@@ -373,10 +243,6 @@ signoff: signoff-clean
 	$(MAKE) check-lef-1.2 test-check-lef-1.2
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics
-	$(MAKE) fix-checks
-	signoff run $(ECO_CONFIG)
-	$(FIX_MAKE) check-parasitics test-check-parasitics SIGNOFF_PARASITICS=build/signoff/hga_tile_eco/parasitics
-	$(MAKE) fix-path test-fix-path
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.

@@ -55,14 +55,14 @@
     "plusargs": [
       "+test=workload",
       "+test=skewed",
-      "+test=project",
+      "+test=project +then=result_hold",
       "+test=halfswap",
       "+test=edges",
       "+test=shadow",
       "+test=overfill",
       "+test=errors",
       "+test=stalls",
-      "+test=reset_core",
+      "+test=reset_core +then=result_reset",
       "+test=reset_cfg",
       "+test=reconfig"
     ]

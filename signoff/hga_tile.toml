@@ -136,3 +136,24 @@ says = "BENCH FAIL stale row"
 patch = "tests/faults/regfile_reset_by_core.patch"
 command = "make drain-reset"
 says = "BENCH FAIL in core reset"
+
+# Faults in STATUS.RESULT_VALID and the map version, each caught by the bench
+[[fault]]
+patch = "tests/faults/result_valid_unmasked_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_valid_from_row_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_valid_from_res_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_valid_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_left_02.patch"
+fails = "bench"

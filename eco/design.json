@@ -1,94 +1,0 @@
-{
-  "top": "hga_tile",
-  "files": [
-    "build/eco/src/rtl/hga_pkg.sv",
-    "build/eco/src/rtl/hga_reset_sync.sv",
-    "build/eco/src/rtl/hga_clock_gate.sv",
-    "build/eco/src/rtl/hga_sram_feat.sv",
-    "build/eco/src/rtl/hga_sram_weight.sv",
-    "build/eco/src/rtl/hga_sram_adj.sv",
-    "build/eco/src/rtl/hga_version_ties.sv",
-    "build/eco/src/rtl/hga_ctrl.sv",
-    "build/eco/src/rtl/hga_fetch.sv",
-    "build/eco/src/rtl/hga_xbar.sv",
-    "build/eco/src/rtl/hga_mac.sv",
-    "build/eco/src/rtl/hga_attn.sv",
-    "build/eco/src/rtl/hga_fuse.sv",
-    "build/eco/src/rtl/hga_tile.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 1.886,
-      "target_ns": 1.886
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "hga_tile_tb",
-    "files": [
-      "build/eco/src/tb/hga_tile_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=skewed",
-      "+test=project +then=result_hold",
-      "+test=halfswap",
-      "+test=edges",
-      "+test=shadow",
-      "+test=overfill",
-      "+test=errors",
-      "+test=stalls",
-      "+test=reset_core +then=result_reset",
-      "+test=reset_cfg",
-      "+test=reconfig"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/hga_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "fakeram7_256x32"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "throughput_at_32_lanes",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Memory-Efficiency Optimization and Hardware Design of a Heterogeneous Graph Neural Network Accelerator, sections 2.1 and 2.2"
-    ]
-  }
-}

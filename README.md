@@ -14,11 +14,18 @@ later fix needs metal and vias only, on a new floorplan and clock tree. Release 
 first such fix: STATUS.RESULT_VALID and map version 0x03, made with three spare cells and one
 version tie on the routed 1.3 database, with metal and vias only.
 
+The main line after release 1.4 holds the 1.4 function in rtl/ and tb/: the 1.3 RTL with the
+1.4 change applied, and the 1.4 bench with its two chained runs. It is the start of a
+1.2 GHz speed grade (release 1.5, in progress); `make` there builds a new layout from that RTL,
+not the 1.4 database. Release 1.4's patches, its sign-off configuration and the make rules of
+its metal fix stay in its commit, 90a2243; the metal fix's scripts stay in flow/ for the next
+fix.
+
 ![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
 The picture is the final layout of release 1.4 without its routing, with the spare cells in
 black and the three that the 1.4 fix uses in violet, drawn by `make floorplan-picture`
-(flow/floorplan_picture.py) from the fixed DEF. Its cells and places are those of 1.3.
+(flow/floorplan_picture.py) from the fixed DEF at commit 90a2243. Its cells and places are those of 1.3.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -368,11 +375,8 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test, the drain-reset run with its planted faults, and the patched 1.4 bench at 16 and 32 lanes |
-| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, the whole sign-off run and the parasitics check; then the 1.4 metal fix on that layout with its checks, its sign-off, the parasitics check and the new path's slack |
-| `make metal-fix` | the 1.4 metal fix on the routed 1.3 database, into build/eco/layout; `make fix-netlist` the same change on the synthesized netlist and `make fix-equiv` its proof against the patched RTL |
-| `make fix-checks` | the fixed layout's views and the project's checks on it: scan shift, four-state reset, SLVT share, clock report, views' read-back, masks against the 1.3 GDS (`make check-masks`), spares after the fix (`make fix-spare-report`) and the LEF against 1.3's, each with its bad input |
-| `make eco-bench` | the patched bench, coverage and mutants on the patched RTL; `make eco-bench32` runs it at 32 lanes and `make test-eco-bench32` on a planted fault |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults |
+| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, the whole sign-off run and the parasitics check (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
