@@ -5,7 +5,9 @@ SCAN_DIR ?= build/scan
 SRAM_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 
 BENCH32_DIR := build/bench32
-BENCH32_TESTS := workload skewed conflicts shadow project stalls edges reset_core
+# A run named TEST,THEN chains the result test THEN onto TEST on the same tile, as the sign-off
+# bench does
+BENCH32_TESTS := workload skewed conflicts shadow project,result_hold stalls edges reset_core,result_reset
 BENCH32_PERIOD_NS := 0.943
 BENCH32_BENCH := tb/hga_tile_tb.sv tests/bench32/fill_monitor.sv tests/bench32/lanes32.sv
 
@@ -25,36 +27,38 @@ BENCH32_PASSED = grep -q "^BENCH PASS$$" $(1) && ! grep -q "BENCH FAIL" $(1) && 
 BENCH32_RATE_MET = awk -v bar=$(2) '$$1 == "FIGURE" && $$2 == "neighbors_per_cycle" { found = 1; met = $$3 >= bar } \
     END { exit !(found && met) }' $(1)
 
+comma := ,
 BENCH32_INPUTS := $(SCAN_DIR)/cells.v $(RTL) $(SRAM_MODELS) $(BENCH32_BENCH) \
-  $(foreach test,$(BENCH32_TESTS),tests/cases/$(test)/tasks.hex)
+  $(foreach test,$(subst $(comma), ,$(BENCH32_TESTS)),tests/cases/$(test)/tasks.hex)
 
 # Every run goes to the end, so that one miss does not hide the others
 .PHONY: bench32 test-bench32
 bench32: $(BENCH32_INPUTS)
 	@mkdir -p $(BENCH32_DIR)
 	@failed=0; \
-	for test in $(BENCH32_TESTS); do \
-	  if $(call BENCH32_SIM,rtl,$$test) > $(BENCH32_DIR)/$$test.log 2>&1 \
-	      && $(call BENCH32_PASSED,$(BENCH32_DIR)/$$test.log); then \
-	    echo "bench32 test=$$test: pass"; \
+	for run in $(BENCH32_TESTS); do \
+	  test=$${run%%,*}; then=$${run#$$test}; then=$${then#,}; log=$(BENCH32_DIR)/$${run/,/_then_}.log; \
+	  if $(call BENCH32_SIM,rtl,$$test $${then:++then=$$then}) > $$log 2>&1 \
+	      && $(call BENCH32_PASSED,$$log); then \
+	    echo "bench32 test=$$run: pass"; \
 	  else \
-	    echo "bench32 test=$$test: FAIL"; grep -m 3 -E "BENCH FAIL|ERROR:|error:" $(BENCH32_DIR)/$$test.log; failed=1; \
+	    echo "bench32 test=$$run: FAIL"; grep -m 3 -E "BENCH FAIL|ERROR:|error:" $$log; failed=1; \
 	  fi; \
-	  grep -E "^(FIGURE|counters)" $(BENCH32_DIR)/$$test.log | sed "s/^/  /"; \
+	  grep -E "^(FIGURE|counters|STATUS reads|cfg reset with|core reset with)" $$log | sed "s/^/  /"; \
 	done; \
 	if ! $(call BENCH32_RATE_MET,$(BENCH32_DIR)/workload.log,$(BENCH32_RATE)); then \
 	  echo "bench32: workload run under $(BENCH32_RATE) neighbors a cycle"; failed=1; \
 	fi; \
 	exit $$failed
 
-# Bad inputs: six planted faults in a copy of the RTL, each caught with its own message, run
+# Bad inputs: seven planted faults in a copy of the RTL, each caught with its own message, run
 # ends half a drain apart caught by the shadow case, the conflicts case on the 16-lane build,
 # and the workload rate against a bar above its figure
 BENCH32_RATE_TEST_BAR ?= 0.99
 BENCH32_FAULTS := aging_rule_off:not.written.17.cycles,CONFLICTS.stayed.0,never.held.a.request \
   aging_too_early:held.with.no.segment conflicts_miscount:held.cycles.seen \
   aged_write_wrong_word:row.[0-9]+.expected shift_rewrites_segments:written.with.no.fill.segment \
-  held_request_loses_last:row.[0-9]+.expected
+  held_request_loses_last:row.[0-9]+.expected version_left_02:ID.expected.0x484703.*.got.0x48470220
 
 test-bench32: bench32
 	@for fault in $(BENCH32_FAULTS); do \
@@ -85,4 +89,4 @@ test-bench32: bench32
 	@if $(call BENCH32_RATE_MET,$(BENCH32_DIR)/workload.log,$(BENCH32_RATE_TEST_BAR)); then \
 	  echo "workload rate passed a bar of $(BENCH32_RATE_TEST_BAR)"; exit 1; \
 	fi
-	@echo "bench32 fails on all nine bad inputs"
+	@echo "bench32 fails on all ten bad inputs"
