@@ -198,37 +198,53 @@ test-floorplan-picture: $(LAYOUT_DIR)/placed.def
 	  echo "floorplan picture drawn from a missing DEF"; exit 1; fi
 	@echo "floorplan picture fails on a missing DEF and on one without macros"
 
+# Placed setup at SS by unit, path by path: endpoints below 0, -25, -50 and -100 ps, the
+# worst path of each unit and every failing endpoint classed by cause (runs/grade-trial.rst).
+# The report must fail on constraints that time no endpoint.
+.PHONY: trial-paths test-trial-paths
+trial-paths: $(LAYOUT_DIR)/placed.odb
+	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/trial_paths.log flow/trial_paths.tcl > /dev/null
+	@sed -n '/^unit/,/^all/p' $(LAYOUT_DIR)/reports/trial_paths.rpt
+
+test-trial-paths: $(LAYOUT_DIR)/placed.odb
+	@mkdir -p $(LAYOUT_DIR)/checks
+	@if $(LAYOUT_ENV) SDC=tests/cases/trial_paths/no_clock.sdc REPORT=$(LAYOUT_DIR)/checks/trial_paths_no_clock.rpt \
+	    $(PNR) -log $(LAYOUT_DIR)/checks/trial_paths_no_clock.log flow/trial_paths.tcl > /dev/null 2>&1; then \
+	  echo "placed path report passed constraints without a clock"; exit 1; \
+	fi
+	grep -m 1 "no timed endpoint" $(LAYOUT_DIR)/checks/trial_paths_no_clock.log
+
 # Placement review: cells by unit, density in 5 um bins and cell area by unit in ten slices along x
 placement-review: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(LAYOUT_DIR)/review
 	$(FLOORPLAN_PICTURE) $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/review/placed_units.png --width 2400 --pins \
 	  --density $(LAYOUT_DIR)/review/placed_density.png --slices $(LAYOUT_DIR)/review/placed_slices.txt
 
-# The abstract against release 1.2's
-# Chip integration holds the 1.2 abstract, so the 1.3 LEF must have its size, pins, pin order
-# and pin shapes. The 1.2 LEF is built from its commit in a clone under build/, and the
+# The abstract against release 1.3's
+# The grade takes the slot of 1.3, so its LEF must have the 1.3 LEF's size, pins, pin order
+# and pin shapes. The 1.3 LEF is built from its commit in a clone under build/, and the
 # comparison must fail on a LEF with one pin moved.
-RELEASE_12 := 9144d48
-LEF_12_DIR := build/lef-1.2
+RELEASE_13 := 0bcc035
+LEF_13_DIR := build/lef-1.3
 
-$(LEF_12_DIR)/hga_tile.lef:
-	rm -rf $(LEF_12_DIR)
-	git clone -q . $(LEF_12_DIR)/src
-	git -C $(LEF_12_DIR)/src checkout -q $(RELEASE_12)
-	$(MAKE) -C $(LEF_12_DIR)/src build/layout/views/hga_tile_typical.lib > $(LEF_12_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(LEF_12_DIR)/build.log; exit 1; }
-	cp $(LEF_12_DIR)/src/build/layout/views/hga_tile.lef $@
+$(LEF_13_DIR)/hga_tile.lef:
+	rm -rf $(LEF_13_DIR)
+	git clone -q . $(LEF_13_DIR)/src
+	git -C $(LEF_13_DIR)/src checkout -q $(RELEASE_13)
+	$(MAKE) -C $(LEF_13_DIR)/src build/layout/views/hga_tile_typical.lib > $(LEF_13_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(LEF_13_DIR)/build.log; exit 1; }
+	cp $(LEF_13_DIR)/src/build/layout/views/hga_tile.lef $@
 
-.PHONY: check-lef-1.2 test-check-lef-1.2
-check-lef-1.2: $(LEF_12_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
+.PHONY: check-lef-1.3 test-check-lef-1.3
+check-lef-1.3: $(LEF_13_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@python3 flow/compare_lef.py $(LEF_12_DIR)/hga_tile.lef $(VIEWS_DIR)/hga_tile.lef > $(VIEWS_CHECK_DIR)/lef_1.2.txt; \
-	  status=$$?; cat $(VIEWS_CHECK_DIR)/lef_1.2.txt; exit $$status
+	@python3 flow/compare_lef.py $(LEF_13_DIR)/hga_tile.lef $(VIEWS_DIR)/hga_tile.lef > $(VIEWS_CHECK_DIR)/lef_1.3.txt; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/lef_1.3.txt; exit $$status
 
-test-check-lef-1.2: $(LEF_12_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
+test-check-lef-1.3: $(LEF_13_DIR)/hga_tile.lef $(LAYOUT_DIR)/views/hga_tile_typical.lib
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad
-	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/lef_1.2_moved.lef
-	@if python3 flow/compare_lef.py $(LEF_12_DIR)/hga_tile.lef $(VIEWS_CHECK_DIR)/bad/lef_1.2_moved.lef; then \
+	python3 tests/views/move_pin.py $(VIEWS_DIR)/hga_tile.lef 'res_data[0]' $(VIEWS_CHECK_DIR)/bad/lef_1.3_moved.lef
+	@if python3 flow/compare_lef.py $(LEF_13_DIR)/hga_tile.lef $(VIEWS_CHECK_DIR)/bad/lef_1.3_moved.lef; then \
 	  echo "LEF comparison passed a moved pin"; exit 1; \
 	fi
 
@@ -240,7 +256,7 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) spare-report test-spare-report check-m6 test-check-m6 cell-classes test-hold-buffers
-	$(MAKE) check-lef-1.2 test-check-lef-1.2
+	$(MAKE) check-lef-1.3 test-check-lef-1.3
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics
 

@@ -20,13 +20,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.886,
-      "target_ns": 1.886
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

@@ -6,12 +6,12 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # core_clk
-set core_period 943
+set core_period 833
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # cfg_clk
 # It is divided outside the tile from the core_clk source, with its rising edges on core_clk
-# rising edges. We create it at exactly twice the period, not the rounded 1887 ps, so that the
+# rising edges. We create it at exactly twice the period, not the rounded 1667 ps, so that the
 # edges stay aligned and every path between the two clocks is timed as a synchronous path.
 set cfg_period [expr {2 * $core_period}]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

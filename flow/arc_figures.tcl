@@ -19,8 +19,8 @@ if {[info exists ::env(VIEW)]} {
   read_liberty $::env(VIEW)
   read_verilog tests/cases/timing_model/top.v
   link_design top
-  create_clock -name core_clk -period 943 [get_ports core_clk]
-  create_clock -name cfg_clk -period 1886 [get_ports cfg_clk]
+  create_clock -name core_clk -period 833 [get_ports core_clk]
+  create_clock -name cfg_clk -period 1666 [get_ports cfg_clk]
   set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
   set_load 5 [all_outputs]

@@ -548,3 +548,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,168, 60,633 placed cells, 3 spares used
      - release-1.4.rst
+   * - grade trial, 833 ps, 1.3 floorplan, placed and routed unchanged
+     - a8fc2e7
+     - routing (flow's own timing), placed -18.8 with 2 endpoints below 0
+     - +29.8 (placed -18.8)
+     - 0 (placed -33.1)
+     - +12.0 (FF)
+     - 73
+     - 0
+     - 10,356, 62,907 placed cells
+     - grade-trial.rst

@@ -86,14 +86,14 @@ module hga_drain_reset_tb;
 
   hga_tile dut (.*);
 
-  real period_ns = 0.943;
+  real period_ns = 0.833;
 
   initial begin
     int period_ps;
     int high_ps;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.943;
+      period_ns = 0.833;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
 

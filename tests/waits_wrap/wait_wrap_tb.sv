@@ -3,7 +3,7 @@
 
 module wait_wrap_tb;
 
-  localparam real CORE_PERIOD_NS = 0.943;
+  localparam real CORE_PERIOD_NS = 0.833;
   localparam logic [11:0] ADDR_FILL_WAITS = 12'h054;
   localparam logic [11:0] ADDR_RESULT_WAITS = 12'h058;
   localparam logic [31:0] START_COUNT = 32'hFFFF_FFF0;

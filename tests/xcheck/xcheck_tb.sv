@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD_NS = 0.943;
+  localparam real CORE_PERIOD_NS = 0.833;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 16;
 
