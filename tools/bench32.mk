@@ -8,7 +8,7 @@ BENCH32_DIR := build/bench32
 # A run named TEST,THEN chains the result test THEN onto TEST on the same tile, as the sign-off
 # bench does
 BENCH32_TESTS := workload skewed conflicts shadow project,result_hold stalls edges reset_core,result_reset
-BENCH32_PERIOD_NS := 0.943
+BENCH32_PERIOD_NS := 0.833
 BENCH32_BENCH := tb/hga_tile_tb.sv tests/bench32/fill_monitor.sv tests/bench32/lanes32.sv
 
 # The specification's sustained rate at 32 lanes, for the workload run
