@@ -2,7 +2,9 @@ Tahiti-HGA tile specification
 =============================
 
 Tahiti-HGA is one heterogeneous graph aggregation tile, hardened flat on ASAP7
-as the block ``hga_tile`` with a 943 ps core clock. The graph inference
+as the block ``hga_tile`` with an 833 ps core clock (1.2 GHz). Releases 1.0 to 1.4
+ran the same RTL at 943 ps (1.06 GHz), and that part stays in production beside
+this faster grade. The graph inference
 accelerator places 64 copies of it in a 3.5:1 strip between the network router
 on the south side and the activation and write-back block on the north side.
 
@@ -563,17 +565,17 @@ Clocking
 ============  ========  ==================  =================================
 Clock         Period    Pin                 Drives
 ============  ========  ==================  =================================
-``core_clk``  943 ps    South edge, centre  Everything but the register file
-``cfg_clk``   1,886 ps  West edge           AXI4-Lite slave and register file
+``core_clk``  833 ps    South edge, centre  Everything but the register file
+``cfg_clk``   1,666 ps  West edge           AXI4-Lite slave and register file
 ============  ========  ==================  =================================
 
 ``cfg_clk`` is made outside the tile from the same source at half rate, with
 its rising edges on rising edges of ``core_clk``. The two clocks are related,
 and the paths between them are timed as ordinary synchronous paths with no
 synchronizer. The constraints create ``cfg_clk`` at twice the core period with
-aligned edges. The specification's 1,887 ps is the same period rounded, and
-using it as written would put the edges 1 ps apart and break the cross-clock
-paths. Each crossing is timed as one core cycle, for example a core register
+aligned edges. The grade's 1,667 ps is the same period rounded (1,887 ps at
+the 943 ps clock), and using it as written would put the edges 1 ps apart and
+break the cross-clock paths. Each crossing is timed as one core cycle, for example a core register
 launched at the core edge in the middle of a cfg cycle and captured at the
 next cfg edge.
 
@@ -877,14 +879,15 @@ XOR2x1, XNOR2x1        1, 1   compare and parity
 SDFHx1                 2      pipeline stage, on a scan chain
 =====================  =====  ===========================================
 
-A cluster has these 16 cells, and 1.5% of the function cells at placement
-make the count: 53 clusters and 848 cells for the 56,611 cells of the current
-netlist, about 1.4% of the final function cells. Each MAC lane gets a cluster
-at the mean place of its cells, and the other clusters go to the units in
-proportion to their cells, each at the mean place of an equal share of the
-unit's cells along x: 16 in the lane slices, 3 more for the MAC array, 14 for
-the fusion unit, 10 for attention, 4 for control, 4 for the crossbar and 2 for
-the fetcher. Every input, the flops' D, SI, SE and CLK included, is tied low
+A cluster has these 16 cells, and there are 53 clusters and 848 cells, the
+count that 1.5% of the function cells at placement gave in 1.3 (56,611 cells).
+The count is held at 53 so that a fix planned on one base fits the other. Each
+MAC lane gets a cluster at the mean place of its cells, and the other clusters
+go to the units in proportion to their cells, rounded by largest remainder,
+each at the mean place of an equal share of the unit's cells along x. At the
+833 ps grade that gives 16 in the lane slices, 4 more for the MAC array, 14 for
+the fusion unit, 10 for attention, 4 for control, 3 for the crossbar and 2 for
+the fetcher (1.3 had 3 for the MAC array and 4 for the crossbar). Every input, the flops' D, SI, SE and CLK included, is tied low
 through the cluster's own TIELOx1 cells (at most 10 pins each, 4 a cluster),
 outputs are open, and spares, ties and tie nets are dont_touch, so repair,
 routing and fill keep them. The spare flops are added after the scan chains
@@ -976,12 +979,12 @@ to QN and 30 ps setup at a 40 ps clock slew and a few fF of load).
 =======================================  ==========  ==========  ==========
 Cost (ps)                                Flop, flop  Flop, SRAM  SRAM, flop
 =======================================  ==========  ==========  ==========
-Period                                   943         943         943
+Period                                   833         833         833
 Uncertainty                              28          28          28
 Clock to output, derated                 84          84          240
 Setup at the capture                     30          50          30
 Clock OCV, 5% of about 100 ps each side  10          10          10
-Left for logic and wire, derated         791         771         635
+Left for logic and wire, derated         681         661         525
 =======================================  ==========  ==========  ==========
 
 With the extraction's layer values (M4 and M5 about 20 ohm and 0.18 fF per
@@ -992,19 +995,22 @@ risk is wiring congestion and the SLVT they take from each other.
 =====================================================  ======  ======  =============================================================
 Path                                                   Length  Budget  Plan
 =====================================================  ======  ======  =============================================================
-Row request, arbitration, farthest SRAM pins (0 to 1)  150 um  766     Shallow arbitration, since it shares the cycle with the wire
-SRAM output to bank read register (1 to 2)             local   635     Register beside each bank
-Bank read register, 8:1 mux, port register (2 to 3)    150 um  791     Selects from registers, one copy for each byte of each port
-Port register to the farthest lane operand (3 to 4)    200 um  791     256 bits fed from the middle of the array outward
-Weight buffer row to the lanes                         200 um  635     Register beside the buffer, and a repeater stage if needed
-INT32 accumulate loop                                  local   791     Add and saturate only, multiply and shift in the stage before
+Row request, arbitration, farthest SRAM pins (0 to 1)  150 um  656     Shallow arbitration, since it shares the cycle with the wire
+SRAM output to bank read register (1 to 2)             local   525     Register beside each bank
+Bank read register, 8:1 mux, port register (2 to 3)    150 um  681     Selects from registers, one copy for each byte of each port
+Port register to the farthest lane operand (3 to 4)    200 um  681     256 bits fed from the middle of the array outward
+Weight buffer row to the lanes                         200 um  525     Register beside the buffer, and a repeater stage if needed
+INT32 accumulate loop                                  local   681     Add and saturate only, multiply and shift in the stage before
 =====================================================  ======  ======  =============================================================
 
 Projection has no latency bound, so the weight row can take an extra register
 stage. The gather paths cannot, because a fifth stage would use up the last
 cycle of the latency limit. LVT is the base library and carries the flops and
-the clock tree. SLVT is used only where placed timing needs it, within the
-specification's 28% of cells. Before RTL freeze the placed slack at the slow
+the clock tree. SLVT is used only where timing needs it, within the
+specification's 28% of cells. Synthesis and repair take it where a path is
+short, and after routing every SLVT cell whose worst setup slack at SS is 40 ps
+or more goes back to its LVT twin, unless that lowers the worst setup or hold
+slack of the design. The twins share footprint and pins, so no wire moves. Before RTL freeze the placed slack at the slow
 corner, with scan flops, clock gates, derates and uncertainty, must be within
 5% of the period.
 
@@ -1055,7 +1061,7 @@ Targets
 ========================================  ===============================  ====================================
 Target                                    Value                            Measured by
 ========================================  ===============================  ====================================
-Core clock                                943 ps, setup at SS with 5% OCV  Sign-off timing, func and shift
+Core clock                                833 ps, setup at SS with 5% OCV  Sign-off timing, func and shift
 Sustained throughput, scaled to 32 lanes  at least 0.75 neighbors a cycle  ``test=workload``
 Gather latency, request to operand        at most 5 cycles                 ``test=workload`` (MAX_LATENCY)
 Outline                                   3.5:1 at 46% utilization         Floorplan check

@@ -30,9 +30,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr cells
+  set unit other
+  regexp {^(u_[A-Za-z0-9_]+)[.]} [$inst getName] -> unit
+  if {![info exists unit_cells($unit)]} {
+    set unit_cells($unit) 0
+    set unit_slvt($unit) 0
+  }
+  incr unit_cells($unit)
   if {[string match *_SL [$master getName]]} {
     incr slvt
+    incr unit_slvt($unit)
   }
+}
+
+# By unit
+# Flow buffers, ties and the top's own cells count as other.
+puts [format "%-12s %8s %8s %8s" unit cells SLVT share]
+foreach unit [lsort [array names unit_cells]] {
+  puts [format "%-12s %8d %8d %7.2f%%" $unit $unit_cells($unit) $unit_slvt($unit) \
+    [expr {100.0 * $unit_slvt($unit) / $unit_cells($unit)}]]
 }
 
 if {$cells == 0} {

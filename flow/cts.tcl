@@ -2,13 +2,24 @@
 
 source flow/settings.tcl
 set_thread_count 8
-read_db $layout_dir/placed.odb
+# The placed database, or the placed DEF named by START_DEF: OpenROAD reads no database that
+# the router wrote, so it runs the stage from the DEF
+if {[info exists ::env(START_DEF)]} {
+  read_physical
+  read_def $::env(START_DEF)
+} else {
+  read_db $layout_dir/placed.odb
+}
 read_timing
 read_sdc $sdc_file
 set_parasitics
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+
+# Instances of the timer are taken to the database by sta::sta_to_db_inst, never by name: a
+# register's plain name holds brackets that the database keeps escaped, and OpenROAD finds
+# such an instance only by its escaped name.
 
 # Clock wires
 # Trunks and branches stay on M4 to M7, where a micron costs 12 to 20 mohm
@@ -48,10 +59,11 @@ set clock_slew_target 70.0
 
 # Clock trees
 # LVT buffers only, as for the flops. The sinks are clustered by 24 within
-# 30 um so that a leaf net stays short on M2 and M3.
+# 30 um so that a leaf net stays short on M2 and M3. No dummy loads: the kit's
+# physical views lack the inverter that OpenROAD takes for one (CTS-0118).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_args [list -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 30 -apply_ndr half]
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30 -apply_ndr half -dont_use_dummy_load]
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }
@@ -252,7 +264,7 @@ proc hold_shortfall {margin} {
 proc flop_skew {} {
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
@@ -273,7 +285,7 @@ set port_clock_pins {}
 foreach cell [concat \
     [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
     [get_fanout -from [get_ports {fill_* task_* axil_* res_* scan_in*}] -endpoints_only -only_cells]] {
-  set inst [$block findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
     lappend port_clock_pins [get_pins [get_full_name $cell]/CLK]
   }
@@ -352,7 +364,7 @@ proc pad_clock_input {input parent net shortfall setup_worst} {
 set movers [dict create]
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
     -from [get_ports {fill_* task_*}] -group_path_count 100000 -endpoint_path_count 1] {
-  set inst [$block findInst [get_full_name [get_property [get_property $path_end endpoint] instance]]]
+  set inst [sta::sta_to_db_inst [get_property [get_property $path_end endpoint] instance]]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }

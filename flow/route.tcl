@@ -42,11 +42,15 @@ file delete $drc_repair
 set rerouted [repair_routed $hold_margin $drc_repair]
 set drc_last [expr {$rerouted > 0 ? [drc_count $drc_repair] : $drc_first}]
 
-write_db $layout_dir/routed.odb
-write_def $layout_dir/routed.def
-
 read_routed_parasitics $spef_file
 report_slack $timing_report "repaired"
+
+source flow/vt_recover.tcl
+recover_vt $report_dir/vt_recover.rpt
+report_slack $timing_report "SLVT recovered"
+
+write_db $layout_dir/routed.odb
+write_def $layout_dir/routed.def
 
 # Results
 set report [open $report_dir/route.rpt w]

@@ -132,6 +132,7 @@ set channel_density 0.6
 
 # Placement
 set place_density 0.65
-# Spare gates and flops as a share of the function cells at placement
-set spare_share 0.015
+# Spare clusters of 16 gates and flops: the 53 of 1.3, 1.5% of its function cells at
+# placement, so that a fix planned on one base fits the other
+set spare_clusters 53
 set port_buffer_master BUFx4_ASAP7_75t_L

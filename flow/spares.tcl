@@ -44,14 +44,30 @@ foreach inst $unit_cells(u_mac) {
 }
 
 # Clusters by unit
-# Each unit gets its share of the clusters by its cell count, and the MAC lanes at least one a
-# lane. A unit's cells are sorted along x and cut into as many runs of equal count as it has
-# clusters, and each cluster stands at the mean place of its run.
+# Each unit gets its share of the clusters by its cell count, rounded by largest remainder so
+# that the shares add up to spare_clusters, and the MAC lanes at least one a lane. A unit's
+# cells are sorted along x and cut into as many runs of equal count as it has clusters, and
+# each cluster stands at the mean place of its run.
 set cluster_gates [llength $spare_masters]
-set cluster_count [expr {int(round($spare_share * $function_cells / $cluster_gates))}]
+set cluster_count $spare_clusters
 set unit_total 0
 foreach unit $spare_units {
   incr unit_total [llength $unit_cells($unit)]
+}
+set assigned 0
+set remainders {}
+foreach unit $spare_units {
+  set exact [expr {double($cluster_count) * [llength $unit_cells($unit)] / $unit_total}]
+  set unit_share($unit) [expr {int(floor($exact))}]
+  incr assigned $unit_share($unit)
+  lappend remainders [list $unit [expr {$exact - floor($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$assigned >= $cluster_count} {
+    break
+  }
+  incr unit_share([lindex $entry 0])
+  incr assigned
 }
 
 proc mean_place {insts} {
@@ -71,7 +87,7 @@ if {$lanes == 0} {
 
 set clusters {}
 foreach unit $spare_units {
-  set share [expr {int(round(double($cluster_count) * [llength $unit_cells($unit)] / $unit_total))}]
+  set share $unit_share($unit)
   if {$unit eq "u_mac"} {
     for {set lane 0} {$lane < $lanes} {incr lane} {
       set lane_cells {}

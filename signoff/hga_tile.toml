@@ -50,19 +50,30 @@ what = "unread_input"
 names = ["task_data[9]", "task_data[10]", "task_data[11]", "task_data[12]", "task_data[13]", "task_data[14]", "task_data[15]", "task_data[26]", "task_data[27]", "task_data[28]", "task_data[29]", "task_data[30]", "task_data[31]", "task_data[32]", "task_data[33]", "task_data[34]", "task_data[35]", "task_data[36]", "task_data[37]", "task_data[38]", "task_data[39]", "task_data[40]", "task_data[41]", "task_data[42]", "task_data[43]", "task_data[44]", "task_data[45]", "task_data[46]", "task_data[47]", "task_data[48]", "task_data[49]", "task_data[50]", "task_data[51]", "task_data[52]", "task_data[53]", "task_data[54]", "task_data[55]", "task_data[56]", "task_data[57]", "task_data[58]", "task_data[59]"]
 reason = "reserved descriptor fields, which the specification says the tile ignores"
 
-# Own goals of release 1.3, set before its runs
-# At most the 60,161 placed cells of release 1.2 serve the function. The placed cells also
-# hold the spare cells and their ties, 848 and 212, which make spare-report counts and holds
-# to this figure. Power without the SRAMs, spares included, at most 1.2's 27.83 mW.
+# Own goals of release 1.5, the 1.2 GHz grade, set before its closure runs
+# The grade's clocks: core_clk at most 833 ps and cfg_clk, half its rate, at most 1,667 ps.
+# The specification's limits allow 943 and 1,887 ps, so these goals hold the grade to its clock.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "period_cfg_clk_ns"
+max = 1.667
+
+# At most 65,500 placed cells serve the function. The placed cells also hold the spare cells
+# and their ties, 848 and 212 as in 1.3, which make spare-report counts and holds to this
+# figure. Power on the workload without the SRAMs, spares included, at most 34.4 mW at TT:
+# 10% more energy a cycle than 1.3's 27.61 mW at 943 ps (27.61 x 943 / 833 x 1.1).
 [[goal]]
 figure = "placed_function_cells"
 value = "placed_cells - 1060"
-max = 60161
+max = 65500
 
 [[goal]]
 figure = "power_without_srams_mw"
 value = "power_mw - macro_power_mw"
-max = 27.83
+max = 34.4
 
 # Faults special to this design, each caught by the bench
 [[fault]]

@@ -1,0 +1,84 @@
+# SLVT cells back to LVT
+# Synthesis and repair take SLVT where a path is short of time, and many of those cells end on
+# paths that the routed layout leaves with time to spare. Each SLVT cell whose worst setup
+# slack at SS is at least vt_slack_bar goes back to its LVT twin, the cells with most slack
+# first and the slack read again after every swap, so that each SLVT cell left stands on a
+# path that needs it. A twin's other pin capacitance also moves the paths beside the cell, so
+# a swap that lowers the design's worst setup slack at SS or its worst hold slack at FF is
+# taken back. The twins have the same footprint and pins, so no wire moves. Sourced by the
+# routing stage with the drawn wires' parasitics loaded.
+
+set vt_slack_bar 40.0
+
+proc cell_setup_slack {inst_name} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recover_vt {report_file} {
+  set block [ord::get_db_block]
+  set setup_before [sta::worst_slack -max -corner slow]
+  set hold_before [sta::worst_slack -min -corner fast]
+
+  # Candidates by slack
+  set candidates {}
+  set slvt_before 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master_name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    incr slvt_before
+    set slack [cell_setup_slack [$inst getName]]
+    if {$slack ne "" && $slack >= $::vt_slack_bar} {
+      lappend candidates [list [$inst getName] $slack]
+    }
+  }
+
+  # Swaps, each checked against the slack of the moment
+  set swapped 0
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set inst_name [lindex $candidate 0]
+    set slack [cell_setup_slack $inst_name]
+    if {$slack eq "" || $slack < $::vt_slack_bar} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set twin [regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L}]
+    set lib_cell [lindex [get_lib_cells */$twin] 0]
+    if {$lib_cell eq ""} {
+      continue
+    }
+    set old_cell [get_lib_cells -of_objects [get_cells $inst_name]]
+    replace_cell [get_cells $inst_name] $lib_cell
+    if {[sta::worst_slack -max -corner slow] < $setup_before
+        || [sta::worst_slack -min -corner fast] < $hold_before} {
+      replace_cell [get_cells $inst_name] $old_cell
+      incr kept
+      continue
+    }
+    incr swapped
+  }
+
+  set setup_after [sta::worst_slack -max -corner slow]
+  set hold_after [sta::worst_slack -min -corner fast]
+  set report [open $report_file w]
+  puts $report [format "SLVT cells before   %d" $slvt_before]
+  puts $report [format "swapped to LVT      %d (setup slack at SS at least %.0f ps)" $swapped $::vt_slack_bar]
+  puts $report [format "kept as SLVT        %d (a swap lowered the worst setup or hold slack)" $kept]
+  puts $report [format "SLVT cells after    %d" [expr {$slvt_before - $swapped}]]
+  puts $report [format "setup WNS at SS     %.1f -> %.1f ps" $setup_before $setup_after]
+  puts $report [format "hold WNS at FF      %.1f -> %.1f ps" $hold_before $hold_after]
+  close $report
+  if {$setup_after < $setup_before || $hold_after < $hold_before} {
+    error "SLVT recovery lowered the worst slack: setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
+  }
+  return $swapped
+}
