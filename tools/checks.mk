@@ -106,7 +106,7 @@ SLVT_TEST_LIMIT ?= 1
 slvt: $(CHECK_DEF) flow/check_slvt.tcl
 	@mkdir -p $(SCAN_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) DEF=$(CHECK_DEF) $(PNR) flow/check_slvt.tcl > $(SCAN_DIR)/slvt.log 2>&1; \
-	  status=$$?; grep "slvt_share" $(SCAN_DIR)/slvt.log || tail -n 20 $(SCAN_DIR)/slvt.log; exit $$status
+	  status=$$?; sed -n '/^unit /,/slvt_share/p' $(SCAN_DIR)/slvt.log | grep . || tail -n 20 $(SCAN_DIR)/slvt.log; exit $$status
 
 # The check must fail under a bound tighter than the layout's share
 test-slvt: $(CHECK_DEF) flow/check_slvt.tcl

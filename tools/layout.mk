@@ -59,7 +59,7 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts_scan_chains.txt $(
 $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.def &: $(call src,flow/global_route.tcl flow/reroute.tcl flow/settings.tcl) $(LAYOUT_DIR)/cts.odb
 	$(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/global_route.log flow/global_route.tcl
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/global_route.odb
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(call src,flow/route.tcl flow/reroute.tcl flow/vt_recover.tcl flow/settings.tcl tools/hooks/routed_hold.tcl) $(LAYOUT_DIR)/global_route.odb
 	ROUTED_HOLD_TCL=tools/hooks/routed_hold.tcl $(LAYOUT_ENV) $(ROUTE_PNR) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
 $(LAYOUT_DIR)/congestion.png: $(call src,flow/congestion.tcl) $(LAYOUT_DIR)/global_route.def
