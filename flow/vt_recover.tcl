@@ -4,17 +4,23 @@
 # slack at SS is at least vt_slack_bar goes back to its LVT twin, the cells with most slack
 # first and the slack read again after every swap, so that each SLVT cell left stands on a
 # path that needs it. A twin's other pin capacitance also moves the paths beside the cell, so
-# a swap that lowers the design's worst setup slack at SS or its worst hold slack at FF is
-# taken back. The twins have the same footprint and pins, so no wire moves. Sourced by the
+# a swap that lowers the design's worst setup slack at SS or its worst hold slack at FF, or
+# adds a slew or capacitance violation, is taken back. The twins have the same footprint and pins, so no wire moves. Sourced by the
 # routing stage with the drawn wires' parasitics loaded.
 
 set vt_slack_bar 40.0
 
+# Worst setup slack over a cell's outputs, or "" for a cell that no timed path passes
+# A cell on a net held by case analysis (the scan enable's tree in the functional mode) has
+# an infinite slack there, and its drive still matters in the shift mode, so it is left alone.
 proc cell_setup_slack {inst_name} {
   set worst ""
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      return ""
+    }
+    if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
@@ -25,6 +31,8 @@ proc recover_vt {report_file} {
   set block [ord::get_db_block]
   set setup_before [sta::worst_slack -max -corner slow]
   set hold_before [sta::worst_slack -min -corner fast]
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
 
   # Candidates by slack
   set candidates {}
@@ -59,7 +67,9 @@ proc recover_vt {report_file} {
     set old_cell [get_lib_cells -of_objects [get_cells $inst_name]]
     replace_cell [get_cells $inst_name] $lib_cell
     if {[sta::worst_slack -max -corner slow] < $setup_before
-        || [sta::worst_slack -min -corner fast] < $hold_before} {
+        || [sta::worst_slack -min -corner fast] < $hold_before
+        || [sta::max_slew_violation_count] > $slew_before
+        || [sta::max_capacitance_violation_count] > $cap_before} {
       replace_cell [get_cells $inst_name] $old_cell
       incr kept
       continue
@@ -72,7 +82,7 @@ proc recover_vt {report_file} {
   set report [open $report_file w]
   puts $report [format "SLVT cells before   %d" $slvt_before]
   puts $report [format "swapped to LVT      %d (setup slack at SS at least %.0f ps)" $swapped $::vt_slack_bar]
-  puts $report [format "kept as SLVT        %d (a swap lowered the worst setup or hold slack)" $kept]
+  puts $report [format "kept as SLVT        %d (a swap lowered the worst setup or hold slack, or broke a slew or load limit)" $kept]
   puts $report [format "SLVT cells after    %d" [expr {$slvt_before - $swapped}]]
   puts $report [format "setup WNS at SS     %.1f -> %.1f ps" $setup_before $setup_after]
   puts $report [format "hold WNS at FF      %.1f -> %.1f ps" $hold_before $hold_after]
