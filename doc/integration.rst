@@ -25,8 +25,8 @@ File                             Contents
 ``hga_tile_fast.lib``            Timing model at FF
 ``hga_tile.v``                   Final netlist, with scan chains, fill and taps
 ``hga_tile.spef``                Parasitics of the final layout
-``hga_tile_func_slow.sdc``       Functional constraints for SS, core_clk 943 ps and cfg_clk
-                                 1,886 ps
+``hga_tile_func_slow.sdc``       Functional constraints for SS, core_clk 833 ps and cfg_clk
+                                 1,666 ps
 ``hga_tile_func_typical.sdc``    Functional constraints for TT
 ``hga_tile_func_fast.sdc``       Functional constraints for FF
 ``hga_tile_shift_slow.sdc``      Scan shift constraints for SS, both clocks at 5 ns

@@ -20,9 +20,9 @@ Ports
 ================  ===  =====  ========  ===============================================================
 Port              Dir  Width  Clock     Function
 ================  ===  =====  ========  ===============================================================
-``core_clk``      in   1      clock     Core clock, 943 ps
+``core_clk``      in   1      clock     Core clock, 833 ps (943 ps for the 1.06 GHz part)
 ``core_rst_n``    in   1      async     Core domain reset, active low
-``cfg_clk``       in   1      clock     Register clock, 1,886 ps, rising edges on core_clk rising edges
+``cfg_clk``       in   1      clock     Register clock, twice the core period (1,666 ps), rising edges on core_clk rising edges
 ``cfg_rst_n``     in   1      async     Register domain reset, active low
 ``fill_valid``    in   1      core_clk  Fill row valid
 ``fill_ready``    out  1      core_clk  Fill row taken

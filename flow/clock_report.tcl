@@ -28,10 +28,11 @@ if {[info exists ::env(SPEF)]} {
 read_spef $spef_file
 
 # Window
-# A port register may sit 5% of the period, or 30 ps if that is more, from
-# the mean arrival of its clock. Both numbers can be overridden to test the
-# check.
-set window_share 0.05
+# The specification lets a port register sit 5% of the period, or 30 ps if
+# that is more, from the mean arrival of its clock. At 833 ps that is 41.7 ps,
+# and the grade holds its port registers to 30 ps. Both numbers can be
+# overridden to test the check.
+set window_share 0.0
 if {[info exists ::env(SKEW_WINDOW_SHARE)]} {
   set window_share $::env(SKEW_WINDOW_SHARE)
 }
