@@ -214,6 +214,16 @@ test-trial-paths: $(LAYOUT_DIR)/placed.odb
 	fi
 	grep -m 1 "no timed endpoint" $(LAYOUT_DIR)/checks/trial_paths_no_clock.log
 
+# The SLVT recovery's electrical check must fail when the scan enable's tree goes to LVT
+.PHONY: test-vt-recover
+test-vt-recover: $(LAYOUT_DIR)/routed.odb
+	@mkdir -p $(LAYOUT_DIR)/checks
+	@if $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/checks/bad_swap.log tests/vt_recover/bad_swap.tcl > /dev/null 2>&1; then \
+	  echo "SLVT recovery's check passed the scan enable tree on LVT"; exit 1; \
+	fi
+	grep -m 1 "scan enable tree:" $(LAYOUT_DIR)/checks/bad_swap.log
+	grep -m 1 "SLVT recovery added violations" $(LAYOUT_DIR)/checks/bad_swap.log
+
 # Placement review: cells by unit, density in 5 um bins and cell area by unit in ten slices along x
 placement-review: $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(LAYOUT_DIR)/review
@@ -272,7 +282,7 @@ signoff: signoff-clean
 	$(MAKE) all
 	$(MAKE) own-checks test-own-checks clock-report test-clock-report handoff-checks CHECK_DEF=$(LAYOUT_DIR)/final.def
 	$(MAKE) spare-report test-spare-report check-m6 test-check-m6 cell-classes test-hold-buffers
-	$(MAKE) check-lef-1.3 test-check-lef-1.3
+	$(MAKE) check-lef-1.3 test-check-lef-1.3 test-vt-recover trial-paths test-trial-paths
 	$(SIGNOFF)
 	$(MAKE) check-parasitics test-check-parasitics drop-scaled test-drop-scaled
 

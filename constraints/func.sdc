@@ -94,7 +94,7 @@ set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 
-# core_rst_n is asynchronous and drives only the first flop of its two-flop synchronizer. The
+# core_rst_n is asynchronous and drives only the first flop of its three-flop synchronizer. The
 # bound keeps that wire within one core_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # Hold is cut because the synchronizer, not timing, resolves an edge next to the clock edge

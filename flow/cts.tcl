@@ -227,7 +227,7 @@ set delay_buffers 0
 estimate_parasitics -placement
 set gap [arrival_gap]
 while {$gap > 10.0 && $delay_buffers < 12} {
-  set root_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
+  set root_net [[[$::block findBTerm cfg_clk] getNet] getName]
   insert_buffer -net $root_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name cfg_clk_delay_$delay_buffers -net_name cfg_clk_delay_net_$delay_buffers
   incr delay_buffers

@@ -132,7 +132,8 @@ set channel_density 0.6
 
 # Placement
 set place_density 0.65
-# Spare clusters of 16 gates and flops: the 53 of 1.3, 1.5% of its function cells at
-# placement, so that a fix planned on one base fits the other
-set spare_clusters 53
+# Spare clusters of 16 gates and flops by unit, those of 1.3, where 1.5% of the function
+# cells at placement gave 53, so that a fix planned on one base fits the other. The MAC
+# array's count holds one cluster for each lane.
+set spare_clusters {u_mac 19 u_fuse 14 u_attn 10 u_ctrl 4 u_xbar 4 u_fetch 2}
 set port_buffer_master BUFx4_ASAP7_75t_L

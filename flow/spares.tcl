@@ -19,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Function cells by unit
 # Cells of the fetcher, crossbar, MAC lanes, attention, fusion and control units, by the name
 # that synthesis gave them. Flow buffers and the top's shared logic follow no unit.
-set spare_units {u_mac u_fuse u_attn u_ctrl u_xbar u_fetch}
+set spare_units [dict keys $spare_clusters]
 set function_cells 0
 foreach unit $spare_units {
   set unit_cells($unit) {}
@@ -44,30 +44,12 @@ foreach inst $unit_cells(u_mac) {
 }
 
 # Clusters by unit
-# Each unit gets its share of the clusters by its cell count, rounded by largest remainder so
-# that the shares add up to spare_clusters, and the MAC lanes at least one a lane. A unit's
+# Each unit has its count of clusters, and the MAC lanes one each of the MAC array's. A unit's
 # cells are sorted along x and cut into as many runs of equal count as it has clusters, and
 # each cluster stands at the mean place of its run.
 set cluster_gates [llength $spare_masters]
-set cluster_count $spare_clusters
-set unit_total 0
-foreach unit $spare_units {
-  incr unit_total [llength $unit_cells($unit)]
-}
-set assigned 0
-set remainders {}
-foreach unit $spare_units {
-  set exact [expr {double($cluster_count) * [llength $unit_cells($unit)] / $unit_total}]
-  set unit_share($unit) [expr {int(floor($exact))}]
-  incr assigned $unit_share($unit)
-  lappend remainders [list $unit [expr {$exact - floor($exact)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-  if {$assigned >= $cluster_count} {
-    break
-  }
-  incr unit_share([lindex $entry 0])
-  incr assigned
+foreach {unit count} $spare_clusters {
+  set unit_share($unit) $count
 }
 
 proc mean_place {insts} {

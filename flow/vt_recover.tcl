@@ -5,17 +5,21 @@
 # first and the slack read again after every swap, so that each SLVT cell left stands on a
 # path that needs it. A twin's other pin capacitance also moves the paths beside the cell, so
 # a swap that lowers the design's worst setup slack at SS or its worst hold slack at FF, or
-# adds a slew or capacitance violation, is taken back. The twins have the same footprint and pins, so no wire moves. Sourced by the
-# routing stage with the drawn wires' parasitics loaded.
+# adds a slew or capacitance violation, is taken back. The twins have the same footprint and
+# pins, so no wire moves. Sourced by the routing stage with the drawn wires' parasitics loaded.
 
 set vt_slack_bar 40.0
 
-# Worst setup slack over a cell's outputs, or "" for a cell that no timed path passes
-# A cell on a net held by case analysis (the scan enable's tree in the functional mode) has
-# an infinite slack there, and its drive still matters in the shift mode, so it is left alone.
+# Worst setup slack over a cell's outputs, or "" for a cell that is not a candidate
+# A cell on a net held by case analysis (the scan enable's tree in the functional mode) has an
+# infinite slack there, and its drive still matters in the shift mode. A cell in the clock
+# network (clock gates, tree and SRAM clock buffers) was balanced with the tree. Both stay.
 proc cell_setup_slack {inst_name} {
   set worst ""
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      return ""
+    }
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
       return ""
@@ -27,12 +31,30 @@ proc cell_setup_slack {inst_name} {
   return $worst
 }
 
+# Slew and load violations at SS with the scan enable free, so that its tree counts too
+proc electrical_counts {} {
+  set scan_case [get_ports scan_en]
+  unset_case_analysis $scan_case
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 $scan_case
+  return $counts
+}
+
+proc check_electrical {before} {
+  lassign $before slew_before cap_before
+  lassign [electrical_counts] slew_after cap_after
+  if {$slew_after > $slew_before || $cap_after > $cap_before} {
+    error "SLVT recovery added violations: slew $slew_before -> $slew_after, capacitance $cap_before -> $cap_after"
+  }
+}
+
 proc recover_vt {report_file} {
   set block [ord::get_db_block]
   set setup_before [sta::worst_slack -max -corner slow]
   set hold_before [sta::worst_slack -min -corner fast]
   set slew_before [sta::max_slew_violation_count]
   set cap_before [sta::max_capacitance_violation_count]
+  set electrical_before [electrical_counts]
 
   # Candidates by slack
   set candidates {}
@@ -86,9 +108,11 @@ proc recover_vt {report_file} {
   puts $report [format "SLVT cells after    %d" [expr {$slvt_before - $swapped}]]
   puts $report [format "setup WNS at SS     %.1f -> %.1f ps" $setup_before $setup_after]
   puts $report [format "hold WNS at FF      %.1f -> %.1f ps" $hold_before $hold_after]
+  puts $report [format "slew and load violations, scan enable free: %s -> %s" $electrical_before [electrical_counts]]
   close $report
   if {$setup_after < $setup_before || $hold_after < $hold_before} {
     error "SLVT recovery lowered the worst slack: setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
   }
+  check_electrical $electrical_before
   return $swapped
 }

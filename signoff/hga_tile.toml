@@ -42,7 +42,7 @@ reason = "scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken into a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each taken into a three-flop synchronizer in its own domain"
 
 # Reserved descriptor bits
 [[allow]]
@@ -51,15 +51,16 @@ names = ["task_data[9]", "task_data[10]", "task_data[11]", "task_data[12]", "tas
 reason = "reserved descriptor fields, which the specification says the tile ignores"
 
 # Own goals of release 1.5, the 1.2 GHz grade, set before its closure runs
-# The grade's clocks: core_clk at most 833 ps and cfg_clk, half its rate, at most 1,667 ps.
-# The specification's limits allow 943 and 1,887 ps, so these goals hold the grade to its clock.
+# The grade's clocks: core_clk at most 833 ps and cfg_clk, half its rate, at most 1,666 ps,
+# exactly twice the core period (1,667 ps rounded would put the edges 1 ps apart). The
+# specification's limits allow 943 and 1,887 ps, so these goals hold the grade to its clock.
 [[goal]]
 figure = "period_ns"
 max = 0.833
 
 [[goal]]
 figure = "period_cfg_clk_ns"
-max = 1.667
+max = 1.666
 
 # At most 65,500 placed cells serve the function. The placed cells also hold the spare cells
 # and their ties, 848 and 212 as in 1.3, which make spare-report counts and holds to this
