@@ -743,3 +743,110 @@ With F1 to F4 fixed, the released fix takes the BUFx2, the NOR2 and the OR2
 and changes 11 nets with 220 um of wire. Its frozen check passes, and the
 proof for the fixed layout's netlist ended without an answer after its 90
 minute budget (runs/eco-1.4.rst).
+
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade takes the RTL of release 1.4 unchanged to core_clk 833 ps, because its trial at that
+clock on the 1.3 floorplan placed within 25 ps of the period with no class of path that asked
+for a new stage (runs/grade-trial.rst). With no pipeline change proposed, the review worked the
+cases of a pipeline change as they still apply: cycle behaviour at the new clock, resets,
+budgets, scan and clock gates, and hold at FF with the SLVT cells. It also covered the
+layout's own changes, which are the spare count, the SLVT recovery after routing and the clock
+tree stage's instance lookup. It read the constraints, scripts and specification at commit
+96c885e and timed the grade's first layout and its first sign-off run (SIGNOFF FAIL) in
+OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The SLVT recovery took cells that no timed path passes in the
+       functional mode. With ``scan_en`` held at 0 the output slack of
+       ``rebuffer427``, an inverter of the scan enable's tree, is INF, which
+       Tcl reads as a number above 40 ps, so the cell went to LVT with two
+       more of the tree. Its net drives the test enables of the fill skid
+       and fill head gates and ten SE pins, whose slew at SS rose to
+       368.7 ps against the 320 ps limit (318.8 ps with the SLVT twin). The
+       sign-off failed ``electrical`` in both modes on 13 pins. The same pass
+       moved 36 of the 44 SLVT clock gates to LVT after the tree was
+       balanced, which clocked their registers 3.6 to 5.9 ps later.
+     - A cell is a candidate only with a finite slack and outside the clock
+       network. A swap that adds a slew or load violation is taken back, and
+       the routing stage fails when the count at SS with the scan enable
+       free grows. ``make test-vt-recover`` puts the scan enable's tree on
+       LVT and must see that check fail.
+     - Sign-off ``electrical``; ``make test-vt-recover``; vt_recover.rpt
+       (3,436 swapped, 64 of 74 gates SLVT)
+   * - G2
+     - low
+     - The specification did not say how the drop is given with the SRAM
+       figures scaled by 1.2/1.06 (67.9 mW instead of 60 mW, 9.7 mA a bank).
+       At the locked figures the sign-off read 10.7 and 11.5 mV, both at
+       ``u_adj.u_ram``.
+     - The static drop is linear in the currents and no current grows by
+       more than 1.132, so the sign-off's drop times 1.132 bounds it. The
+       Power grid section states it, and ``make drop-scaled`` computes it
+       from the sign-off's report and fails on a report without the drop.
+     - ``make drop-scaled`` and ``test-drop-scaled``
+   * - G3
+     - low
+     - The Clocking section described the 1.3 tree. At 833 ps neither fill
+       gate moved in the first layout, the fill inputs carried 891 hold
+       buffers (513 in 1.3), the SRAMs were clocked 6 to 121 ps early at SS
+       rather than 36 to 75 ps, which takes that much from the paths into
+       them, and 8 of the 74 gates were SLVT rather than 49.
+     - The section gives the grade's figures, reads the flop-to-SRAM budgets
+       less the early clock, and says why the fill gate moves are refused at
+       833 ps (the port window's 0.6 is 25.0 ps against 28.3 ps, and the
+       skid registers' own paths are 110 ps shorter).
+     - ``make clock-report``, the tree stage's log, ``make cell-classes``
+   * - G4
+     - low
+     - Holding the total at 53 clusters did not hold each unit's share.
+       Largest remainder on the grade's cells gave the crossbar 3 clusters
+       (6 spare flops) where 1.3 has 4 (8), and the MAC array one more, so
+       a fix planned on 1.3 that needs 7 or 8 spare flops in the crossbar
+       had no match.
+     - Each unit's count is 1.3's: 16 lane clusters and 3 more in the MAC
+       array, 14 fusion, 10 attention, 4 control, 4 crossbar, 2 fetcher.
+     - ``make spare-report``; the final DEF's clusters by unit
+   * - G5
+     - low
+     - The goal on ``period_cfg_clk_ns`` allowed 1.667 ns, a period that
+       the specification says puts the edges 1 ps apart.
+     - The goal is at most 1.666 ns, exactly twice the core goal.
+     - Sign-off goals
+   * - G6
+     - low
+     - The interface, the integration notes and the README kept 943 ps
+       figures where the grade's are meant, and the trial record's class
+       table put the attention unit's +6.4 ps path below zero.
+     - Brought to the grade, with 943 ps only where the 1.06 GHz part is
+       meant.
+     - Reading of the documents
+   * - G7
+     - low
+     - Since 1.0 the constraints and the sign-off configuration called the
+       reset synchronizers two-flop, where the RTL has three stages. The
+       bound was right, since it applies to the first stage only.
+     - The written reasons say three-flop.
+     - Sign-off ``exceptions`` (reasons are read, not proven)
+
+The cases that hold: no RTL or bench change since the 1.4 function landed, and neither the
+RTL nor the bench counts time, so the 32-lane stalls and reset_core runs give the same cycles
+at 0.833 and 0.943 ns and the workload gives 0.852 neighbors a cycle at 32 lanes. The only
+paths whose bound follows the period are the two synchronizer inputs. The budget table
+recomputes to 681, 661 and 525 ps. A crossing has 833 - 58 = 775 ps less clock to output and
+setup, and the worst signed off at +44.4 ps. The stream inputs keep 833 - 380 - 28 = 425 ps
+inside the tile. Scan chains and shift timing are unchanged. The 34.4 mW power goal is
+27.61 x 943 / 833 x 1.1, and the first sign-off read 32.17 mW. The first run's record check
+failed only because runs/signoff.csv held the 1.4 figures.

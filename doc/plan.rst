@@ -604,18 +604,23 @@ swap ties their test enables to ``scan_en`` as well.
 
 The core_clk tree is the tree builder's, with LVT buffers and the sinks
 clustered by 24 within 30 um. The clock gates stay where synthesis puts
-them, and the repair after the tree may give a gate its SLVT twin (49 of the
-74 in the release layout). Release 1.1 moved the gates of registers that were short of hold up the
-tree, which saved 179 hold buffers and cost 120 ps of skew over all core_clk
-registers. Release 1.3 keeps the flip-flops within 50 ps of each other at SS
-and uses three narrower means for hold:
+them, and the repair after the tree may give a gate its SLVT twin (64 of the
+74 at 833 ps). The SLVT recovery after routing leaves the clock network alone,
+because the tree was balanced with those cells. Release 1.1 moved the gates of
+registers that were short of hold up the tree, which saved 179 hold buffers and
+cost 120 ps of skew over all core_clk registers. Since release 1.3 the
+flip-flops stay within 50 ps of each other at SS, and three narrower means
+serve hold:
 
 * Each SRAM clock pin is taken off the tree before it is built and hung on
   the nearest free-running leaf behind a buffer, which then climbs the tree
   until the SRAM is clocked no later than the registers' mean and its inputs
-  meet the hold margin at FF. The feature banks and the weight buffer are
-  therefore clocked 36 to 75 ps early and the adjacency ring at the mean, and
-  their read paths have the time.
+  meet the hold margin at FF. At 833 ps the tree stage's estimate clocks the
+  feature banks 5 to 60 ps early, the adjacency ring 10 ps early and the
+  weight buffer 93 ps early, so their read paths have the time. The paths into
+  them lose it, and the budget table's flop-to-SRAM column must be read less
+  the early clock (the row request to the farthest bank keeps about 600 ps of
+  its 656, the weight buffer's inputs about 570 of 661).
 * The fill and task inputs have a minimum input delay of zero at the mean
   clock arrival, so a register that takes one is short of hold by as much as
   it is clocked late. The gate ahead of such registers, or their leaf buffer
@@ -626,15 +631,19 @@ and uses three narrower means for hold:
   other, all on the placement estimate. The sign-off then holds the port
   registers at every corner and the clock report the flip-flops at 50 ps.
   Where a whole level is too far, a clock buffer between the parent net and
-  the gate gives part of it back. The fill skid gate takes one level behind a
-  BUFx6f.
+  the gate gives part of it back. In 1.3 the fill skid gate took one level
+  behind a BUFx6f. At 833 ps the port window's 0.6 is 25.0 ps (28.3 ps in 1.3)
+  and the paths out of the skid registers have 110 ps less, so only the fill
+  head gate moves one level, and the fill inputs carry about 900 hold buffers
+  against 513 in 1.3.
 * ``cfg_clk`` gets delay buffers at its root until its mean arrival matches
   that of ``core_clk``.
 
 The project's clock report (``make clock-report``) gives, for each clock and
 corner, the arrival range of all sinks, the skew of the flip-flops alone,
 which it holds to 50 ps, and the port registers' distance from the mean,
-which it holds to the window. runs/clock-1.3.rst has the figures.
+which it holds to 30 ps at 833 ps, tighter than the specification's 5% of the
+period. runs/clock-1.3.rst and runs/grade-layout.rst have the figures.
 
 
 Modes and scan
@@ -1053,6 +1062,13 @@ to P = 28 um. The M5 pitch is therefore set by the macros, not the rails. Each
 feature bank draws about 8.6 mA through its M4 stripes, so at least two M5
 straps of each net must cross each bank, and the weight buffer needs at least
 four. The sign-off IR analysis on the routed design gives the real figure.
+
+The memories' figures are estimates at 943 ps. At 833 ps they would grow by
+1.2/1.06 to 6.79, 10.19 and 3.40 mW (67.9 mW), and a bank would draw about
+9.7 mA. The static drop is linear in the currents, and no current grows by more
+than that factor, so the sign-off's drop times 1.2/1.06 bounds the drop with
+the scaled figures. ``make drop-scaled`` gives that bound from the sign-off's
+report (runs/grade-layout.rst has the figures).
 
 
 Targets

@@ -186,8 +186,8 @@ at 35% of the data delay or more (wire from the floorplan), else logic depth.
      - 41
    * - u_attn
      - logic depth
-     - 1 at +6.4 ps
-     - 1
+     - 0
+     - 1 (+6.4 ps)
 
 No SRAM access, port register or wire path comes within 25 ps of the period. The two
 failing endpoints are the fetcher's ring availability and entry buffer updates, 17 and 18
