@@ -214,6 +214,13 @@ test-trial-paths: $(LAYOUT_DIR)/placed.odb
 	fi
 	grep -m 1 "no timed endpoint" $(LAYOUT_DIR)/checks/trial_paths_no_clock.log
 
+# The same report on the final layout, with the sign-off's parasitics at SS
+.PHONY: final-paths
+final-paths: $(LAYOUT_DIR)/final.odb
+	DB=$(LAYOUT_DIR)/final.odb SPEF=$(SIGNOFF_PARASITICS)/SS.spef REPORT=$(LAYOUT_DIR)/reports/final_paths.rpt \
+	  $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/final_paths.log flow/trial_paths.tcl > /dev/null
+	@sed -n '/^Worst path/,/^$$/p' $(LAYOUT_DIR)/reports/final_paths.rpt | grep slack
+
 # The SLVT recovery's electrical check must fail when the scan enable's tree goes to LVT
 .PHONY: test-vt-recover
 test-vt-recover: $(LAYOUT_DIR)/routed.odb
@@ -284,7 +291,7 @@ signoff: signoff-clean
 	$(MAKE) spare-report test-spare-report check-m6 test-check-m6 cell-classes test-hold-buffers
 	$(MAKE) check-lef-1.3 test-check-lef-1.3 test-vt-recover trial-paths test-trial-paths
 	$(SIGNOFF)
-	$(MAKE) check-parasitics test-check-parasitics drop-scaled test-drop-scaled
+	$(MAKE) check-parasitics test-check-parasitics drop-scaled test-drop-scaled final-paths
 
 # Clock pin skew check of the timing views: met with cfg_clk 25 ps late, violated at 35 ps.
 # A view without the check prints neither and fails.

@@ -159,24 +159,28 @@ after ``core_clk`` and violated at 35 ps, in every view.
 Power and supply
 ----------------
 
-The figures below come from the whole sign-off run of release 1.1 (sign-off 7,
-commit 9bd04f7), for the bench's workload at core_clk 943 ps, at TT and 0.7 V.
+The figures below come from the sign-off run of release 1.5 with ``--record``
+(runs/grade-layout.rst), for the bench's workload at core_clk 833 ps, at TT and
+0.7 V. The 1.06 GHz part (releases 1.0 to 1.4) drew 27.8 mW in its standard
+cells at 943 ps.
 
 ========================================  ==========  ==========
 Power on the workload                     One tile    64 tiles
 ========================================  ==========  ==========
-Standard cells                            27.8 mW     1.78 W
+Standard cells                            31.9 mW     2.04 W
 SRAMs at the specification's figures      60.0 mW     3.84 W
-Tile, an estimate                         87.8 mW     5.62 W
-Current per rail at 0.7 V                 125 mA      8.0 A
+Tile, an estimate                         91.9 mW     5.88 W
+Current per rail at 0.7 V                 131 mA      8.4 A
 ========================================  ==========  ==========
 
-The standard cells split into 5.1 mW of clock tree, 13.0 mW of flops and
-9.7 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
-9 mW for the weight buffer and 3 mW for the adjacency ring. The sign-off run
-added those figures to the 30.4 mW that the SRAMs' own Liberty models give, so
-its IR analysis drew 118.2 mW (168.8 mA per rail), and the currents and drops
-below are about a third higher than the estimate needs.
+The standard cells split into 5.8 mW of clock tree, 14.7 mW of flops and
+11.4 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
+9 mW for the weight buffer and 3 mW for the adjacency ring, which are
+estimates at 943 ps. Scaled by 1.2/1.06 they come to 67.9 mW, and the tile to
+99.8 mW (143 mA a rail). The sign-off run added the specification's figures to
+the 34.1 mW that the SRAMs' own Liberty models give at 833 ps, so its IR
+analysis drew 126.0 mW (180.0 mA per rail), and the currents and drops below
+are about a third higher than the estimate needs.
 
 Each rail enters the tile through its M9 straps, 17 for VDD and 18 for VSS,
 each 1.6 um wide and 106.4 um long. In the IR analysis they carry:
@@ -184,21 +188,23 @@ each 1.6 um wide and 106.4 um long. In the IR analysis they carry:
 =====  ======  ========  =======  ====================
 Rail   Straps  Total     Mean     Largest
 =====  ======  ========  =======  ====================
-VDD    17      168.8 mA  9.9 mA   17.4 mA (x = 256 um)
-VSS    18      168.8 mA  9.4 mA   18.9 mA (x = 224 um)
+VDD    17      180.0 mA  10.6 mA  17.1 mA (x = 256 um)
+VSS    18      180.0 mA  10.0 mA  17.2 mA (x = 245 um)
 =====  ======  ========  =======  ====================
 
 The straps over the middle of each half of the tile carry the most, and the
 ones at the east and west ends under 2 mA each. ``make strap-currents`` lists
 every strap.
 
-The tile's static drop from its M9 straps is 13.1 mV (1.87%) on VDD and
-10.1 mV (1.44%) on VSS. The specification allows 3% per rail (21 mV at 0.7 V)
-in all, and the accelerator's drop up to the straps adds to the tile's. The
-tile thus leaves the accelerator's grid 1.13% (7.9 mV) on VDD and 1.56%
-(10.9 mV) on VSS, and we suggest planning 7.9 mV for both rails. Note that the
-tile is signed off against the whole 3% at its own pins, so a new layout may
-take a larger share than this one.
+The tile's static drop from its M9 straps is 10.7 mV (1.53%) on VDD and
+11.5 mV (1.64%) on VSS, both at the adjacency ring. With the SRAM figures
+scaled by 1.2/1.06 it is at most 12.1 mV (1.73%) and 13.0 mV (1.86%), a bound
+from the same analysis (``make drop-scaled``). The specification allows 3% per
+rail (21 mV at 0.7 V) in all, and the accelerator's drop up to the straps adds
+to the tile's. With the scaled figures the tile thus leaves the accelerator's
+grid 8.9 mV on VDD and 8.0 mV on VSS, and we suggest planning 8.0 mV for both
+rails. Note that the tile is signed off against the whole 3% at its own pins,
+so a new layout may take a larger share than this one.
 
 The analysis holds every strap at the supply along its whole length. The
 accelerator's grid must therefore feed each strap from above along its length,
@@ -207,7 +213,7 @@ check-supply-top`` shows this done from the LEF alone. A small top places the
 tile and connects Pad stripes 4 um wide, each net every 20 um, to the straps,
 and every strap of the layout gets five or six V9 vias clear of the M9
 obstruction. A strap fed only at its two ends would drop about 52 mV at its
-middle with 17.4 mA, because M9 at the extraction rules' 0.36 ohm a square
+middle with 17.2 mA, because M9 at the extraction rules' 0.36 ohm a square
 gives the strap 24 ohm (I R / 8). That is more than twice the whole budget.
 
 

@@ -264,7 +264,7 @@ proc hold_shortfall {margin} {
 proc flop_skew {} {
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
@@ -364,7 +364,7 @@ proc pad_clock_input {input parent net shortfall setup_worst} {
 set movers [dict create]
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
     -from [get_ports {fill_* task_*}] -group_path_count 100000 -endpoint_path_count 1] {
-  set inst [sta::sta_to_db_inst [get_property [get_property $path_end endpoint] instance]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }

@@ -1,7 +1,8 @@
 # Placed timing at SS read path by path, by unit
 #
 # Reads a placed database (DB, default placed.odb of LAYOUT_DIR) with the functional constraints,
-# estimates the wires from placement and writes REPORT (default reports/trial_paths.rpt):
+# estimates the wires from placement, or reads them from SPEF with the clocks propagated for a
+# routed database, and writes REPORT (default reports/trial_paths.rpt):
 #   - setup endpoints of each unit below 0, -25, -50 and -100 ps
 #   - the worst path of each unit: slack, logic levels, cell types and the share of wire delay
 #   - endpoints below 0 and below +25 ps by unit and class of cause
@@ -28,9 +29,16 @@ set bars {0 -25 -50 -100}
 
 read_db $db_file
 read_timing
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 set_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {name} {
   if {[regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
@@ -144,8 +152,8 @@ proc path_class {path_end} {
 }
 
 set out [open $report_file w]
-puts $out "# Placed setup at SS by unit, from [file tail $db_file] with [file tail $sdc_file]"
-puts $out "# wires estimated from placement; clocks ideal"
+puts $out "# Setup at SS by unit, from [file tail $db_file] with [file tail $sdc_file]"
+puts $out [expr {[info exists ::env(SPEF)] ? "# wires from [file tail $::env(SPEF)]; clocks propagated" : "# wires estimated from placement; clocks ideal"}]
 puts $out ""
 puts $out [format "%-10s %9s %9s %9s %9s %9s" unit endpoints "< 0" "< -25" "< -50" "< -100"]
 set total 0

@@ -42,7 +42,15 @@ bc2cf61,    Fusion drain of LANES/8 accumulators a cycle (release 1.1)      Fusi
 7646dc6     STATUS[4] RESULT_VALID and map version 0x03, as eco/rtl.patch   Release 1.4 requirement;
             on rtl/ and a metal-only fix on the 1.3 database (rtl/ stays    review rows F1 to F11
             that of 1.3)
+a8fc2e7     The same change applied to rtl/ for the 1.2 GHz grade, the      Release 1.5 requirement
+            locked 1.4 bench in tb/                                         (function of 1.4)
 ==========  ==============================================================  =========================
+
+The 1.2 GHz grade (release 1.5) changes no RTL after a8fc2e7. Its trial at 833 ps placed at
+-18.8 ps with two fetcher endpoints below zero and none below -25 ps, both from logic depth,
+and no path of the trial asked for a new pipeline stage (runs/grade-trial.rst). The review of
+the grade, rows G1 to G7 of the design review, worked the cases of a pipeline change against
+that decision and found no RTL fault.
 
 The change adds one input port on the south edge and a few flops in the control unit. The
 outline stays frozen. The netlist after it has 62,916 cells and fills 45.75% of the core at

@@ -558,3 +558,23 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,356, 62,907 placed cells
      - grade-trial.rst
+   * - grade, first sign-off
+     - a8fc2e7
+     - sign-off, SIGNOFF FAIL (electrical: the SLVT recovery's scan enable tree; record)
+     - +27.1
+     - 0
+     - +10.6 (FF)
+     - 59
+     - 0
+     - 10,376, 62,695 placed cells
+     - grade-layout.rst
+   * - grade, sign-off with --record
+     - a8fc2e7
+     - sign-off, SIGNOFF PASS, 29 passed
+     - +29.7
+     - 0
+     - +4.2 (FF)
+     - 60
+     - 0
+     - 10,365, 62,433 placed cells
+     - grade-layout.rst

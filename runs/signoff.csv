@@ -4,23 +4,23 @@ hga_tile,bench_gather_latency_cycles,4
 hga_tile,bench_lanes,16
 hga_tile,bench_neighbors_per_cycle,0.4541
 hga_tile,bench_skewed_neighbors_per_cycle,0.4171
-hga_tile,cell_area_um2,10167.8
+hga_tile,cell_area_um2,10365.4
 hga_tile,core_area_um2,39608.5
 hga_tile,die_area_um2,41233.3
 hga_tile,die_aspect_ratio,3.5
 hga_tile,excepted_endpoints,8
 hga_tile,exceptions,10
-hga_tile,hold_slack_ns,0.010627
-hga_tile,max_delays_ns,7.829
-hga_tile,period_ns,0.943
-hga_tile,placed_function_cells,59573
-hga_tile,power_mw,117.891
-hga_tile,power_without_srams_mw,27.6129
-hga_tile,setup_slack_ns,0.033639
-hga_tile,synth_cells,53146
+hga_tile,hold_slack_ns,0.004189
+hga_tile,max_delays_ns,7.499
+hga_tile,period_ns,0.833
+hga_tile,placed_function_cells,61373
+hga_tile,power_mw,126.009
+hga_tile,power_without_srams_mw,31.9141
+hga_tile,setup_slack_ns,0.029739
+hga_tile,synth_cells,55282
 hga_tile,throughput_at_32_lanes,0.9082
 hga_tile,timed_endpoints,60610
-hga_tile,wire_length_um,521329
+hga_tile,wire_length_um,524414
 hga_tile_eco,bench_cycles,8351
 hga_tile_eco,bench_gather_latency_cycles,4
 hga_tile_eco,bench_lanes,16

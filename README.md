@@ -6,26 +6,26 @@ and the write-back block (north). For each target vertex it gathers the projecte
 its neighbors of up to four relations from eight feature banks, weights each row by attention
 (LeakyReLU score in BF16, exponent by a 64-segment table), accumulates in INT32, and fuses
 every relation into an FP32 vertex sum as soon as it ends, so only the finished INT8 row leaves
-the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The core clock is
-1.06 GHz (943 ps); the AXI4-Lite register port runs on a related clock at half that rate.
-Release 1.3 is the base layout for the accelerator's tape-out: the function of release 1.2,
+the tile. It can also project feature rows by a 32 x 32 INT8 matrix. The AXI4-Lite register
+port runs on a related clock at half the core clock's rate. Releases 1.0 to 1.4 are the
+1.06 GHz part (core_clk 943 ps), and release 1.5 is the accelerator's 1.2 GHz speed grade
+(core_clk 833 ps) in the same slot. Release 1.3 is the base layout for the accelerator's tape-out: the function of release 1.2,
 built through every layer with spare cells and a metal-programmable map version, so that a
 later fix needs metal and vias only, on a new floorplan and clock tree. Release 1.4 is the
 first such fix: STATUS.RESULT_VALID and map version 0x03, made with three spare cells and one
 version tie on the routed 1.3 database, with metal and vias only.
 
-The main line after release 1.4 holds the 1.4 function in rtl/ and tb/: the 1.3 RTL with the
-1.4 change applied, and the 1.4 bench with its two chained runs. It is the start of a
-1.2 GHz speed grade (release 1.5, in progress); `make` there builds a new layout from that RTL,
-not the 1.4 database. Release 1.4's patches, its sign-off configuration and the make rules of
-its metal fix stay in its commit, 90a2243; the metal fix's scripts stay in flow/ for the next
-fix.
+Release 1.5 is a new base layout of the function of 1.4, closed at 833 and 1,666 ps with the
+1.3 outline, pins and abstract, the 1.3 spare clusters and the map version ties. Its RTL is
+the 1.3 RTL with the 1.4 change applied, unchanged for the grade, and its bench is the locked
+1.4 bench. Release 1.4 (commit 90a2243) stays the 1.06 GHz product, with its patches, its
+sign-off configuration and the make rules of its metal fix in its commit; the metal fix's
+scripts stay in flow/ for the next fix.
 
 ![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
-The picture is the final layout of release 1.4 without its routing, with the spare cells in
-black and the three that the 1.4 fix uses in violet, drawn by `make floorplan-picture`
-(flow/floorplan_picture.py) from the fixed DEF at commit 90a2243. Its cells and places are those of 1.3.
+The picture is the final layout of release 1.5 without its routing, with the spare cells in
+black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -36,6 +36,15 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
+The 1.5 column comes from the sign-off run with `--record` on the release 1.5 layout
+([runs/grade-layout.rst](runs/grade-layout.rst), the `hga_tile` rows of
+[runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build.
+Release 1.5 set its own goals before its closure runs: core_clk at most 833 ps and cfg_clk at
+most 1,666 ps, at most 65,500 placed cells serving the function, at most 34.4 mW without the
+SRAMs on the workload at TT (10% more energy a cycle than 1.3's 27.61 mW at 943 ps), 1.3's
+spare cells, at most 50 ps of skew over all core_clk flip-flops at SS, port registers within
+30 ps of the mean, M6 over every macro at most 60%, no more hold buffers than the trial's
+2,569, and the 1.3 abstract unchanged.
 The 1.4 column comes from the sign-off of the metal fix on the 1.3 layout
 ([runs/eco-1.4.rst](runs/eco-1.4.rst), the `hga_tile_eco` rows of
 [runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build; the
@@ -59,32 +68,42 @@ without the SRAMs with the spares included, at most 50 ps of skew over all core_
 flip-flops at SS, no more than 1.2's 2,651 hold buffers, M6 over every macro at most the
 plan's 60%, and the 1.2 abstract unchanged.
 
-| target | specification | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|
-| setup, core_clk 943 ps, SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns |
-| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) |
-| cfg_clk, related, half rate | 1,886 ps with aligned edges | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) |
-| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's |
-| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only |
-| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate |
-| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes |
-| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 |
-| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized |
-| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left |
-| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 |
-| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 |
-| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 |
-| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass |
-| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) |
-| power without the SRAMs | 1.3: at most 27.83 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW |
-| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 |
-| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught |
+| target | specification | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---| --- |
+| setup, core_clk 943 ps (833 ps in 1.5), SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns | +29.7 ps at 833 ps; shift +2.60 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +4.2 ps (FF), +21.7 ps (SS) |
+| cfg_clk, related, half rate | twice core_clk with aligned edges (1,886 ps; 1,666 ps in 1.5) | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same | 1,666 ps, timed with core_clk as before, met |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same | the same budgets in ps, met |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) | 32.1 ps / 20.8 ps (906) |
+| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same | the same |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's | the 1.3 outline, pins and abstract; 45.6% |
+| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only | the same |
+| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged | bank 4 56%, weight buffer 55%, bank 3 46%, ring 0% |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 |
+| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 | 3.0% of 62,433 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes | 0.8522 at 32 lanes, 1.023 a ns; 0.4541 at 16 (0.908 scaled) |
+| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 | 4 at 16 and 32 lanes |
+| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized | 55,282 synthesized; 62,433 placed, of which 61,373 serve the function and 1,060 are spares and their ties |
+| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left | 1,973 hold, 3,358 repair, 1,033 clock tree; 848 spares and 212 ties |
+| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 | 10,365 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains |
+| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 | - (base layout, map version 0x03 from its ties) |
+| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass | pass |
+| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) | 91.9 mW (126.0 mW) |
+| power without the SRAMs | 1.3: at most 27.83 mW; 1.5: at most 34.4 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW | 31.91 mW, spares included |
+| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 | 36.8 ps (sign-off 34.7 ps) |
+| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte | as 1.3, at 833 and 1,666 ps; LEF size, pins, pin order and shapes equal 1.3's |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught |
+
+The project's own checks on the 1.5 layout, each seen to fail on a bad input: scan shift
+through all nine chains, no unknown output after either reset, the SLVT share by unit, the
+clock report (flip-flop skew at most 50 ps and port registers within 30 ps of the mean at SS
+and FF), the floorplan and placed-design checks, the spare report with map version 0x03 from
+its ties, M6 over the macros, the hold buffer bound, the SLVT recovery's electrical check,
+the views' read-back with hand-off SDCs and timing models at 833 and 1,666 ps, the
+parasitics against the sign-off's extraction, the drop with the SRAM figures scaled by
+1.2/1.06, the placed and final path reports by unit, and the 1.5 LEF against the 1.3 LEF
+built from its commit.
 
 The project's own checks on the 1.4 layout, besides those of 1.3 below: the masks against the
 1.3 GDS built in the same run (every layer below M1, M1 and V5 to M9 unchanged), the spare
@@ -108,60 +127,62 @@ routing, fill, GDS and the hand-off views; equivalence of the synthesized and th
 netlist with the RTL; the project's own checks listed above, each seen to fail on a bad
 input. RTL was frozen at commit 1f15704 with the outline, and every change since has a
 reason and a review (runs/rtl-freeze.rst): the restart markers after a core reset, the
-narrower fusion drain of 1.1, the wait counters of 1.2, and the map version from tie cells
-of 1.3. Release 1.4's change, STATUS.RESULT_VALID and map version 0x03, is a patch on that
-RTL (eco/rtl.patch) made on the 1.3 database as a metal-only fix, reviewed before it landed
-(doc/design_review.rst, rows F1 to F11). The whole sign-off run on the routed GDS in both
-modes ends in SIGNOFF PASS under the locked limits and the release's own goals, for the 1.3
-layout and for the fixed 1.4 layout with the 1.3 database as its frozen start, and the
-project's own checks pass on both.
+narrower fusion drain of 1.1, the wait counters of 1.2, the map version from tie cells of
+1.3, and STATUS.RESULT_VALID with map version 0x03 of 1.4, which release 1.4 made on the 1.3
+database as a metal-only fix (doc/design_review.rst, rows F1 to F11) and which the main line
+now holds in rtl/. The 1.2 GHz grade changes no RTL (runs/rtl-freeze.rst), and its trial,
+layout changes and review are in runs/grade-trial.rst, runs/grade-layout.rst and
+doc/design_review.rst (rows G1 to G7). The whole sign-off run on the routed GDS in both modes
+ends in SIGNOFF PASS under the locked limits and the release's own goals for the 1.5 layout,
+and the project's own checks pass on it.
 
 Open or noted:
 
-- The equivalence checker gave no answer for the fixed 1.4 layout's own netlist against the
-  patched RTL within its 90 minute budget (exit 2), since it could not pair the registers of
-  a netlist written from the DEF. The changed synthesized netlist is proved equal to the
-  patched RTL, and the sign-off proves the fixed netlist equal to that one and compares it
-  with the patched RTL (runs/eco-1.4.rst).
-- The kit has no antenna rules, so antennas on the fix's new wires are unchecked, and a metal
-  fix can add no diode. The longest metal at a gate before a higher layer joins its driver
-  was 23.3 um on the review's trial, on a net that the final fix does not touch.
-- The metal fix exists on the 16-lane database only. At 32 lanes the change is in the RTL,
-  which `make eco-bench32` runs with the patched bench, and a 32-lane 1.4 would need a new
-  synthesis and layout.
-- The sign-off allows twelve bench runs, so the two new runs of the 1.4 bench are chained
-  onto the project and reset_core runs (`+test=project +then=result_hold`).
-- The tile has 53,146 synthesized cells, 2% over the 52,000 planned. The fusion unit, at
-  13,526 cells, is still above the plan's 7,000 to 11,000, and it places in the north-west,
-  about 260 um from the MAC lanes that it drains. A region that held it between the lanes and
-  the result pins pushed the attention unit to the west end and grew the wire by half, so it
-  was not kept; lane-slice regions for MAC lane j with attention multiplier j were not tried
-  (runs/floorplan-1.3.rst). Its drain no longer holds the worst setup path.
+- The thinnest margin of the grade is hold at FF on the fill inputs, +4.2 ps at
+  `fill_data[151]` to `u_ctrl.fill_skid[151]` (the 1.06 GHz part had +10.6 ps). The minimum
+  input delay there is zero at the mean clock arrival, and at 833 ps the clock tree stage
+  does not move the fill skid gate up the tree: the port window's 0.6 is 25.0 ps and the
+  paths out of the skid registers have 110 ps less, so the fill inputs take 552 hold buffers
+  (runs/grade-layout.rst).
+- The tile has 55,282 synthesized cells at 833 ps, 6% over the 52,000 planned. The fusion
+  unit, at 13,888 cells, is above the plan's 7,000 to 11,000, and it places in the
+  north-west, about 260 um from the MAC lanes that it drains. Its worst path at 833 ps has
+  +30.2 ps, so the grade keeps the 1.3 floorplan, and lane-slice regions for MAC lane j with
+  attention multiplier j were not tried (runs/floorplan-1.3.rst, runs/grade-trial.rst).
 - The east end of the core, x 338.9 to 376.1 um, is 10% filled: a lower placement density
-  fills it but takes M6 over the weight buffer past the plan's 60%.
-- Global routing reports 97 tracks of overflow against the capacity that it is given over the
-  macros (30% of their M6 tracks kept back), with no gcell edge short of real tracks; the
-  tightest spot is where the fill wires leave the strip under the weight buffer. Detailed
-  routing ends with no violation.
-- About 500 hold buffers stay on the fill inputs, whose minimum input delay is zero, and the
-  hold buffer count moves by a few hundred with small changes of placement (2,472 against
-  2,921 with 1.6% spares; runs/clock-1.3.rst). The flow repeats its figures exactly for the
-  same inputs.
-- The SRAM clocks climb the tree for hold, so the tree spans 91.5 ps at SS with the SRAM
-  clock pins counted (31.8 ps over the flip-flops).
+  fills it but takes M6 over the weight buffer past the plan's 60%. No path of the grade runs
+  there.
+- Global routing reports 60 tracks of overflow against the capacity that it is given over the
+  macros (30% of their M6 tracks kept back), with no gcell edge short of real tracks.
+  Detailed routing ends with no violation.
+- The SLVT recovery after routing judges setup at SS and hold at FF in the functional mode,
+  and slew and load with the scan enable free. The shift mode and TT are left to the
+  sign-off, which passes both.
+- The clock tree stage now runs in OpenROAD as well as in the router, from the placed DEF
+  (`START_DEF`), with the same commands. In OpenROAD its placement-estimate loops take about
+  40 minutes against a minute in the router, and OpenROAD's tree is its own, so only the
+  router's is signed off.
+- The SRAM clocks climb the tree for hold, so the tree spans 110.9 ps at SS with the SRAM
+  clock pins counted (36.8 ps over the flip-flops), and the paths into the SRAMs lose what
+  their clock gains (doc/plan.rst, *Clocking*).
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
   requirements' power estimates, so they are estimates; the SRAM setup and hold times are not
-  derated. The sign-off power and drop count each SRAM at its Liberty power plus the
-  specification's figure, so they are about a third above what the estimate needs.
+  derated. The specification's SRAM power figures are 1.06 GHz estimates: the drop with them
+  scaled by 1.2/1.06 is bounded from the sign-off's analysis (at most 1.86%), not analysed.
+  The sign-off power and drop count each SRAM at its Liberty power plus the specification's
+  figure, so they are about a third above what the estimate needs.
 - The timing models' delay arcs carry no OCV, while their setup and hold arcs do: the
   accelerator must keep the tile instance under its own 5% derate (doc/integration.rst).
 - The SRAM cells in the GDS are empty, since the kit ships no SRAM layout; the accelerator's
   GDS merge must supply them, and DRC and LVS inside them are outside this block's sign-off.
+  The sign-off's DRC deck ran on 84 of the die's 418 windows.
 - Three mutants survive the sign-off run (27 of 30 caught, 20 of 20 in control logic): the
   fetcher's reset of its pending fill segments, the clock gate of the configuration copies
   during a core reset, and the request register's last flag while a request is held.
   runs/mutant-survivors.rst shows by simulation that none changes what the host sees; no
   formal proof backs that.
+- The sign-off allows twelve bench runs, so the two result runs of the 1.4 bench are chained
+  onto the project and reset_core runs (`+test=project +then=result_hold`).
 - Core resets in the fusion drain are tested by a bench run of their own outside the locked
   cases (`make drain-reset`, runs/drain-reset.rst), at 16 and 32 lanes, with the results row
   ready throughout. A row waiting at the output across a core reset is tested by the 1.4
@@ -172,11 +193,40 @@ Open or noted:
   runs at 0.4171 neighbors a cycle at 16 lanes and 0.6872 at 32.
 - `fill_valid` and `res_ready` enable the wait counters through a gate before any register,
   so those two pins are not registered at the pin (doc/integration.rst).
-- The rtl check of the sign-off rests 475 of its 45,002 compare points on 20,000 random
-  cycles rather than a proof on the 1.3 layout, and 668 on the 1.4 layout.
-- The tree stage looks up registers by their plain names, which the router resolves and
-  OpenROAD does not; it runs in the router only.
+- The rtl check of the sign-off rests 463 of its 45,002 compare points on 20,000 random
+  cycles rather than a proof on the 1.5 layout.
+- Release 1.4 only: the equivalence checker gave no answer for the fixed 1.4 layout's own
+  netlist within its 90 minute budget, and antennas on the fix's wires are unchecked, since
+  the kit has no antenna rules (runs/eco-1.4.rst).
 
+## Release 1.5
+
+Release 1.5 is the accelerator's 1.2 GHz speed grade of the tile: a new base layout of the
+function of release 1.4, closed at core_clk 833 ps and cfg_clk 1,666 ps, in the slot of 1.3
+with its outline, pins, pin order and pin shapes. Release 1.5 is the commit tagged v1.5, and
+its release run is recorded in runs/.
+
+- **No RTL change.** The trial of the 1.4 RTL on the 1.3 floorplan at 833 ps placed at
+  -18.8 ps with two fetcher endpoints below zero and none below -25 ps, all from logic depth,
+  and the repair behind the tree closed them (runs/grade-trial.rst). No class of path asked
+  for a new stage, so the gather latency stays 4 cycles and the register port's read timing
+  that of 1.4. Throughput is 0.8522 neighbors a cycle at 32 lanes, 1.023 a ns against 0.904
+  at 943 ps.
+- **SLVT only where a path needs it.** After routing, each SLVT cell with 40 ps of setup slack
+  at SS goes back to its LVT twin unless the worst setup or hold slack falls or a slew or load
+  limit breaks, which leaves 1,883 SLVT cells (3.0%) against 9.5% in 1.3.
+- **Spares and version ties as in 1.3**, 53 clusters with each unit's count of 1.3, and the
+  map version 0x03 from its ties with ID[8] on its tie-high, so a later metal fix of either
+  base finds the same spares.
+- **Goals** set before the closure runs, in signoff/hga_tile.toml: the grade's periods, at most
+  65,500 placed function cells (61,373), at most 34.4 mW without the SRAMs (31.91 mW).
+- **Review** of the grade (doc/design_review.rst, rows G1 to G7) found the SLVT recovery taking
+  the scan enable's tree, whose slack is infinite under case analysis, and the clock gates;
+  both are fixed and the first is tested by `make test-vt-recover`.
+
+`make signoff` builds the grade's layout from the RTL, runs the project's checks, the LEF
+comparison with the 1.3 LEF built from commit 0bcc035 and the sign-off. The views are in
+`build/layout/views/`.
 
 ## Release 1.4
 
@@ -355,7 +405,7 @@ and its LEF obstructs the M9 straps (runs/handoff-1.1.rst).
 Each release rebuilds from its own commit, in a clean clone with an empty build folder, with
 the tools listed below:
 
-    git clone <repository> hga-1.2 && cd hga-1.2 && git checkout 9144d48 && make signoff
+    git clone <repository> hga-1.4 && cd hga-1.4 && git checkout 90a2243 && make signoff
 
 | release | commit | `make signoff` builds | views |
 |---|---|---|---|
@@ -363,7 +413,8 @@ the tools listed below:
 | 1.1 | 8a93329 | the 1.1 layout and its sign-off | build/layout/views |
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
-| 1.4 | 90a2243 | the 1.3 layout, then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
+| 1.4 | 90a2243 | the 1.3 layout from its RTL (the 1.3 database that the fix needs), then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
+| 1.5 | tag v1.5 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
 
 ## Building
 
@@ -376,20 +427,23 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults |
-| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound and the LEF against 1.2's, the whole sign-off run and the parasitics check (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
+| `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound, the LEF against 1.3's, the SLVT recovery's electrical check and the placed path report, the whole sign-off run, the parasitics check, the scaled drop and the final path report (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
-| `make clock-report` | arrival range, flip-flop skew and port-register skew of each clock at SS and FF |
+| `make clock-report` | arrival range, flip-flop skew (50 ps) and port-register skew (30 ps) of each clock at SS and FF |
 | `make check-m6` | M6 use over each macro against the plan's 60% of its free tracks |
-| `make check-lef-1.2` | the 1.3 LEF against the 1.2 LEF, built from commit 9144d48 under build/lef-1.2 |
+| `make check-lef-1.3` | the LEF against the 1.3 LEF, built from commit 0bcc035 under build/lef-1.3 |
+| `make trial-paths` | placed setup at SS by unit, the worst path of each unit and each failing endpoint classed by cause; `make final-paths` the same on the final layout with the sign-off's parasitics |
+| `make drop-scaled` | the static drop with the specification's SRAM figures scaled by 1.2/1.06, bounded from a sign-off run's IR analysis |
+| `make test-vt-recover` | the SLVT recovery's electrical check, which must fail with the scan enable's tree on LVT |
 | `make handoff-checks` | reads the hand-off views back as chip integration does: the SDCs against the project's at SS, TT and FF, the timing models against the flat tile, the LEF, the GDS and the supply straps in a small top, each check with its bad input; `make check-parasitics` compares the SPEF with a sign-off run's extraction |
 | `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
 | `make bench32` | the bench at 32 lanes (workload, skewed, conflicts, shadow, project, stalls, edges, core reset) with the fill monitor; `make test-bench32` checks that it fails on its planted faults, the 16-lane build and a raised rate bar |
-| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to 2,651 hold buffers |
+| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to the trial's 2,569 hold buffers |
 | `make placement-review` | cells by unit, density in slices along the core, and pictures of the placed design |
-| `make floorplan-picture` | the README's picture from the fixed 1.4 DEF |
+| `make floorplan-picture` | the README's picture from the final DEF |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`. `build/` holds every
 output; it may be a link to a cache folder.
