@@ -443,7 +443,14 @@ source flow/scan_order.tcl
 # case for the electrical repair, as at placement.
 set scan_case [get_ports scan_en]
 unset_case_analysis $scan_case
-repair_design
+# OpenROAD refuses the repair once the scan order has changed nets, until the parasitics are
+# estimated again (EST-0104). The router repairs on its own estimate, so only a refusal
+# brings the new estimate.
+if {[catch {repair_design} message]} {
+  puts "repair_design: $message, estimated again"
+  estimate_parasitics -placement
+  repair_design
+}
 set_case_analysis 0 $scan_case
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
