@@ -19,6 +19,14 @@ layout work therefore went into four things that the trial showed.
   names and the cfg_clk root net through the timer's port, which only the router resolved. It
   now takes instances with sta::sta_to_db_inst and the root net from the database, and runs
   without dummy loads. In the router the stage gives the same tree as before, byte for byte.
+  Run in OpenROAD from the placed DEF, the stage first stopped at the cfg_clk root net taken
+  through the timer's port (STA-0100) and at the timer's pin property ``instance``, then at
+  the repair after the scan order (EST-0104, mended in commit 81d6391 by estimating again
+  where OpenROAD refuses). The last run went through the
+  tree, the SRAM climbs (3 to 5 levels, 2 to 4 in the router), 7 cfg_clk delay buffers, the
+  fill gate moves, the scan order and the repairs in 61 minutes, and stopped at detailed
+  placement: OpenROAD's hold repair added 1,420 buffers and 9 of them found no legal site
+  (DPL-0036). That run is left unfinished, since the router's tree is the one signed off.
 * **Hold at the fill inputs.** At 833 ps the port window's 0.6 is 25.0 ps, and the paths out
   of the fill skid registers have 110 ps less than at 943 ps, so the stage refuses to move the
   fill skid gate. The fill head gate moves one level, and the fill inputs take 552 hold

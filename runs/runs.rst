@@ -578,3 +578,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,365, 62,433 placed cells
      - grade-layout.rst
+   * - release 1.5, make signoff in a clean clone and --release
+     - a8fc2e7 (release commit 2603761)
+     - sign-off, SIGNOFF PASS, record 24 of 24 equal
+     - +29.7
+     - 0
+     - +4.2 (FF)
+     - 60
+     - 0
+     - 10,365, 62,433 placed cells
+     - release-1.5.rst

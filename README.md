@@ -38,7 +38,9 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 The 1.5 column comes from the sign-off run with `--record` on the release 1.5 layout
 ([runs/grade-layout.rst](runs/grade-layout.rst), the `hga_tile` rows of
-[runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build.
+[runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build; the
+release run of commit 2603761 repeated every recorded figure from a clean clone
+([runs/release-1.5.rst](runs/release-1.5.rst)).
 Release 1.5 set its own goals before its closure runs: core_clk at most 833 ps and cfg_clk at
 most 1,666 ps, at most 65,500 placed cells serving the function, at most 34.4 mW without the
 SRAMs on the workload at TT (10% more energy a cycle than 1.3's 27.61 mW at 943 ps), 1.3's
@@ -158,10 +160,13 @@ Open or noted:
 - The SLVT recovery after routing judges setup at SS and hold at FF in the functional mode,
   and slew and load with the scan enable free. The shift mode and TT are left to the
   sign-off, which passes both.
-- The clock tree stage now runs in OpenROAD as well as in the router, from the placed DEF
-  (`START_DEF`), with the same commands. In OpenROAD its placement-estimate loops take about
-  40 minutes against a minute in the router, and OpenROAD's tree is its own, so only the
-  router's is signed off.
+- The clock tree stage no longer looks registers up by the names that only the router
+  resolves, and OpenROAD now runs it from the placed DEF (`START_DEF`) through the tree, the
+  SRAM clock climbs, the cfg_clk delay, the fill gate moves, the scan order and the repairs
+  (about an hour, against a minute in the router). It stops at detailed placement, where
+  9 of the 1,420 hold buffers that OpenROAD's own repair added find no legal site
+  (DPL-0036), so the stage's result in OpenROAD is unfinished; the router's tree is the one
+  signed off, and the changes left it byte for byte as it was (runs/grade-layout.rst).
 - The SRAM clocks climb the tree for hold, so the tree spans 110.9 ps at SS with the SRAM
   clock pins counted (36.8 ps over the flip-flops), and the paths into the SRAMs lose what
   their clock gains (doc/plan.rst, *Clocking*).
@@ -203,8 +208,12 @@ Open or noted:
 
 Release 1.5 is the accelerator's 1.2 GHz speed grade of the tile: a new base layout of the
 function of release 1.4, closed at core_clk 833 ps and cfg_clk 1,666 ps, in the slot of 1.3
-with its outline, pins, pin order and pin shapes. Release 1.5 is the commit tagged v1.5, and
-its release run is recorded in runs/.
+with its outline, pins, pin order and pin shapes. Release 1.5 is commit 2603761 (tag v1.5
+where the repository keeps tags). From a clean clone of it, with an empty HOME, a bare
+environment and an empty build folder, `make signoff` rebuilt the layout, passed the
+project's checks and ended in SIGNOFF PASS with every recorded figure equal, in 61.8 minutes;
+`signoff run signoff/hga_tile.toml --release` on the same build then gave SIGNOFF PASS with
+no open item, in 23.3 minutes (runs/release-1.5.rst, with the table of 1.4 against 1.5).
 
 - **No RTL change.** The trial of the 1.4 RTL on the 1.3 floorplan at 833 ps placed at
   -18.8 ps with two fetcher endpoints below zero and none below -25 ps, all from logic depth,
@@ -414,7 +423,7 @@ the tools listed below:
 | 1.2 | 9144d48 | the 1.1 layout, then the 1.2 ECO on it, and both sign-offs | build/eco/layout/views |
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
 | 1.4 | 90a2243 | the 1.3 layout from its RTL (the 1.3 database that the fix needs), then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
-| 1.5 | tag v1.5 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
+| 1.5 | 2603761 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
 
 ## Building
 
