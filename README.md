@@ -226,7 +226,7 @@ no open item, in 23.3 minutes (runs/release-1.5.rst, with the table of 1.4 again
   limit breaks, which leaves 1,883 SLVT cells (3.0%) against 9.5% in 1.3.
 - **Spares and version ties as in 1.3**, 53 clusters with each unit's count of 1.3, and the
   map version 0x03 from its ties with ID[8] on its tie-high, so a later metal fix of either
-  base finds the same spares.
+  base finds the same kinds and counts of spares in each unit, though at other places.
 - **Goals** set before the closure runs, in signoff/hga_tile.toml: the grade's periods, at most
   65,500 placed function cells (61,373), at most 34.4 mW without the SRAMs (31.91 mW).
 - **Review** of the grade (doc/design_review.rst, rows G1 to G7) found the SLVT recovery taking
@@ -235,7 +235,9 @@ no open item, in 23.3 minutes (runs/release-1.5.rst, with the table of 1.4 again
 
 `make signoff` builds the grade's layout from the RTL, runs the project's checks, the LEF
 comparison with the 1.3 LEF built from commit 0bcc035 and the sign-off. The views are in
-`build/layout/views/`.
+`build/layout/views/`. The figures of this README come from commit 2603761. The commits after
+it add the release run's record and a change of the clock tree stage for OpenROAD, which
+leaves the router's tree and repair byte for byte as they were.
 
 ## Release 1.4
 
