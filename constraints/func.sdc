@@ -6,7 +6,12 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # core_clk
+# 833 ps is the 1.2 GHz grade of release 1.5. The 32-lane derivative runs at the 1.06 GHz
+# part's 943 ps, which its sign-off configuration and its make rules give as HGA_CORE_PERIOD_PS.
 set core_period 833
+if {[info exists ::env(HGA_CORE_PERIOD_PS)] && $::env(HGA_CORE_PERIOD_PS) ne ""} {
+    set core_period $::env(HGA_CORE_PERIOD_PS)
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # cfg_clk

@@ -284,7 +284,68 @@ create_blockage -soft -region [list [expr {double($row_west) / $dbu}] $channel_b
 # The accelerator's floorplan holds the tile's abstract, so every signal pin stays where
 # release 1.2 put it (north: res_*; south centre third: fill_*, task_*, core_clk; west: the
 # rest). flow/pins.tcl is generated from that layout.
-source flow/pins.tcl
+# A layout in an outline of its own (pins_source_die in its settings) keeps each pin's name,
+# layer, shape, edge and order along the edge, and its share of the edge's length: the pins
+# of 1.2 are spread over the longer edges by the ratio of the outlines, each centre on the
+# nearest track of its layer.
+proc track_grid {layer_name axis} {
+  set grid [$::block findTrackGrid [[$::db getTech] findLayer $layer_name]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  list $origin $step
+}
+
+proc on_track {value layer_name axis} {
+  lassign [track_grid $layer_name $axis] origin step
+  set dbu_value [expr {round($value * $::dbu)}]
+  set steps [expr {round(double($dbu_value - $origin) / $step)}]
+  expr {double($origin + $steps * $step) / $::dbu}
+}
+
+proc place_spread_pins {file source_width source_height} {
+  set scale_x [expr {$::die_width / $source_width}]
+  set scale_y [expr {$::die_height / $source_height}]
+  set source [open $file]
+  set count 0
+  set last {}
+  while {[gets $source line] >= 0} {
+    if {![regexp {^place_pin -pin_name \{([^\}]+)\} -layer (M[0-9]+) -location \{([0-9.]+) ([0-9.]+)\} -pin_size \{([0-9.]+) ([0-9.]+)\}$} \
+        $line -> name layer x y width height]} {
+      if {[string match place_pin* $line]} {
+        error "unread pin line: $line"
+      }
+      continue
+    }
+    if {$x < $width} {
+      # West edge: the pin reaches in from x = 0 and moves along y
+      set y [on_track [expr {$y * $scale_y}] $layer y]
+    } elseif {$y < $height} {
+      set x [on_track [expr {$x * $scale_x}] $layer x]
+    } elseif {$y > $source_height - $height} {
+      set x [on_track [expr {$x * $scale_x}] $layer x]
+      set y [expr {$::die_height - ($source_height - $y)}]
+    } else {
+      error "pin $name at $x $y is on no west, south or north edge of the source outline"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr count
+  }
+  close $source
+  puts [format "Floorplan: %d pins spread from a %.3f x %.3f um outline by %.4f in x and %.4f in y" \
+    $count $source_width $source_height $scale_x $scale_y]
+  if {$count != 713} {
+    error "expected 713 signal pins in $file, read $count"
+  }
+}
+
+if {[info exists pins_source_die]} {
+  place_spread_pins flow/pins.tcl {*}$pins_source_die
+} else {
+  source flow/pins.tcl
+}
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -137,3 +137,9 @@ set place_density 0.65
 # array's count holds one cluster for each lane.
 set spare_clusters {u_mac 19 u_fuse 14 u_attn 10 u_ctrl 4 u_xbar 4 u_fetch 2}
 set port_buffer_master BUFx4_ASAP7_75t_L
+
+# A layout of another configuration, such as the 32-lane derivative, gives its own settings in
+# the file named by LAYOUT_CONFIG, read after these
+if {[info exists ::env(LAYOUT_CONFIG)] && $::env(LAYOUT_CONFIG) ne ""} {
+  source $::env(LAYOUT_CONFIG)
+}

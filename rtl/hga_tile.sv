@@ -1,6 +1,14 @@
 // Heterogeneous graph aggregation tile
+
+// Lane count of the MAC array. The 16-lane products build with the default; the 32-lane
+// derivative's design file defines HGA_LANES as 32, so that its simulation, sign-off and
+// synthesis all take the same count without a parameter override at the top.
+`ifndef HGA_LANES
+`define HGA_LANES 16
+`endif
+
 module hga_tile #(
-  parameter int LANES = 16
+  parameter int LANES = `HGA_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
