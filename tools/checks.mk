@@ -74,7 +74,9 @@ test-check-scan-chains: $(CHECK_DEF) tests/scan/break_chain.tcl
 XCHECK_DIR := $(SCAN_DIR)/xcheck
 XCHECK_RTL ?= rtl
 XCHECK_CASES := both core cfg
-XCHECK_SIM = $(SIM) $(1)/hga_pkg.sv $$(ls $(1)/*.sv | grep -v /hga_pkg.sv) \
+# The configuration's lane count, where its design file defines one
+XCHECK_DEFINES := $(if $(filter-out 16,$(LANES)),-D HGA_LANES=$(LANES))
+XCHECK_SIM = $(SIM) $(XCHECK_DEFINES) $(1)/hga_pkg.sv $$(ls $(1)/*.sv | grep -v /hga_pkg.sv) \
   $(SRAM_MODELS) -v $(SCAN_DIR)/cells.v tests/xcheck/xcheck_tb.sv --top xcheck_tb +reset=$(2)
 
 .PHONY: xcheck test-xcheck

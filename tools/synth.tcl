@@ -73,6 +73,14 @@ set_dont_touch $version_ties
 # with their test enable tied low, and the scan swap moves it to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 64
 
+# Aim
+# A configuration may aim synthesis at a share of the period (SYNTH_AIM), for what placement adds
+# to its deepest logic paths beyond the estimate. The 16-lane products aim at the whole period.
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+    set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+    puts "aim $::env(SYNTH_AIM) of the period"
+}
+
 synthesize -stages $out_dir/stages
 
 # Netlist and reports
