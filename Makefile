@@ -52,8 +52,24 @@ TILE32 := CONFIG=signoff/hga_tile32.toml DESIGN=design32.json SYNTH_DIR=build/ti
   HGA_CORE_PERIOD_PS=943 SYNTH_AIM=0.97 HOLD_BUFFER_LIMIT=$(TILE32_HOLD_BUFFER_LIMIT) \
   FLOORPLAN_PICTURE_FILE=doc/hga_tile32_floorplan.png SIGNOFF_JOBS=8
 # The derivative's core period, the settings of its layout and the aim of its synthesis reach
-# every stage through the environment
+# every stage through the environment. They are cleared here, so that values left in a shell
+# never reach a 16-lane build, and only the command line (TILE32) sets them.
+HGA_CORE_PERIOD_PS :=
+LAYOUT_CONFIG :=
+SYNTH_AIM :=
 export HGA_CORE_PERIOD_PS LAYOUT_CONFIG SYNTH_AIM
+
+# The products' recipes must see none of the derivative's values, even where the shell has them
+.PHONY: config-env test-config-env
+config-env:
+	@echo "period [$$HGA_CORE_PERIOD_PS] layout [$$LAYOUT_CONFIG] aim [$$SYNTH_AIM] lanes [$(LANES)]"
+
+test-config-env:
+	@products=$$(HGA_CORE_PERIOD_PS=943 LAYOUT_CONFIG=flow/tile32.tcl SYNTH_AIM=0.97 $(MAKE) --no-print-directory config-env); \
+	  echo "products with the derivative's values in the shell: $$products"; \
+	  [ "$$products" = "period [] layout [] aim [] lanes [16]" ] || exit 1
+	@derivative=$$($(MAKE) -s --no-print-directory tile32-config-env); echo "derivative: $$derivative"; \
+	  [ "$$derivative" = "period [943] layout [flow/tile32.tcl] aim [0.97] lanes [32]" ] || exit 1
 
 tile32-%:
 	$(MAKE) --no-print-directory $(TILE32) $*
@@ -103,7 +119,7 @@ TILE32_CI := tile32-bench tile32-place tile32-place-checks tile32-equiv-placed t
   tile32-check-floorplan tile32-test-check-floorplan
 
 .PHONY: ci
-ci: bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
+ci: test-config-env bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
   waits-wrap drain-reset test-drain-reset $(TILE32_CI)
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and

@@ -19,8 +19,13 @@ if {[info exists ::env(VIEW)]} {
   read_liberty $::env(VIEW)
   read_verilog tests/cases/timing_model/top.v
   link_design top
-  create_clock -name core_clk -period 833 [get_ports core_clk]
-  create_clock -name cfg_clk -period 1666 [get_ports cfg_clk]
+  # The configuration's clocks, as in constraints/func.sdc
+  set core_period 833
+  if {[info exists ::env(HGA_CORE_PERIOD_PS)] && $::env(HGA_CORE_PERIOD_PS) ne ""} {
+    set core_period $::env(HGA_CORE_PERIOD_PS)
+  }
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
+  create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
   set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
   set_load 5 [all_outputs]
