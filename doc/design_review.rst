@@ -850,3 +850,132 @@ setup, and the worst signed off at +44.4 ps. The stream inputs keep 833 - 380 - 
 inside the tile. Scan chains and shift timing are unchanged. The 34.4 mW power goal is
 27.61 x 943 / 833 x 1.1, and the first sign-off read 32.17 mW. The first run's record check
 failed only because runs/signoff.csv held the 1.4 figures.
+
+Review of the 32-lane derivative
+--------------------------------
+
+hga_tile32 is the RTL of release 1.4 at LANES = 32 in its own outline, at the 1.06 GHz part's
+clocks. The review worked the cases of the derivative through the requirements, the
+specification, the interface, the trial record (runs/tile32-trial.rst) and the floorplan of
+the trial's second round, at commit e20cafb. It simulated the 32-lane bench on its cases and
+on cases of its own made with the reference model's case generator, with a probe on the
+request register, ran both syntheses of the 16-lane RTL, and ran the floorplan check and the
+spare report on a copy of the trial's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 34 33 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - The Makefile exported the derivative's period, layout settings and
+       synthesis aim from whatever the shell held. With
+       ``HGA_CORE_PERIOD_PS=943 SYNTH_AIM=0.97 LAYOUT_CONFIG=flow/tile32.tcl``
+       left in a shell, ``make synth`` built the 16-lane netlist at 943 ps
+       aimed at 0.97 and the floorplan sized it to the derivative's 408 rows
+       of 7,140 sites. Only the sign-off's period and area goals would have
+       caught it, and nothing the aim.
+     - The Makefile clears the three variables before it exports them, so
+       only the command line (``make tile32-TARGET``) sets them.
+     - ``make test-config-env`` in CI, which runs with the three values in
+       the environment and fails unless the products' recipes see none of
+       them and the derivative's see all three
+   * - T2
+     - low
+     - The trial record put the fusion unit's growth from 13,526 to 21,032
+       cells on vertex sums of one FP32 word a lane. The sums are 32 words
+       at either lane count. The growth is the drain's LANES/8 paths, four
+       at 32 lanes against two, each with a 24 x 24 multiplier and a
+       nine-stage FP32 pipeline.
+     - The record says so.
+     - Reading of the trial record
+   * - T3
+     - low
+     - The record said that lanes 16 to 31 fill the east end up to the edge.
+       The lanes stand out of index order (lanes 2, 6, 10, 14 at median x
+       355 to 366 um, lanes 17, 21, 25, 29 at 278 to 300 um), and the last
+       17 um of the core stay below 2% filled.
+     - The record says so.
+     - placed_slices.txt of ``make tile32-placement-review``
+   * - T4
+     - low
+     - The frozen outline leaves 29.7 um^2 (0.07%) under the floorplan
+       check's 46.5%: it reads 46.43% on the trial's placement, since the
+       outline is sized from the synthesized netlist without the 71 spare
+       clusters (166.7 um^2) and with 165.3 um^2 of taps estimated against
+       187.3 um^2 placed. An RTL change as large as the synthesis aim's
+       (114.4 um^2) would fail the check in an outline that can no longer
+       move.
+     - None for the frozen RTL, whose netlist fits. The outline follows the
+       derivative's rule, 46% from its own synthesized netlist, and a change
+       that adds more than 29.7 um^2 needs a new outline.
+     - ``make tile32-check-floorplan`` in CI, which fails on a netlist that
+       outgrows the outline
+   * - T5
+     - low
+     - The specification gave the projection's spacing at 16 lanes only
+       (weight rows every other cycle, PROJ_ROW 64 cycles apart, 80 cycles
+       to the next request). At 32 lanes the project case fires PROJ_ROW 32
+       cycles apart (18 of 18 gaps) and reads a weight row a cycle.
+     - The specification gives both counts (1024/LANES and 1280/LANES
+       cycles, a weight row every 32/LANES cycles).
+     - The 32-lane project run of the bench (bit exact)
+   * - T6
+     - low
+     - The specification said that a workload vertex never waits for a
+       result credit. At 32 lanes a vertex of four relations can take 32
+       cycles against a credit loop of 37: 20 vertices of four relations of
+       degree 4 had ends 32 and 33 cycles apart with 63 cycles of credit
+       wait, and 40 of one relation of degree 4 had ends 8 and 33 apart.
+     - The specification gives the 32-lane bound, (37 + d) / 2 cycles for a
+       single relation, and the share of workload vertices that can wait
+       (0.27%).
+     - 32-lane bench simulations of both cases; the workload run's 0.8522
+       neighbors a cycle
+   * - T7
+     - low
+     - The trial record compared the netlist with the requirements' 52,000
+       cells as the plan's figure. The plan gives 58,400 for 32 lanes, which
+       the netlist exceeds by 22.5%.
+     - The record gives both.
+     - Reading of the trial record
+   * - T8
+     - low
+     - The integration notes and the interface gave only the 16-lane
+       figures: 53 spare clusters with 106 spare flops, core chains of 1,781
+       flops, cfg_clk at 1,666 ps. The derivative has 71 clusters with 142
+       spare flops, chains of 2,019 or 2,020 flops and cfg_clk at 1,886 ps.
+     - The integration notes give the derivative's figures in a section of
+       their own.
+     - Reading of the integration notes
+
+The cases that hold. With four banks busy the older fill slot's age is always one above the
+younger's, so every segment is written within 17 cycles: gathers on banks 0 to 3 every cycle
+against a fill row on banks 2 to 5 write banks 4 and 5 at once and banks 2 and 3 after one
+held cycle at age 16, and the 32-lane conflicts run counts 162 held cycles, CONFLICTS 162,
+447 forced writes and a longest wait of 17. The weight buffer's read step is 1 and a
+projection reads row 0 three cycles after its request, so W[k] meets x[k] six cycles plus k
+after it, the next projection's row 0 follows row 31 directly, and neighbor requests wait 40
+cycles, so the last delay-line stage is never shared. The drain's end gap (8) equals its group
+count at 32 lanes, so degree 4 vertices back to back wrap the group counter exactly at the next
+run end, the stage-4 read against the stage-8 write has the five cycles it needs, and the two
+result credits keep the output free for a row that moves out on the edge at which the next
+vertex writes its group 0. The drain-reset run passes at 32 lanes with core resets 0, 4, 7,
+12 and 19 cycles into a drain, and a cfg reset masks the clear pulses and holds the core's
+configuration copies. The weight row feeds one lane a byte, so the broadcast that fans out to
+all 32 lanes is the attention weight, at +78.3 ps placed with 17 of its 22 cells SLVT, and the
+SLVT share is 16.9% after synthesis and 2.5% after the recovery on the trial layout. The nine
+chains hold 2,019 or 2,020 flops on core_clk and 263 on cfg_clk, the functional path into
+``scan_out[6]`` has +119.8 ps, and shift at 5 ns leaves room. At about 142 mW (51.8 mW of
+cells, 30.3 mW of SRAM Liberty power, 60 mW of SRAM figures) the drop scales from 1.3's to
+about 13.0 mV (1.86%) against 21 mV, and the straps stand at a pitch, so the outline adds
+straps. The spare clusters are 32 lanes and 19, 11, 4, 3 and 2 by unit (1,136 cells, 284
+ties), the floorplan check reads 46.43% against its 46.5% bound, and the map version ties
+give ID 0x48470320. The 16-lane build passes ``LANES=16`` to synthesis explicitly and no
+define to the sign-off, and the new SDC and synthesis lines do nothing with their variables
+empty, apart from T1.

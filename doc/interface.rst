@@ -20,9 +20,9 @@ Ports
 ================  ===  =====  ========  ===============================================================
 Port              Dir  Width  Clock     Function
 ================  ===  =====  ========  ===============================================================
-``core_clk``      in   1      clock     Core clock, 833 ps (943 ps for the 1.06 GHz part)
+``core_clk``      in   1      clock     Core clock, 833 ps (943 ps for the 1.06 GHz part and the 32-lane derivative)
 ``core_rst_n``    in   1      async     Core domain reset, active low
-``cfg_clk``       in   1      clock     Register clock, twice the core period (1,666 ps), rising edges on core_clk rising edges
+``cfg_clk``       in   1      clock     Register clock, twice the core period (1,666 ps; 1,886 ps at 943 ps), rising edges on core_clk rising edges
 ``cfg_rst_n``     in   1      async     Register domain reset, active low
 ``fill_valid``    in   1      core_clk  Fill row valid
 ``fill_ready``    out  1      core_clk  Fill row taken
@@ -202,7 +202,7 @@ first version that has a register or field.
 =======  ============  ======  ==========  ====  ===========================================================================
 Address  Name          Access  Reset       From  Fields
 =======  ============  ======  ==========  ====  ===========================================================================
-0x000    ID            RO      see fields  0x01  [31:16] 0x4847, [15:8] map version (0x01, 0x02 or 0x03), [7:0] LANES (0x10)
+0x000    ID            RO      see fields  0x01  [31:16] 0x4847, [15:8] map version (0x01, 0x02 or 0x03), [7:0] LANES (0x10, 0x20 in hga_tile32)
 0x004    CONTROL       WO      0           0x01  [0] write 1 to clear NEIGHBORS, CYCLES, CONFLICTS, MAX_LATENCY and, from version 0x02, FILL_WAITS and RESULT_WAITS. Reads 0.
 0x008    STATUS        RO      see text    0x01  [0] BUSY, [1] LOAD_OPEN, [2] CORE_RESET, [3] RESTART, [4] RESULT_VALID (from 0x03)
 0x00C    ERROR         W1C     0           0x01  [0] BAD_DESC, [1] RING_OVERFILL, [2] FILL_FIRST, [3] AXI_ERROR

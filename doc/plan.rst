@@ -268,19 +268,21 @@ PROJECT     One PROJ_ROW request per source row, and the weight rows 0 to 31 rea
 ==========  ===========================================================================
 
 Request spacing is counted between the cycles in which requests fire, that is,
-leave the request register. A request held by the aging rule fires later. The
-lanes take a row in two cycles, so TARGET and NEIGHBOR requests are at least 2
-cycles apart.
+leave the request register. A request held by the aging rule fires later. At
+16 lanes the lanes take a row in two cycles, so TARGET and NEIGHBOR requests
+are at least 2 cycles apart. At 32 lanes they take a row a cycle and the
+requests may fire back to back.
 
 Weight row 0 is read three cycles after its PROJ_ROW fires, so that it leaves
-the buffer in the cycle the source row sits in the lane operand register. Rows
-1 to 31 follow every other cycle, because the lanes take each weight row in
-two cycles. The last stage of the MAC delay line also carries the weight rows,
-so a PROJ_ROW fires at least ATTN_LATENCY + 4 = 13 cycles after any earlier
-request (ATTN_LATENCY is 9), which lets the previous neighbor row leave the
-delay line first. PROJ_ROW requests are at least 64 cycles apart, and no
-TARGET, NEIGHBOR or EMPTY request fires within 64 + 16 = 80 cycles after a
-PROJ_ROW, the time of its 32 weight rows and a drain.
+the buffer in the cycle the source row sits in the lane operand register. At
+16 lanes rows 1 to 31 follow every other cycle, because the lanes take each
+weight row in two cycles, and at 32 lanes one a cycle. The last stage of the
+MAC delay line also carries the weight rows, so a PROJ_ROW fires at least
+ATTN_LATENCY + 4 = 13 cycles after any earlier request (ATTN_LATENCY is 9),
+which lets the previous neighbor row leave the delay line first. PROJ_ROW
+requests are at least 1024/LANES cycles apart (64 at 16 lanes, 32 at 32), and
+no TARGET, NEIGHBOR or EMPTY request fires within 1280/LANES cycles after a
+PROJ_ROW (80 or 40), the time of its 32 weight rows and a drain.
 
 The fusion unit drains a relation's 32 shadow accumulators LANES/8 at a time,
 which is two a cycle at 16 lanes, so a drain takes 256/LANES = 16 cycles. At
@@ -486,8 +488,16 @@ The formula holds while the result credits keep up. A vertex takes a credit
 with its first request, and the credit can be used again 46 cycles after the
 vertex's last request at 16 lanes (37 at 32), once its row has left the
 output register. With two credits, a vertex of a single relation of degree d
-therefore takes at least 23 + d cycles at 16 lanes, which binds up to d = 20.
-A workload vertex has four relations and never waits for a credit.
+therefore takes at least 23 + d cycles at 16 lanes, which binds up to d = 20,
+and at 32 lanes at least (37 + d) / 2 cycles on the mean of two. In a 32-lane
+simulation, 40 vertices of one relation of degree 4 back to back had run ends
+8 and 33 cycles apart in turn. A vertex of four relations takes at least 32
+cycles at 32 lanes, so two short vertices in a row can make the next one wait
+for a credit: 20 vertices of four relations of degree 4 had their ends 32 and
+33 cycles apart, with 63 cycles of credit wait in all. A workload vertex, with
+degrees drawn from 4 to 32, is that short only when its four runs have
+at most four requests beyond eight in all, 0.27% of vertices, and at 16
+lanes no workload vertex waits for a credit.
 
 The workload draws each of the four relations' degrees uniformly from 4 to 32.
 At 32 lanes the mean of max(d + 1, 8) is 557/29 = 19.2 cycles for a mean

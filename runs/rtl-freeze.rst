@@ -44,6 +44,10 @@ bc2cf61,    Fusion drain of LANES/8 accumulators a cycle (release 1.1)      Fusi
             that of 1.3)
 a8fc2e7     The same change applied to rtl/ for the 1.2 GHz grade, the      Release 1.5 requirement
             locked 1.4 bench in tb/                                         (function of 1.4)
+4f46713     LANES takes its default from ``HGA_LANES``, 16 where nothing    The 32-lane derivative's
+            defines it; design32.json defines it as 32                      design file must select
+                                                                            32 lanes for sign-off and
+                                                                            flow alike
 ==========  ==============================================================  =========================
 
 The 1.2 GHz grade (release 1.5) changes no RTL after a8fc2e7. Its trial at 833 ps placed at
@@ -55,3 +59,16 @@ that decision and found no RTL fault.
 The change adds one input port on the south edge and a few flops in the control unit. The
 outline stays frozen. The netlist after it has 62,916 cells and fills 45.75% of the core at
 the floorplan, inside the floorplan check's 46% +/- 0.5.
+
+The 32-lane derivative (release 1.6) needs one change of the RTL's text and none of its logic.
+The sign-off bench finds the tile as ``hga_tile_tb.dut`` and overrides no parameter, so the
+lane count has to come from the design file, and a define that the RTL reads as LANES' default
+is the only way that the simulator, the sign-off and synthesis all take from the same file.
+Without the define the 16-lane products build exactly as before: their synthesized netlist
+and every layout stage through final.def are byte for byte those of release 1.5 (md5 of each
+file against the release 1.5 build), and the equivalence checker proves that netlist equal to
+the changed RTL (``make equiv``). The locked bench passes at 16 lanes (``make bench``) and at
+32 (``make tile32-bench``, with coverage and mutants), the drain-reset run at both
+(``make drain-reset``), and the four-state reset and scan shift on both layouts. The change
+adds no hazard or stall logic, so no new fault is planted. The derivative's trial asked for
+no other RTL change (runs/tile32-trial.rst).

@@ -35,9 +35,13 @@ period; round 2 at 0.97 of it (below).
 
 The doubling of the lanes adds 8,228 cells to the MAC array (one multiplier, accumulators and
 product registers a lane), 2,612 to attention (a multiplier a lane) and 7,506 to the fusion
-unit, whose vertex sums and row registers hold one FP32 word a lane; fetcher, crossbar and
-control do not depend on the lane count. The total is 38% over the plan's 52,000 for the
-32-lane tile and within the specification's ceiling of 104,000.
+unit. The fusion unit's vertex sums hold 32 FP32 words at either count, but its drain takes
+LANES/8 accumulators a cycle, so it has four drain paths at 32 lanes, each with a 24 x 24
+multiplier and a nine-stage FP32 pipeline, where 16 lanes have two. The fusion unit of the 1.0 RTL, which drained four accumulators a
+cycle at 16 lanes, had 20,840 cells (runs/fuse-drain.rst). Fetcher, crossbar and control
+do not depend on the lane count. The total is 22.5% over the plan's 58,400 for the
+32-lane tile, 38% over the requirements' 52,000, and within the specification's ceiling of
+104,000.
 
 Outline
 -------
@@ -64,9 +68,11 @@ SRAMs in one row along the south edge, centred, each facing the fetcher and cros
 centre through a channel of its own that holds its read registers and input hold buffers, and
 the weight buffer next to the centre on the west. The placer puts the crossbar between the
 banks and the lanes, the attention unit above the centre with the weight row, the 32 MAC lanes
-east of it, over banks 4 to 7 and the adjacency ring up to the east edge, and the fusion unit
-in the north-west, with the control unit at the west pins. The east end, 10% filled at 16
-lanes, is now taken by lanes 16 to 31.
+east of it over banks 4 to 7 and the adjacency ring, and the fusion unit in the north-west,
+with the control unit at the west pins. The lanes do not stand in order of their index: lanes
+2, 6, 10 and 14 have their median x at 355 to 366 um and lanes 17, 21, 25 and 29 at 278 to
+300 um. The MAC array reaches x 358.5 um at its 90th percentile, and the last 17 um of the
+core (x 376 to 393 um) stay below 2% filled, against 10% of the east end at 16 lanes.
 
 The pins are those of the 1.3 abstract, with the same names, directions, layers, shapes,
 edges and order along each edge, each moved along its edge by the ratio of the outlines
@@ -185,7 +191,8 @@ Each was weighed against the trial's paths, which ask for none of them:
   and the lanes have +78.3 ps (weight broadcast) and +98.7 ps (lane operand to the attention
   multipliers) with 12% wire, and the worst of them, +2.2 ps, is logic with 4.8% wire. Not
   tried, since a region would only shorten wires that cost no endpoint its slack.
-* The empty east end: lanes 16 to 31 fill it.
+* The empty east end: the lanes fill the core up to about x 376 um, and the 17 um beyond stay
+  below 2% filled. No path runs there.
 * M6 over the macros at most 60%: the 1.5 floorplan's channel rule and global routing's M6
   reservation over each macro are kept; make tile32-check-m6 reads it on the final layout.
 
