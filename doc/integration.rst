@@ -262,6 +262,47 @@ takes RESULT_WAITS as final (doc/interface.rst). On a tile that reads map
 version 0x02 or lower, STATUS[4] reads 0 and cannot show a waiting row.
 
 
+The 32-lane derivative
+----------------------
+
+``hga_tile32`` is the tile with the MAC array at 32 lanes, for a slot that takes its larger
+outline, at the 1.06 GHz part's clocks (core_clk 943 ps, cfg_clk 1,886 ps). It has the
+function, ports, registers and read timing of release 1.4, with ID[7:0] reading 0x20 (ID
+0x48470320), and twice the sustained rate: 0.8522 neighbors a cycle on the workload against
+0.4541 at 16 lanes. Its views are built by ``make tile32-views`` in
+``build/tile32/layout/views`` and keep the file names and the macro name ``hga_tile``, so a
+chip can take either tile but not both under that name. The figures below are from its
+sign-off run with ``--record``.
+
+=========================================  ==========================  ==========================
+Figure                                     16 lanes (1.4, 943 ps)      32 lanes (hga_tile32)
+=========================================  ==========================  ==========================
+Outline                                    379.890 x 108.540 um        393.120 x 112.320 um
+Signal pins, edges, layers, shapes, order  713, as listed above        the same
+Pin places along each edge                 those of 1.2                those of 1.2 x 1.0348
+M9 straps                                  17 VDD, 18 VSS, 106.4 um    18 VDD, 18 VSS, 110.2 um
+Standard cells on the workload, TT         27.6 mW                     38.7 mW
+Tile with the SRAM figures, an estimate    87.6 mW                     98.7 mW
+Current per rail in the IR analysis        168 mA                      184.5 mA
+Static drop, VDD / VSS                     1.44 / 1.55%                1.41 / 1.28%
+Scan chains 0 to 7, chain 8                1,781 or 1,782, 263 flops   2,019 or 2,020, 263 flops
+Spare clusters, gates and flops            53, 848 (106 flops)         71, 1,136 (142 flops)
+=========================================  ==========================  ==========================
+
+The pins keep the names, directions, layers, shapes, edges and order of the 1.3 abstract, and
+each stands at its share of the edge's length, so the router and write-back block see the
+same pin order over a 3.5% longer edge (``make tile32-check-lef-spread``). The port budgets
+are those of the 16-lane tile, counted from the mean clock arrival as before, but the numbers
+in the hand-off SDCs are the derivative's own and change with its layout, so the SDCs, models
+and SPEF of the two tiles are not interchangeable. The straps stand at the same pitch over a
+wider die, one more for VDD, and the accelerator's grid must reach each one along its length as
+for the 16-lane tile. The static drop leaves the accelerator 11.1 mV on VDD and 12.0 mV on VSS
+of the 21 mV budget. The derivative's spare clusters are one in each MAC lane and the rest by
+unit at the 1.3 rate, so a metal fix planned on one tile finds the same kinds of spares on the
+other, in other numbers and places. Chip-level software that serves both tiles reads the lane
+count from ID[7:0].
+
+
 How the views were checked
 --------------------------
 

@@ -588,3 +588,43 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,365, 62,433 placed cells
      - release-1.5.rst
+   * - hga_tile32 trial round 1, 943 ps, synthesis aimed at the period
+     - 4f46713 (LANES = 32)
+     - placement, 1 endpoint below 0 (u_attn logic)
+     - -25.2
+     - -25.2
+     - -
+     - -
+     - -
+     - 11,762 at the floorplan, die 392.202 x 112.050
+     - tile32-trial.rst
+   * - hga_tile32 trial round 2, synthesis aimed at 0.97 of the period, routed unchanged
+     - 4f46713 (LANES = 32)
+     - routing (flow's own timing), placed +2.2 with no endpoint below 0
+     - +17.6 (placed +2.2)
+     - 0
+     - +11.1 (FF)
+     - 192
+     - 0
+     - 11,877 at the floorplan, die 393.120 x 112.320, 81,225 placed cells
+     - tile32-trial.rst
+   * - hga_tile32, first sign-off
+     - 4f46713 (LANES = 32)
+     - sign-off, SIGNOFF FAIL (record only: no hga_tile32 rows yet)
+     - +24.9
+     - 0
+     - +10.3 (FF)
+     - 192
+     - 0
+     - 12,888, 81,225 placed cells
+     - tile32-layout.rst
+   * - hga_tile32, sign-off with --record
+     - 4f46713 (LANES = 32)
+     - sign-off, SIGNOFF PASS, 29 passed
+     - +24.9
+     - 0
+     - +10.3 (FF)
+     - 192
+     - 0
+     - 12,888, 81,225 placed cells
+     - tile32-layout.rst

@@ -21,6 +21,27 @@ hga_tile,synth_cells,55282
 hga_tile,throughput_at_32_lanes,0.9082
 hga_tile,timed_endpoints,60610
 hga_tile,wire_length_um,524414
+hga_tile32,bench_cycles,4641
+hga_tile32,bench_gather_latency_cycles,4
+hga_tile32,bench_lanes,32
+hga_tile32,bench_neighbors_per_cycle,0.8522
+hga_tile32,bench_skewed_neighbors_per_cycle,0.6876
+hga_tile32,cell_area_um2,12888.3
+hga_tile32,core_area_um2,42473.3
+hga_tile32,die_area_um2,44155.2
+hga_tile32,die_aspect_ratio,3.5
+hga_tile32,excepted_endpoints,8
+hga_tile32,exceptions,10
+hga_tile32,hold_slack_ns,0.01034
+hga_tile32,max_delays_ns,7.829
+hga_tile32,period_ns,0.943
+hga_tile32,placed_function_cells,79805
+hga_tile32,power_mw,129.179
+hga_tile32,power_without_srams_mw,38.7374
+hga_tile32,setup_slack_ns,0.024878
+hga_tile32,synth_cells,71548
+hga_tile32,timed_endpoints,68214
+hga_tile32,wire_length_um,631841
 hga_tile_eco,bench_cycles,8351
 hga_tile_eco,bench_gather_latency_cycles,4
 hga_tile_eco,bench_lanes,16

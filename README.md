@@ -16,7 +16,11 @@ first such fix: STATUS.RESULT_VALID and map version 0x03, made with three spare 
 version tie on the routed 1.3 database, with metal and vias only.
 
 Release 1.5 is a new base layout of the function of 1.4, closed at 833 and 1,666 ps with the
-1.3 outline, pins and abstract, the 1.3 spare clusters and the map version ties. Its RTL is
+1.3 outline, pins and abstract, the 1.3 spare clusters and the map version ties. Release 1.6
+adds `hga_tile32`, the tile at its planned 32 lanes in an outline of its own for a larger
+slot, at the 1.06 GHz part's clocks and with the function of 1.4, as a second sign-off
+configuration beside the 16-lane products (signoff/hga_tile32.toml, built by
+`make tile32-signoff`). Its RTL is
 the 1.3 RTL with the 1.4 change applied, unchanged for the grade, and its bench is the locked
 1.4 bench. Release 1.4 (commit 90a2243) stays the 1.06 GHz product, with its patches, its
 sign-off configuration and the make rules of its metal fix in its commit; the metal fix's
@@ -25,7 +29,9 @@ scripts stay in flow/ for the next fix.
 ![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
 The picture is the final layout of release 1.5 without its routing, with the spare cells in
-black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF.
+black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF. The
+32-lane derivative's layout is drawn the same way in
+[doc/hga_tile32_floorplan.png](doc/hga_tile32_floorplan.png) (`make tile32-floorplan-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), what the accelerator must provide is in
@@ -36,6 +42,14 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
+The 1.6 column is the 32-lane derivative, from its sign-off run with `--record`
+([runs/tile32-layout.rst](runs/tile32-layout.rst), the `hga_tile32` rows of
+[runs/signoff.csv](runs/signoff.csv)) on the layout of commit e20cafb, and from the project's
+own reports of that build. It set its own goals before its closure runs, in
+signoff/hga_tile32.toml: the die area of the outline frozen at its trial, at most 80,133
+placed cells serving the function (12% above its 71,548 synthesized cells), at most 51.8 mW
+without the SRAMs on the workload (1.4's 57.3 pJ a neighbor at 0.8522 neighbors a cycle), and
+its 71 spare clusters; its hold buffers are held to the trial layout's 2,931.
 The 1.5 column comes from the sign-off run with `--record` on the release 1.5 layout
 ([runs/grade-layout.rst](runs/grade-layout.rst), the `hga_tile` rows of
 [runs/signoff.csv](runs/signoff.csv)) and from the project's own reports of that build; the
@@ -70,32 +84,37 @@ without the SRAMs with the spares included, at most 50 ps of skew over all core_
 flip-flops at SS, no more than 1.2's 2,651 hold buffers, M6 over every macro at most the
 plan's 60%, and the 1.2 abstract unchanged.
 
-| target | specification | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
-|---|---|---|---|---|---| --- |
-| setup, core_clk 943 ps (833 ps in 1.5), SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns | +29.7 ps at 833 ps; shift +2.60 ns |
-| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +4.2 ps (FF), +21.7 ps (SS) |
-| cfg_clk, related, half rate | twice core_clk with aligned edges (1,886 ps; 1,666 ps in 1.5) | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same | 1,666 ps, timed with core_clk as before, met |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same | the same budgets in ps, met |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) | 32.1 ps / 20.8 ps (906) |
-| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same | the same |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's | the 1.3 outline, pins and abstract; 45.6% |
-| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only | the same |
-| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged | bank 4 56%, weight buffer 55%, bank 3 46%, ring 0% |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 |
-| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 | 3.0% of 62,433 |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes | 0.8522 at 32 lanes, 1.023 a ns; 0.4541 at 16 (0.908 scaled) |
-| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 | 4 at 16 and 32 lanes |
-| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized | 55,282 synthesized; 62,433 placed, of which 61,373 serve the function and 1,060 are spares and their ties |
-| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left | 1,973 hold, 3,358 repair, 1,033 clock tree; 848 spares and 212 ties |
-| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 | 10,365 um2 |
-| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains |
-| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 | - (base layout, map version 0x03 from its ties) |
-| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass | pass |
-| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) | 91.9 mW (126.0 mW) |
-| power without the SRAMs | 1.3: at most 27.83 mW; 1.5: at most 34.4 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW | 31.91 mW, spares included |
-| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 | 36.8 ps (sign-off 34.7 ps) |
-| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte | as 1.3, at 833 and 1,666 ps; LEF size, pins, pin order and shapes equal 1.3's |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught |
+| target | specification | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 (hga_tile32, 32 lanes) |
+|---|---|---|---|---|---| --- | --- |
+| setup, core_clk 943 ps (833 ps in 1.5), SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns | +29.7 ps at 833 ps; shift +2.60 ns | +24.9 ps at 943 ps; shift +2.56 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +4.2 ps (FF), +21.7 ps (SS) | +10.3 ps (FF), +26.7 ps (SS) |
+| cfg_clk, related, half rate | twice core_clk with aligned edges (1,886 ps; 1,666 ps in 1.5) | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same | 1,666 ps, timed with core_clk as before, met | 1,886 ps, timed with core_clk as before, met |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same | the same budgets in ps, met | the same budgets, met |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) | 32.1 ps / 20.8 ps (906) | 42.9 ps / 20.7 ps (905) |
+| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same | the same | the same |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's | the 1.3 outline, pins and abstract; 45.6% | its own: 393.12 x 112.32 um (44,155 um2) from 46% at its trial, 48.5% after routing; the 1.3 pins spread over the longer edges |
+| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only | the same | the same |
+| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged | bank 4 56%, weight buffer 55%, bank 3 46%, ring 0% | weight buffer 52%, bank 4 52%, bank 3 49%, ring 0% |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 | 1.41% (9.9 mV, VDD), an estimate |
+| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 | 3.0% of 62,433 | 2.5% of 81,225 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes | 0.8522 at 32 lanes, 1.023 a ns; 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes, 0.904 a ns |
+| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 | 4 at 16 and 32 lanes | 4 at 32 lanes |
+| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized | 55,282 synthesized; 62,433 placed, of which 61,373 serve the function and 1,060 are spares and their ties | at most 104,000 cells at 32 lanes: 71,548 synthesized; 81,225 placed, of which 79,805 serve the function and 1,420 are spares and their ties |
+| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left | 1,973 hold, 3,358 repair, 1,033 clock tree; 848 spares and 212 ties | 2,931 hold, 4,739 repair, 922 clock tree; 1,136 spares and 284 ties |
+| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 | 10,365 um2 | 12,888 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | 8 x 2,019 or 2,020 flops, 263 on cfg_clk; 62 clock gates; 142 spare flops off the chains |
+| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 | - (base layout, map version 0x03 from its ties) | - (base layout, map version 0x03 from its ties) |
+| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass | pass | pass |
+| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) | 91.9 mW (126.0 mW) | 98.7 mW (129.2 mW) |
+| power without the SRAMs | 1.3: at most 27.83 mW; 1.5: at most 34.4 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW | 31.91 mW, spares included | 38.74 mW, spares included (goal 51.8 mW) |
+| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 | 36.8 ps (sign-off 34.7 ps) | 39.5 ps (sign-off 36.8 ps) |
+| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte | as 1.3, at 833 and 1,666 ps; LEF size, pins, pin order and shapes equal 1.3's | as 1.5, at 943 and 1,886 ps; LEF pins, edges, layers, shapes and order along each edge equal 1.3's |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught | 12 of 12 and the conflicts run; 99.0%, 98.4%; 28/30, 20/20; 22 planted faults caught |
+
+The project's own checks on the 1.6 layout, each seen to fail on a bad input, are those of
+1.5 at 943 and 1,886 ps with the four-state reset run at 32 lanes, and with the LEF compared
+with the 1.3 LEF by pins, directions, edges, layers, shapes and the order along each edge in
+place of size and places; the scaled drop is 1.5's alone.
 
 The project's own checks on the 1.5 layout, each seen to fail on a bad input: scan shift
 through all nine chains, no unknown output after either reset, the SLVT share by unit, the
@@ -136,7 +155,12 @@ now holds in rtl/. The 1.2 GHz grade changes no RTL (runs/rtl-freeze.rst), and i
 layout changes and review are in runs/grade-trial.rst, runs/grade-layout.rst and
 doc/design_review.rst (rows G1 to G7). The whole sign-off run on the routed GDS in both modes
 ends in SIGNOFF PASS under the locked limits and the release's own goals for the 1.5 layout,
-and the project's own checks pass on it.
+and the project's own checks pass on it. The 32-lane derivative `hga_tile32` takes the same
+RTL with LANES = 32 from its design file (one define, which leaves the 16-lane netlist and
+layout byte for byte as they were), its trial, review and layout are in
+runs/tile32-trial.rst, doc/design_review.rst (rows T1 to T8) and runs/tile32-layout.rst, and
+its sign-off run ends in SIGNOFF PASS under its own locked limits and goals, with the
+project's own checks passing on its layout.
 
 Open or noted:
 
@@ -192,10 +216,24 @@ Open or noted:
   cases (`make drain-reset`, runs/drain-reset.rst), at 16 and 32 lanes, with the results row
   ready throughout. A row waiting at the output across a core reset is tested by the 1.4
   bench's result_reset run.
-- The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes,
-  tested by `make bench32` (runs/bench-32-lanes.rst); the sign-off bench, coverage and mutants
-  see only the 16-lane build, and no 32-lane netlist was simulated. The skewed degree mix
-  runs at 0.4171 neighbors a cycle at 16 lanes and 0.6872 at 32.
+- The aging rule of the fill segment buffer and the CONFLICTS counter act only at 32 lanes.
+  The derivative's sign-off runs the bench, its conflicts case, coverage, mutants and the
+  gate-level runs at 32 lanes, but the fill monitor of `make bench32`, which follows the
+  fetcher's segments inside the tile, cannot join it: mutants builds the bench against a
+  netlist of the mutated RTL, in which the monitor's references into the tile do not
+  resolve. The monitor runs in `make bench32` in CI (runs/bench-32-lanes.rst). The skewed
+  degree mix runs at 0.4171 neighbors a cycle at 16 lanes and 0.6876 at 32.
+- The derivative (1.6): its fill skid gate stays on its leaf, since a level up would cost the
+  paths out of the skid registers 90.9 ps, so the fill inputs take 876 of its 2,931 hold
+  buffers. Its outline, sized at 46% from its synthesized netlist as the derivative's rule
+  says, leaves the floorplan check 0.07% (29.7 um2) below its 46.5% bound once the spares
+  are placed, so an RTL change that adds area needs a new outline (design review T4). Its
+  placed function cells, 79,805, are 0.4% under the 80,133 goal. Global routing counts 192
+  tracks of overflow against the reduced M6 capacity over the macros, none short of real
+  tracks, and the last 17 um of the core are below 2% filled. At 32 lanes two short vertices
+  in a row can make the next wait for a result credit (0.27% of workload vertices, design
+  review T6). Synthesis of the derivative aims at 0.97 of the period, from its trial's
+  one failing path. The sign-off's DRC deck ran on 96 of its 480 windows.
 - `fill_valid` and `res_ready` enable the wait counters through a gate before any register,
   so those two pins are not registered at the pin (doc/integration.rst).
 - The rtl check of the sign-off rests 463 of its 45,002 compare points on 20,000 random
@@ -203,6 +241,39 @@ Open or noted:
 - Release 1.4 only: the equivalence checker gave no answer for the fixed 1.4 layout's own
   netlist within its 90 minute budget, and antennas on the fix's wires are unchecked, since
   the kit has no antenna rules (runs/eco-1.4.rst).
+
+## Release 1.6
+
+Release 1.6 adds `hga_tile32`, the tile with the MAC array at the 32 lanes that the
+requirements plan, for a slot that takes a larger outline: a new base layout in a 3.5:1
+outline of its own, closed at the 1.06 GHz part's clocks (core_clk 943 ps, cfg_clk 1,886 ps),
+with the function, registers, read timing and gather latency of release 1.4 and ID
+0x48470320. Releases 1.4 (90a2243) and 1.5 (2603761) stay the 16-lane products, and
+`make signoff` still builds release 1.5's layout, byte for byte as it was.
+
+- **One RTL, two design files.** design32.json defines HGA_LANES as 32 and the RTL takes
+  LANES' default from it, so the sign-off, the simulator and synthesis build 32 lanes from the
+  same sources, and the 16-lane build passes no define (runs/rtl-freeze.rst).
+- **Trial.** The first placement missed by 25.2 ps on one attention path of 20 levels with
+  4% wire, which synthesis had judged met by its estimate with 3 ps to spare. Aiming synthesis
+  at 0.97 of the period gave +2.2 ps with no endpoint below zero, and the outline was frozen
+  from that netlist at 46%: 393.120 x 112.320 um (runs/tile32-trial.rst). The 1.3 floorplan
+  serves, with the lanes now reaching x 376 um of 393; the fusion drain has +471 ps placed, so
+  neither the fusion unit nor lane-slice regions were moved.
+- **Pins.** The 1.3 pins with their names, layers, shapes, edges and order, each at its share
+  of the longer edge (doc/integration.rst, *The 32-lane derivative*).
+- **Spares.** One cluster in each of the 32 lanes and the other units at 1.3's rate, 71
+  clusters (1,136 cells, 284 ties), with the map version 0x03 from its ties.
+- **Review.** Rows T1 to T8 of doc/design_review.rst: the derivative's values could reach a
+  16-lane build from the shell (fixed, `make test-config-env` in CI), and seven low findings
+  in the specification's 32-lane figures, the records and the outline's margin.
+- **Sign-off.** SIGNOFF PASS with `--record`: setup +24.9 ps at SS, hold +10.3 ps at FF,
+  79,805 function cells, 38.74 mW without the SRAMs (42.9 pJ a neighbor against 1.4's
+  57.3 pJ), 0.8522 neighbors a cycle, 1.41% drop (runs/tile32-layout.rst).
+
+`make tile32-signoff` builds the derivative from the RTL in build/tile32, runs the project's
+checks with the LEF comparison against the 1.3 LEF built from commit 0bcc035, and the
+sign-off. Its views are in `build/tile32/layout/views/`.
 
 ## Release 1.5
 
@@ -426,6 +497,7 @@ the tools listed below:
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
 | 1.4 | 90a2243 | the 1.3 layout from its RTL (the 1.3 database that the fix needs), then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
 | 1.5 | 2603761 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
+| 1.6 | see *Release 1.6* | `make signoff`: release 1.5's layout and sign-off; `make tile32-signoff`: the 32-lane derivative's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views, build/tile32/layout/views |
 
 ## Building
 
@@ -437,8 +509,10 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults |
+| `make ci` | the test command: the configuration test, bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults, then for the 32-lane derivative its bench with coverage and mutants, placement and its checks, equivalence, early run and floorplan check |
 | `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound, the LEF against 1.3's, the SLVT recovery's electrical check and the placed path report, the whole sign-off run, the parasitics check, the scaled drop and the final path report (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
+| `make tile32-TARGET` | any target of this table for the 32-lane derivative, in build/tile32 (`make tile32-signoff`, `make tile32-views`, `make tile32-check-lef-spread`, which compares its LEF with 1.3's by pins, edges, shapes and order) |
+| `make test-config-env` | the products' recipes see none of the derivative's period, layout settings or synthesis aim, even from the shell, and the derivative's see all three |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
