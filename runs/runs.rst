@@ -628,3 +628,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 12,888, 81,225 placed cells
      - tile32-layout.rst
+   * - release 1.6, make signoff and make tile32-signoff in a clean clone, --release
+     - 4f46713 (release commit 82fbb0b)
+     - sign-off of both configurations, SIGNOFF PASS, records equal (24 of 24 and 23 of 23)
+     - +29.7 (1.5), +24.9 (hga_tile32)
+     - 0
+     - +4.2, +10.3 (FF)
+     - 60, 192
+     - 0
+     - 10,365 and 12,888, 62,433 and 81,225 placed cells
+     - release-1.6.rst

@@ -45,7 +45,8 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 The 1.6 column is the 32-lane derivative, from its sign-off run with `--record`
 ([runs/tile32-layout.rst](runs/tile32-layout.rst), the `hga_tile32` rows of
 [runs/signoff.csv](runs/signoff.csv)) on the layout of commit e20cafb, and from the project's
-own reports of that build. It set its own goals before its closure runs, in
+own reports of that build; the release run of commit 82fbb0b built the same layout byte for
+byte and repeated every recorded figure ([runs/release-1.6.rst](runs/release-1.6.rst)). It set its own goals before its closure runs, in
 signoff/hga_tile32.toml: the die area of the outline frozen at its trial, at most 80,133
 placed cells serving the function (12% above its 71,548 synthesized cells), at most 51.8 mW
 without the SRAMs on the workload (1.4's 57.3 pJ a neighbor at 0.8522 neighbors a cycle), and
@@ -250,6 +251,16 @@ outline of its own, closed at the 1.06 GHz part's clocks (core_clk 943 ps, cfg_c
 with the function, registers, read timing and gather latency of release 1.4 and ID
 0x48470320. Releases 1.4 (90a2243) and 1.5 (2603761) stay the 16-lane products, and
 `make signoff` still builds release 1.5's layout, byte for byte as it was.
+
+Release 1.6 is commit 82fbb0b (tag v1.6 where the repository keeps tags). In a clean clone,
+with an empty HOME, a bare environment and an empty build folder, `make signoff` rebuilt
+release 1.5's layout byte for byte and ended in SIGNOFF PASS with every recorded figure equal,
+in 49.9 minutes. `make tile32-signoff` rebuilt the derivative and its views and passed its own
+checks up to the SLVT recovery's bad input, which broke no limit on the derivative's layout;
+commit 82fbb0b strengthened that bad input (a test and the Makefile only), and the rest of the
+steps on the same build, the sign-off among them, ended in SIGNOFF PASS with every recorded
+figure equal. `signoff run signoff/hga_tile32.toml --release` then gave SIGNOFF PASS with no
+open item (runs/release-1.6.rst, with the table of 1.4 against 1.6).
 
 - **One RTL, two design files.** design32.json defines HGA_LANES as 32 and the RTL takes
   LANES' default from it, so the sign-off, the simulator and synthesis build 32 lanes from the
@@ -497,7 +508,7 @@ the tools listed below:
 | 1.3 | 0bcc035 | the 1.3 layout, its sign-off and the comparison with the 1.2 LEF | build/layout/views |
 | 1.4 | 90a2243 | the 1.3 layout from its RTL (the 1.3 database that the fix needs), then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
 | 1.5 | 2603761 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
-| 1.6 | see *Release 1.6* | `make signoff`: release 1.5's layout and sign-off; `make tile32-signoff`: the 32-lane derivative's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views, build/tile32/layout/views |
+| 1.6 | 82fbb0b | `make signoff`: release 1.5's layout and sign-off; `make tile32-signoff`: the 32-lane derivative's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views, build/tile32/layout/views |
 
 ## Building
 
