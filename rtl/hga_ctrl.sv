@@ -697,7 +697,7 @@ module hga_ctrl #(
   // VERTEX will read. A LOAD_ADJ reserves its entries when it issues.
   logic issue_adj_append;
 
-  assign issue_adj_append = issue_load & desc_adj & adj_fits;
+  assign issue_adj_append = issue_load & desc_adj & ~adj_never_fits;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -839,7 +839,7 @@ module hga_ctrl #(
     end else if (issue_load) begin
       load_open    <= 1'b1;
       load_feeding <= 1'b1;
-      load_drop    <= desc_adj & ~adj_fits;
+      load_drop    <= desc_adj & adj_never_fits;
       load_kind    <= desc_feat ? FILL_FEAT : (desc_weight ? FILL_WEIGHT : FILL_ADJ);
       load_half    <= desc_half;
       load_left    <= desc_count;
@@ -866,7 +866,7 @@ module hga_ctrl #(
   logic set_fill_first;
 
   assign set_bad_desc      = drop_desc & ~task_restart_wait & ~desc_restart & ~(desc_adj & adj_empty);
-  assign set_ring_overfill = issue_load & desc_adj & ~adj_fits;
+  assign set_ring_overfill = issue_load & desc_adj & adj_never_fits;
   assign set_fill_first    = (row_taken & fill_head_first & ~load_first) | stray_marker;
 
   always_ff @(posedge core_clk) begin
