@@ -124,11 +124,6 @@ foreach {pin old_net} $sram_clock_pins {
   puts [format "Clock tree: %-24s on %s through %s" $sram [$leaf getName] ${sram}_clk_buffer]
 }
 
-# Hold margin
-# Sign-off's extraction read about 9 ps less hold slack at the fast corner than this stage's
-# estimate on the first routed pass, so hold is aimed 12 ps past zero.
-set hold_margin 12.0
-
 # SRAM clock arrival
 # Behind its buffer on a leaf net, an SRAM was clocked about 80 ps (SS) after
 # the registers that launch into it, so each of its inputs took a string of

@@ -55,9 +55,9 @@ close $report
 
 # Repair and reroute
 # Fillers come out first so that repair cells find room, and go back at the
-# end. The hold margin matches the one of the tree and routing stages.
+# end.
 remove_fillers
-set rerouted [repair_routed 5.0 $eco_dir/eco_drc.rpt]
+set rerouted [repair_routed $hold_margin $eco_dir/eco_drc.rpt]
 set violations [drc_count $eco_dir/eco_drc.rpt]
 
 set fill_masters {}

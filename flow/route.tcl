@@ -35,8 +35,7 @@ set spef_file $layout_dir/route.spef
 read_routed_parasitics $spef_file
 report_slack $timing_report "detailed route"
 
-# Repair on the drawn wires, with the clock tree stage's hold margin
-set hold_margin 12.0
+# Repair on the drawn wires
 set drc_repair $report_dir/route_drc_repair.rpt
 file delete $drc_repair
 set rerouted [repair_routed $hold_margin $drc_repair]

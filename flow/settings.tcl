@@ -138,6 +138,12 @@ set place_density 0.65
 set spare_clusters {u_mac 19 u_fuse 14 u_attn 10 u_ctrl 4 u_xbar 4 u_fetch 2}
 set port_buffer_master BUFx4_ASAP7_75t_L
 
+# Hold repair
+# Sign-off's extraction read about 9 ps less hold slack at the fast corner than the layout's
+# own estimate on the first routed pass, so the clock tree, routing and ECO stages all aim
+# hold 12 ps past zero.
+set hold_margin 12.0
+
 # A layout of another configuration, such as the 32-lane derivative, gives its own settings in
 # the file named by LAYOUT_CONFIG, read after these
 if {[info exists ::env(LAYOUT_CONFIG)] && $::env(LAYOUT_CONFIG) ne ""} {
