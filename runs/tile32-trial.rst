@@ -40,8 +40,8 @@ LANES/8 accumulators a cycle, so it has four drain paths at 32 lanes, each with 
 multiplier and a nine-stage FP32 pipeline, where 16 lanes have two. The fusion unit of the 1.0 RTL, which drained four accumulators a
 cycle at 16 lanes, had 20,840 cells (runs/fuse-drain.rst). Fetcher, crossbar and control
 do not depend on the lane count. The total is 22.5% over the plan's 58,400 for the
-32-lane tile, 38% over the requirements' 52,000, and within the specification's ceiling of
-104,000.
+32-lane tile and 38% over the specification's planned 52,000 cells, within sign-off's bar of
+1.5 times that figure, 78,000 synthesized cells.
 
 Outline
 -------

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000
+cells = 52000
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [limits]
