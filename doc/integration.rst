@@ -116,9 +116,9 @@ Ports                              Edge                 Faces
 ``axil_*``, cfg_clk, resets, scan  West                 Control hub, test access
 =================================  ===================  ==========================
 
-Every port is registered at the pin, with one exception from release 1.2 on:
-``fill_valid`` and ``res_ready`` also pass a gate into the enables of the wait
-counters at the west end of the core. The stream ports have 380 ps of the core
+Data inputs are registered at the pin. The valid and ready inputs of the
+streams and of the AXI4-Lite port pass a gate into register enables, within the
+port budgets. The stream ports have 380 ps of the core
 cycle outside the tile and the AXI4-Lite ports 1,030 ps of the cfg cycle,
 counted from the mean clock arrival at the tile's registers.
 

@@ -9,7 +9,7 @@ order. The descriptors, their fields and the rules that order them are in the
 tile specification (sections *Descriptors* and *Ordering of loads and tasks*).
 This document covers what is seen at the pins and registers.
 
-Inputs are registered on entry and outputs come straight from flops. Both
+Data inputs are registered on entry, and outputs come straight from flops. Both
 clocks must run while a reset is asserted, because the resets inside the tile
 act synchronously.
 
@@ -78,6 +78,9 @@ Task stream
 Descriptors are taken in order and issued in that order, one per cycle at
 most. A descriptor that has to wait holds back the descriptors behind it, so
 ``task_ready`` stays low while the buffer is full of waiting descriptors.
+Between the input buffer and the fetcher's eight-task queue a descriptor waits
+in the issue register and the fetcher's task register, so with the result
+stream held the tile takes 14 descriptors of one-row tasks.
 
 Fill stream
 ~~~~~~~~~~~
@@ -115,7 +118,10 @@ error until a RESTART descriptor (opcode 6), which ends the phase. On the fill
 stream, beats are dropped until the marker beat. After releasing the core
 reset the host sends one RESTART descriptor and one marker beat before any new
 work, so that everything the router still holds from before the reset is
-dropped. STATUS.RESTART reads 1 until both markers have been taken. The tile
+dropped. The host sends a RESTART descriptor and a marker beat only after a
+core reset, and asserts the next core reset only after STATUS.RESTART has read
+0, because a marker still in the router would end the new restart phase early.
+STATUS.RESTART reads 1 until both markers have been taken. The tile
 specification (section *Restart after a core reset*) shows why ``fill_first``
 alone cannot find the start of the next load.
 
@@ -216,7 +222,7 @@ Address  Name          Access  Reset       From  Fields
 0x040    NEIGHBORS     RO      0           0x01  Neighbor rows gathered
 0x044    CYCLES        RO      0           0x01  Core cycles with STATUS.BUSY set
 0x048    CONFLICTS     RO      0           0x01  Core cycles in which a ready gather request was held back by a fill write
-0x04C    MAX_LATENCY   RO      0           0x01  [3:0] largest request-to-operand gather latency seen, in core cycles
+0x04C    MAX_LATENCY   RO      0           0x01  [3:0] largest request-to-operand latency of TARGET, NEIGHBOR and PROJ_ROW requests, in core cycles. EMPTY requests are not measured.
 0x054    FILL_WAITS    RO      0           0x02  Core cycles in which the tile was ready for a fill beat and none was offered (below)
 0x058    RESULT_WAITS  RO      0           0x02  Core cycles in which a result row was offered and not taken (below)
 =======  ============  ======  ==========  ====  ===========================================================================
@@ -229,7 +235,9 @@ the map, 0x050 among them in both versions.
 
 STATUS.BUSY is 1 while a descriptor waits in the task input buffer or for its
 turn to issue, while a load is open, or while an issued task has not yet
-passed its last result row to the result output stage. STATUS.LOAD_OPEN is 1
+passed its last result row to the result output stage. The result output
+stage is the result assembly register and the output register, so BUSY can
+read 0 with a row in each. STATUS.LOAD_OPEN is 1
 while a load is open. STATUS.RESTART is 1 while the task stream waits for its
 RESTART descriptor or the fill stream for its marker beat. STATUS.RESULT_VALID
 is ``res_valid`` as the port shows it in the core cycle that ends at the edge
@@ -371,7 +379,8 @@ Core registers while the core domain is in reset
    The AXI4-Lite port keeps working. Reads of STATUS, the counters and the
    core error bits return their reset values, with STATUS.CORE_RESET set.
    CONTROL[0] and clears of core error bits have no effect. Accesses
-   get OKAY as usual.
+   get OKAY as usual. STATUS reads 0x004 (CORE_RESET alone), and RESTART
+   reads 1 from edge m+3 until both markers have been taken.
 
 Configuration writes while busy
    Software may write SLOPE, SCORE, REQUANT and BETA0 to BETA3 at any time,

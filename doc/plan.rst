@@ -226,9 +226,11 @@ An adjacency word holds three 10-bit entries in bits [9:0], [19:10] and
 [29:20], with bits [31:30] zero. The ring holds 768 entries, entry e at word e
 div 3 and slot e mod 3. The writer appends entries one at a time, and a partly
 filled word is written again with its earlier entries kept in a register. The
-fetcher's read has priority over a write in the same cycle. With three entries
-a word, reads plus writes come to about 0.6 accesses a cycle at the sustained
-rate.
+fetcher's read has priority over a write in the same cycle. The fetcher reads
+ahead of its requests: while it holds or awaits fewer than four entries, it
+reads the rest of the word at its read pointer, whether or not a VERTEX has
+claimed those entries, so it holds up to six. With three entries a word, reads
+plus writes come to about 0.6 accesses a cycle at the sustained rate.
 
 Rewriting a partly filled word is a hazard when the ring is nearly full,
 because the slots past the write pointer may still hold unread entries of the
@@ -1034,7 +1036,7 @@ corner, with scan flops, clock gates, derates and uncertainty, must be within
 5% of the period.
 
 Port budgets are 380 ps outside the block for the fill, task and result
-streams, and 1,030 ps of the cfg period for AXI4-Lite, so each port is
+streams, and 1,030 ps of the cfg period for AXI4-Lite, so each data input is
 registered at the pin.
 
 

@@ -235,8 +235,6 @@ Open or noted:
   in a row can make the next wait for a result credit (0.27% of workload vertices, design
   review T6). Synthesis of the derivative aims at 0.97 of the period, from its trial's
   one failing path. The sign-off's DRC deck ran on 96 of its 480 windows.
-- `fill_valid` and `res_ready` enable the wait counters through a gate before any register,
-  so those two pins are not registered at the pin (doc/integration.rst).
 - The rtl check of the sign-off rests 463 of its 45,002 compare points on 20,000 random
   cycles rather than a proof on the 1.5 layout.
 - Release 1.4 only: the equivalence checker gave no answer for the fixed 1.4 layout's own
