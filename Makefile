@@ -50,8 +50,7 @@ TILE32_HOLD_BUFFER_LIMIT := 2931
 TILE32 := CONFIG=signoff/hga_tile32.toml DESIGN=design32.json SYNTH_DIR=build/tile32/synth \
   LAYOUT_DIR=build/tile32/layout SCAN_DIR=build/tile32/scan LAYOUT_CONFIG=flow/tile32.tcl \
   HGA_CORE_PERIOD_PS=943 SYNTH_AIM=0.97 HOLD_BUFFER_LIMIT=$(TILE32_HOLD_BUFFER_LIMIT) \
-  FLOORPLAN_PICTURE_FILE=doc/hga_tile32_floorplan.png SIGNOFF_JOBS=8 \
-  BAD_SWAP_DRIVE=smallest
+  FLOORPLAN_PICTURE_FILE=doc/hga_tile32_floorplan.png SIGNOFF_JOBS=8
 # The derivative's core period, the settings of its layout and the aim of its synthesis reach
 # every stage through the environment. They are cleared here, so that values left in a shell
 # never reach a 16-lane build, and only the command line (TILE32) sets them.
@@ -200,8 +199,9 @@ test-spare-report: $(LAYOUT_DIR)/final.def
 	@echo "spare report fails on all four bad inputs"
 
 # Synthesized cells by unit and kind, placed cells by class, and hold buffers by the paths they
-# serve. The grade holds the hold buffers to the 2,569 of its trial (runs/grade-trial.rst).
-HOLD_BUFFER_LIMIT ?= 2569
+# serve. The grade holds the hold buffers to the 2,823 of the first layout of the ring-overfill
+# RTL (runs/ring-overfill.rst); the 1.5 netlist's trial had 2,569.
+HOLD_BUFFER_LIMIT ?= 2823
 HOLD_BUFFERS_WITHIN = awk -v limit=$(1) '$$1 == "hold" && $$2 ~ /^[0-9]+$$/ { found = 1; within = $$2 <= limit } \
   END { exit !(found && within) }' $(LAYOUT_DIR)/reports/cell_classes.rpt
 
@@ -277,14 +277,12 @@ final-paths: $(LAYOUT_DIR)/final.odb
 	  $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/final_paths.log flow/trial_paths.tcl > /dev/null
 	@sed -n '/^Worst path/,/^$$/p' $(LAYOUT_DIR)/reports/final_paths.rpt | grep slack
 
-# The SLVT recovery's electrical check must fail when the scan enable's tree goes to LVT. The
-# 32-lane layout's tree has 6 SLVT cells of 369, too few to break a limit, so its bad input
-# also takes the tree to the smallest drives (BAD_SWAP_DRIVE in TILE32).
-BAD_SWAP_DRIVE ?=
+# The SLVT recovery's electrical check must fail when the scan enable's tree goes to LVT at its
+# smallest drives
 .PHONY: test-vt-recover
 test-vt-recover: $(LAYOUT_DIR)/routed.odb
 	@mkdir -p $(LAYOUT_DIR)/checks
-	@if BAD_SWAP_DRIVE=$(BAD_SWAP_DRIVE) $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/checks/bad_swap.log tests/vt_recover/bad_swap.tcl > /dev/null 2>&1; then \
+	@if $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/checks/bad_swap.log tests/vt_recover/bad_swap.tcl > /dev/null 2>&1; then \
 	  echo "SLVT recovery's check passed the scan enable tree on LVT"; exit 1; \
 	fi
 	grep -m 1 "scan enable tree:" $(LAYOUT_DIR)/checks/bad_swap.log

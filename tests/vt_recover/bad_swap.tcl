@@ -42,18 +42,15 @@ foreach inst $tree {
     incr swapped
   }
 }
-# Where the tree has few SLVT cells to lose (the 32-lane layout: 6 of 369), BAD_SWAP_DRIVE=smallest
-# also takes every cell of the tree down to the smallest drive of its kind, so that the bad
-# input breaks the slew limit there too
+# The recovery leaves the tree few SLVT cells or none, too few to break a limit on LVT, so the
+# bad input also takes every cell of the tree down to the smallest drive of its kind
 set weakened 0
-if {[info exists ::env(BAD_SWAP_DRIVE)] && $::env(BAD_SWAP_DRIVE) eq "smallest"} {
-  foreach inst $tree {
-    set master [[$inst getMaster] getName]
-    set weakest [expr {[string match BUF* $master] ? "BUFx2_ASAP7_75t_L" : "INVx1_ASAP7_75t_L"}]
-    if {$master ne $weakest} {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$weakest] 0]
-      incr weakened
-    }
+foreach inst $tree {
+  set master [[$inst getMaster] getName]
+  set weakest [expr {[string match BUF* $master] ? "BUFx2_ASAP7_75t_L" : "INVx1_ASAP7_75t_L"}]
+  if {$master ne $weakest} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$weakest] 0]
+    incr weakened
   }
 }
 puts "scan enable tree: [llength $tree] cells, $swapped put on LVT, $weakened at the smallest drive, violations before $before"
