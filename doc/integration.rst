@@ -159,27 +159,27 @@ after ``core_clk`` and violated at 35 ps, in every view.
 Power and supply
 ----------------
 
-The figures below come from the sign-off run of release 1.5 with ``--record``
-(runs/grade-layout.rst), for the bench's workload at core_clk 833 ps, at TT and
+The figures below come from the sign-off run of release 1.7 with ``--record``
+(runs/ring-overfill.rst), for the bench's workload at core_clk 833 ps, at TT and
 0.7 V. The 1.06 GHz part (releases 1.0 to 1.4) drew 27.8 mW in its standard
 cells at 943 ps.
 
 ========================================  ==========  ==========
 Power on the workload                     One tile    64 tiles
 ========================================  ==========  ==========
-Standard cells                            31.9 mW     2.04 W
+Standard cells                            32.3 mW     2.07 W
 SRAMs at the specification's figures      60.0 mW     3.84 W
-Tile, an estimate                         91.9 mW     5.88 W
-Current per rail at 0.7 V                 131 mA      8.4 A
+Tile, an estimate                         92.3 mW     5.91 W
+Current per rail at 0.7 V                 132 mA      8.4 A
 ========================================  ==========  ==========
 
-The standard cells split into 5.8 mW of clock tree, 14.7 mW of flops and
-11.4 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
+The standard cells split into 5.7 mW of clock tree, 14.8 mW of flops and
+11.8 mW of other logic. The SRAMs are counted at 6 mW for each feature bank,
 9 mW for the weight buffer and 3 mW for the adjacency ring, which are
 estimates at 943 ps. Scaled by 1.2/1.06 they come to 67.9 mW, and the tile to
-99.8 mW (143 mA a rail). The sign-off run added the specification's figures to
+100.2 mW (143 mA a rail). The sign-off run added the specification's figures to
 the 34.1 mW that the SRAMs' own Liberty models give at 833 ps, so its IR
-analysis drew 126.0 mW (180.0 mA per rail), and the currents and drops below
+analysis drew 126.4 mW (180.6 mA per rail), and the currents and drops below
 are about a third higher than the estimate needs.
 
 Each rail enters the tile through its M9 straps, 17 for VDD and 18 for VSS,
@@ -188,8 +188,8 @@ each 1.6 um wide and 106.4 um long. In the IR analysis they carry:
 =====  ======  ========  =======  ====================
 Rail   Straps  Total     Mean     Largest
 =====  ======  ========  =======  ====================
-VDD    17      180.0 mA  10.6 mA  17.1 mA (x = 256 um)
-VSS    18      180.0 mA  10.0 mA  17.2 mA (x = 245 um)
+VDD    17      180.6 mA  10.6 mA  16.8 mA (x = 235 um)
+VSS    18      180.6 mA  10.0 mA  17.0 mA (x = 245 um)
 =====  ======  ========  =======  ====================
 
 The straps over the middle of each half of the tile carry the most, and the
@@ -212,8 +212,8 @@ through V9 from the Pad layer or from bumps on the straps. ``make
 check-supply-top`` shows this done from the LEF alone. A small top places the
 tile and connects Pad stripes 4 um wide, each net every 20 um, to the straps,
 and every strap of the layout gets five or six V9 vias clear of the M9
-obstruction. A strap fed only at its two ends would drop about 52 mV at its
-middle with 17.2 mA, because M9 at the extraction rules' 0.36 ohm a square
+obstruction. A strap fed only at its two ends would drop about 51 mV at its
+middle with 17.0 mA, because M9 at the extraction rules' 0.36 ohm a square
 gives the strap 24 ohm (I R / 8). That is more than twice the whole budget.
 
 
@@ -262,6 +262,17 @@ takes RESULT_WAITS as final (doc/interface.rst). On a tile that reads map
 version 0x02 or lower, STATUS[4] reads 0 and cannot show a waiting row.
 
 
+Ring overfill in releases 1.0 to 1.6
+------------------------------------
+
+Releases 1.0 to 1.6 decide drop mode on the adjacency entries that the fetcher has not yet
+read, where the tile specification names the unclaimed entries. A LOAD_ADJ for which
+unclaimed + E lies between 769 and 774 can then be appended: a later VERTEX may return a row
+that the host counted as dropped, or both streams stop. A host of those releases must keep
+unclaimed + E at 768 or less for every LOAD_ADJ, which it can count from its own
+descriptors. Release 1.7 drops such a load as specified.
+
+
 The 32-lane derivative
 ----------------------
 
@@ -271,8 +282,8 @@ function, ports, registers and read timing of release 1.4, with ID[7:0] reading 
 0x48470320), and twice the sustained rate: 0.8522 neighbors a cycle on the workload against
 0.4541 at 16 lanes. Its views are built by ``make tile32-views`` in
 ``build/tile32/layout/views`` and keep the file names and the macro name ``hga_tile``, so a
-chip can take either tile but not both under that name. The figures below are from its
-sign-off run with ``--record``.
+chip can take either tile but not both under that name. The figures below are from the
+sign-off run with ``--record`` of its 1.7 layout.
 
 =========================================  ==========================  ==========================
 Figure                                     16 lanes (1.4, 943 ps)      32 lanes (hga_tile32)
@@ -281,9 +292,9 @@ Outline                                    379.890 x 108.540 um        393.120 x
 Signal pins, edges, layers, shapes, order  713, as listed above        the same
 Pin places along each edge                 those of 1.2                those of 1.2 x 1.0348
 M9 straps                                  17 VDD, 18 VSS, 106.4 um    18 VDD, 18 VSS, 110.2 um
-Standard cells on the workload, TT         27.6 mW                     38.7 mW
-Tile with the SRAM figures, an estimate    87.6 mW                     98.7 mW
-Current per rail in the IR analysis        168 mA                      184.5 mA
+Standard cells on the workload, TT         27.6 mW                     38.0 mW
+Tile with the SRAM figures, an estimate    87.6 mW                     98.0 mW
+Current per rail in the IR analysis        168 mA                      183.5 mA
 Static drop, VDD / VSS                     1.44 / 1.55%                1.41 / 1.28%
 Scan chains 0 to 7, chain 8                1,781 or 1,782, 263 flops   2,019 or 2,020, 263 flops
 Spare clusters, gates and flops            53, 848 (106 flops)         71, 1,136 (142 flops)

@@ -48,6 +48,9 @@ a8fc2e7     The same change applied to rtl/ for the 1.2 GHz grade, the      Rele
             defines it; design32.json defines it as 32                      design file must select
                                                                             32 lanes for sign-off and
                                                                             flow alike
+b2d4581     The ring controller appends a LOAD_ADJ, flags its drop and      Drop mode of the tile
+            sets RING_OVERFILL from unclaimed + E > 768, not from used +    specification; the
+            E > 768                                                         ring-overfill cases
 ==========  ==============================================================  =========================
 
 The 1.2 GHz grade (release 1.5) changes no RTL after a8fc2e7. Its trial at 833 ps placed at
@@ -72,3 +75,12 @@ the changed RTL (``make equiv``). The locked bench passes at 16 lanes (``make be
 (``make drain-reset``), and the four-state reset and scan shift on both layouts. The change
 adds no hazard or stall logic, so no new fault is planted. The derivative's trial asked for
 no other RTL change (runs/tile32-trial.rst).
+
+The drop-mode mend (release 1.7) changes three expressions in the ring controller, so that
+the append, the open load's drop flag and ERROR.RING_OVERFILL follow the specification's drop
+rule (runs/ring-overfill.rst). It was reviewed by working the five ring-overfill cases through
+the specification, the controller and the fetcher's read-ahead, and the bench of those cases
+fails on the RTL before it. The locked bench, the drain-reset run and the equivalence of the
+placed netlist pass at 16 and 32 lanes, and both configurations were laid out again. The
+netlist at 16 lanes has 55,673 cells and fills 43.82% of the core before placement growth,
+the derivative's 46.38%, both inside the floorplan check's bound of 46.5%.

@@ -638,3 +638,23 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,365 and 12,888, 62,433 and 81,225 placed cells
      - release-1.6.rst
+   * - hga_tile, the mended RTL at 833 ps, sign-off with --record
+     - b2d4581
+     - sign-off, SIGNOFF PASS
+     - +23.4
+     - 0
+     - +9.0 (FF)
+     - 39
+     - 0
+     - 10,456, 63,637 placed cells
+     - ring-overfill.rst
+   * - hga_tile32, the mended RTL at 943 ps, sign-off with --record
+     - b2d4581
+     - sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +10.7 (FF)
+     - 204
+     - 0
+     - 12,737, 79,702 placed cells
+     - ring-overfill.rst
