@@ -297,7 +297,9 @@ placement-review: $(LAYOUT_DIR)/placed.def
 # The abstract against release 1.3's
 # The grade takes the slot of 1.3, so its LEF must have the 1.3 LEF's size, pins, pin order
 # and pin shapes. The 1.3 LEF is built from its commit in a clone under build/, and the
-# comparison must fail on a LEF with one pin moved.
+# comparison must fail on a LEF with one pin moved. The 1.3 build gets a bare environment,
+# because make exports its command-line variables, and the derivative's (LAYOUT_DIR and the
+# rest) would otherwise redirect the 1.3 build's own folders.
 RELEASE_13 := 0bcc035
 LEF_13_DIR := build/lef-1.3
 
@@ -305,7 +307,7 @@ $(LEF_13_DIR)/hga_tile.lef:
 	rm -rf $(LEF_13_DIR)
 	git clone -q . $(LEF_13_DIR)/src
 	git -C $(LEF_13_DIR)/src checkout -q $(RELEASE_13)
-	env -u MAKEFLAGS -u MFLAGS -u HGA_CORE_PERIOD_PS -u LAYOUT_CONFIG -u SYNTH_AIM $(MAKE) -C $(LEF_13_DIR)/src build/layout/views/hga_tile_typical.lib > $(LEF_13_DIR)/build.log 2>&1 \
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp $(MAKE) -C $(LEF_13_DIR)/src build/layout/views/hga_tile_typical.lib > $(LEF_13_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(LEF_13_DIR)/build.log; exit 1; }
 	cp $(LEF_13_DIR)/src/build/layout/views/hga_tile.lef $@
 
