@@ -166,3 +166,19 @@ for the derivative: u_fuse +27.6 ps (21 levels), u_mac +31.0, u_attn +31.1, u_ct
 u_fetch +40.8, u_xbar +127.9, u_adj +138.4, u_feat +146.0, u_weight +250.5.
 The mend changes only logic that ends at registers (``load_drop``, the ring counts and the
 error bit), from a comparison that the issue condition already used.
+
+Not checked
+-----------
+
+- No case makes a LOAD_ADJ wait for space and then append at exactly used + E = 768, so an
+  off-by-one on the used side would pass. No drop-mode load issues behind an open load, and
+  no core reset comes during a drop.
+- The read-ahead is tried only on an idle tile, not during a gather or with a partly claimed
+  word held, and the rewrite hazard rule never fires on the mended RTL. The reference model
+  does not model the read-ahead; the bench takes the held and used counts from constants.
+- ``res_ready`` stays high, and ERROR is read at the end of each case, not when each bit is
+  set. In case 2 the LOAD_FEAT of half 1 is checked by its row count only.
+- The bench probes RTL names (``fr_*``, ``ring_used``, ``ring_unclaimed``, ``entry_count``),
+  so it runs on the RTL and not on a netlist, and it is not part of the sign-off's bench.
+- The tree stage's rule for moving the fill gates was left as it is, so the grade's hold
+  buffers stay above the 1.5 trial's count.

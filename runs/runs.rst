@@ -658,3 +658,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 12,737, 79,702 placed cells
      - ring-overfill.rst
+   * - release 1.7, make signoff and make tile32-signoff in clean clones, --release
+     - b2d4581 (release commit 37a71c3)
+     - sign-off of both configurations, SIGNOFF PASS, records equal (24 of 24 and 23 of 23)
+     - +23.4 (hga_tile), +28.4 (hga_tile32)
+     - 0
+     - +9.0, +10.7 (FF)
+     - 39, 204
+     - 0
+     - 10,456 and 12,737, 63,637 and 79,702 placed cells
+     - release-1.7.rst

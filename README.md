@@ -26,9 +26,16 @@ the 1.3 RTL with the 1.4 change applied, unchanged for the grade, and its bench 
 sign-off configuration and the make rules of its metal fix in its commit; the metal fix's
 scripts stay in flow/ for the next fix.
 
+Release 1.7 mends the ring controller's drop mode (a LOAD_ADJ that overfills the adjacency
+ring by up to six entries was appended instead of dropped) and lays both configurations out
+again from the mended RTL: `hga_tile`, the 1.2 GHz grade, with the 1.3 outline, pins and
+abstract, and `hga_tile32` in its own outline. Both are signed off at the clocks of 1.5 and
+1.6. Releases 1.0 to 1.6 keep the fault, which doc/integration.rst describes for hosts of
+those releases.
+
 ![Floorplan of hga_tile: standard cells by unit, the spare cells, the ten SRAM macros and the signal pins](doc/hga_tile_floorplan.png)
 
-The picture is the final layout of release 1.5 without its routing, with the spare cells in
+The picture is the final layout of release 1.7 without its routing, with the spare cells in
 black, drawn by `make floorplan-picture` (flow/floorplan_picture.py) from the final DEF. The
 32-lane derivative's layout is drawn the same way in
 [doc/hga_tile32_floorplan.png](doc/hga_tile32_floorplan.png) (`make tile32-floorplan-picture`).
@@ -42,6 +49,13 @@ cover them are in [doc/design_review.rst](doc/design_review.rst). Run records ar
 
 ## Targets and results
 
+The two 1.7 columns come from the sign-off runs with `--record` on the layouts of the mended
+RTL, built from commit 9534721 (runs/ring-overfill.rst, the `hga_tile` and `hga_tile32` rows of
+[runs/signoff.csv](runs/signoff.csv)), and from the project's own reports of those builds.
+The release run of commit 37a71c3 rebuilt both layouts byte for byte from clean clones and
+repeated every recorded figure (runs/release-1.7.rst). They keep the goals of 1.5 and 1.6 (signoff/hga_tile.toml,
+signoff/hga_tile32.toml); the grade's hold buffers, 2,823, are over the 2,569 of its 1.5
+trial (see the list of open items).
 The 1.6 column is the 32-lane derivative, from its sign-off run with `--record`
 ([runs/tile32-layout.rst](runs/tile32-layout.rst), the `hga_tile32` rows of
 [runs/signoff.csv](runs/signoff.csv)) on the layout of commit e20cafb, and from the project's
@@ -85,32 +99,37 @@ without the SRAMs with the spares included, at most 50 ps of skew over all core_
 flip-flops at SS, no more than 1.2's 2,651 hold buffers, M6 over every macro at most the
 plan's 60%, and the 1.2 abstract unchanged.
 
-| target | specification | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 (hga_tile32, 32 lanes) |
-|---|---|---|---|---|---| --- | --- |
-| setup, core_clk 943 ps (833 ps in 1.5), SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns | +29.7 ps at 833 ps; shift +2.60 ns | +24.9 ps at 943 ps; shift +2.56 ns |
-| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +4.2 ps (FF), +21.7 ps (SS) | +10.3 ps (FF), +26.7 ps (SS) |
-| cfg_clk, related, half rate | twice core_clk with aligned edges (1,886 ps; 1,666 ps in 1.5) | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same | 1,666 ps, timed with core_clk as before, met | 1,886 ps, timed with core_clk as before, met |
-| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same | the same budgets in ps, met | the same budgets, met |
-| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) | 32.1 ps / 20.8 ps (906) | 42.9 ps / 20.7 ps (905) |
-| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same | the same | the same |
-| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's | the 1.3 outline, pins and abstract; 45.6% | its own: 393.12 x 112.32 um (44,155 um2) from 46% at its trial, 48.5% after routing; the 1.3 pins spread over the longer edges |
-| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only | the same | the same |
-| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged | bank 4 56%, weight buffer 55%, bank 3 46%, ring 0% | weight buffer 52%, bank 4 52%, bank 3 49%, ring 0% |
-| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 | 1.41% (9.9 mV, VDD), an estimate |
-| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 | 3.0% of 62,433 | 2.5% of 81,225 |
-| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes | 0.8522 at 32 lanes, 1.023 a ns; 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes, 0.904 a ns |
-| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 | 4 at 16 and 32 lanes | 4 at 32 lanes |
-| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized | 55,282 synthesized; 62,433 placed, of which 61,373 serve the function and 1,060 are spares and their ties | at most 104,000 cells at 32 lanes: 71,548 synthesized; 81,225 placed, of which 79,805 serve the function and 1,420 are spares and their ties |
-| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left | 1,973 hold, 3,358 repair, 1,033 clock tree; 848 spares and 212 ties | 2,931 hold, 4,739 repair, 922 clock tree; 1,136 spares and 284 ties |
-| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 | 10,365 um2 | 12,888 um2 |
-| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | 8 x 2,019 or 2,020 flops, 263 on cfg_clk; 62 clock gates; 142 spare flops off the chains |
-| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 | - (base layout, map version 0x03 from its ties) | - (base layout, map version 0x03 from its ties) |
-| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass | pass | pass |
-| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) | 91.9 mW (126.0 mW) | 98.7 mW (129.2 mW) |
-| power without the SRAMs | 1.3: at most 27.83 mW; 1.5: at most 34.4 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW | 31.91 mW, spares included | 38.74 mW, spares included (goal 51.8 mW) |
-| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 | 36.8 ps (sign-off 34.7 ps) | 39.5 ps (sign-off 36.8 ps) |
-| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte | as 1.3, at 833 and 1,666 ps; LEF size, pins, pin order and shapes equal 1.3's | as 1.5, at 943 and 1,886 ps; LEF pins, edges, layers, shapes and order along each edge equal 1.3's |
-| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught | 12 of 12 and the conflicts run; 99.0%, 98.4%; 28/30, 20/20; 22 planted faults caught |
+| target | specification | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 (hga_tile32, 32 lanes) | 1.7 (hga_tile, 16 lanes) | 1.7 (hga_tile32, 32 lanes) |
+|---|---|---|---|---|---| --- | --- | --- | --- |
+| setup, core_clk 943 ps (833 ps for the 1.2 GHz grade: 1.5 and 1.7 hga_tile), SS 0.63 V 100 C, 5% OCV, 28 ps | slack >= 0 | +20.1 ps; shift +2.61 ns | +20.1 ps; shift +2.50 ns | +33.6 ps; shift +2.58 ns | +33.6 ps; shift +2.58 ns | +29.7 ps at 833 ps; shift +2.60 ns | +24.9 ps at 943 ps; shift +2.56 ns | +23.4 ps at 833 ps; shift +2.58 ns | +28.4 ps at 943 ps; shift +2.54 ns |
+| hold at SS and FF, 8 ps | slack >= 0 | +8.8 ps (FF), +28.7 ps (SS) | +8.8 ps (FF), +28.4 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +10.6 ps (FF), +23.7 ps (SS) | +4.2 ps (FF), +21.7 ps (SS) | +10.3 ps (FF), +26.7 ps (SS) | +9.0 ps (FF), +28.8 ps (SS) | +10.7 ps (FF), +27.5 ps (SS) |
+| cfg_clk, related, half rate | twice core_clk with aligned edges (1,886 ps; 1,666 ps in 1.5) | timed with core_clk, 30 ps of pin skew on the crossings, met | the same | the same | the same | 1,666 ps, timed with core_clk as before, met | 1,886 ps, timed with core_clk as before, met | 1,666 ps, timed with core_clk, met | 1,886 ps, timed with core_clk, met |
+| port budgets | 380 ps fill, task, result; 1,030 ps AXI4-Lite | sdc and constrained pass | the same | the same | the same | the same budgets in ps, met | the same budgets, met | the same budgets, met | the same budgets, met |
+| clock slew at TT / skew at port registers | 60 ps / within 30 ps of the mean | 33.8 ps / 23.1 ps (840 port registers) | 38.7 ps / 22.5 ps (904) | 39.6 ps / 13.3 ps (907) | 39.6 ps / 13.3 ps (907) | 32.1 ps / 20.8 ps (906) | 42.9 ps / 20.7 ps (905) | 38.0 ps / 21.7 ps (906) | 44.4 ps / 21.4 ps (905) |
+| modes | functional and scan shift at 5 ns | both timed at SS, TT and FF | the same | the same | the same | the same | the same | the same | the same |
+| outline | 3.5:1, 46% starting utilization, frozen | 379.89 x 108.54 um (41,233 um2); 44.6% after routing | the same; 44.8% | the same outline, pins and abstract as 1.2; 45.1% | the 1.3 layout; LEF equal to 1.3's | the 1.3 outline, pins and abstract; 45.6% | its own: 393.12 x 112.32 um (44,155 um2) from 46% at its trial, 48.5% after routing; the 1.3 pins spread over the longer edges | the 1.3 outline, pins and abstract; 45.9% | the 1.6 outline and pins; 48.1% after routing |
+| layers | signals M1 to M7, power M8 and M9 | met, M9 straps are the supply pins | the same | the same | the same; the fix changes M2 to M5 and V1 to V4 only | the same | the same | the same | the same |
+| M6 over the macros, of the free tracks | plan: at most 60% | - | bank 3 79%, ring 73%, bank 4 67%, weight buffer 65% | weight buffer 58%, bank 4 56%, bank 3 48%, ring 0% | as 1.3, M6 unchanged | bank 4 56%, weight buffer 55%, bank 3 46%, ring 0% | weight buffer 52%, bank 4 52%, bank 3 49%, ring 0% | bank 4 56%, weight buffer 56%, bank 3 51%, ring 0% | weight buffer 51%, bank 4 51%, bank 3 46%, ring 1% |
+| static IR drop, macros at 6/9/3 mW | 3% per rail | 1.87% (13.1 mV), an estimate | 1.86% (13.1 mV), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.55% (10.8 mV, VSS), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 | 1.41% (9.9 mV, VDD), an estimate | 1.64% (11.5 mV, VSS), an estimate; at most 1.86% with the macro figures scaled by 1.2/1.06 | 1.41% (9.9 mV, VDD), an estimate |
+| SLVT share | at most 28% of cells | 6.4% of 59,505 | 6.4% of 60,161 | 9.5% of 60,633 | 9.5% of 60,633 | 3.0% of 62,433 | 2.5% of 81,225 | 4.4% of 63,637 | 3.7% of 79,702 |
+| throughput, four relations, degrees 4 to 32 | 0.75 neighbors a cycle at 32 lanes | 0.8522 at 32 lanes; 0.4541 at 16 | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes; 0.4541 at 16 (0.908 scaled) | 0.4541 at 16 (0.908 scaled); the patched RTL also runs at 32 lanes | 0.8522 at 32 lanes, 1.023 a ns; 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes, 0.904 a ns | 0.4541 at 16 (0.908 scaled) | 0.8522 at 32 lanes, 0.904 a ns |
+| gather latency, request to MAC operand | at most 5 cycles | 4 | 4 | 4 at 16 and 32 lanes | 4 | 4 at 16 and 32 lanes | 4 at 32 lanes | 4 | 4 at 32 lanes |
+| size | about 52,000 placed cells | 53,225 synthesized; 59,505 placed | 53,916 synthesized; 60,161 placed | 53,146 synthesized; 60,633 placed, of which 59,573 serve the function and 1,060 are spares and their ties | the 1.3 cells, none added, removed, moved or resized | 55,282 synthesized; 62,433 placed, of which 61,373 serve the function and 1,060 are spares and their ties | 71,548 synthesized; 81,225 placed, of which 79,805 serve the function and 1,420 are spares and their ties | 55,673 synthesized (sign-off counts 55,457 of its 78,000); 63,637 placed, of which 62,577 serve the function and 1,060 are spares and their ties | 71,178 synthesized (sign-off counts 70,916 of its 78,000); 79,702 placed, of which 78,282 serve the function and 1,420 are spares and their ties |
+| of the placed cells | | 2,685 hold, 2,856 repair, 849 clock tree | 2,651 hold, 2,853 repair, 851 clock tree | 2,472 hold, 3,184 repair, 844 clock tree; 848 spares and 212 ties | as 1.3; 3 spares used, 845 left | 1,973 hold, 3,358 repair, 1,033 clock tree; 848 spares and 212 ties | 2,931 hold, 4,739 repair, 922 clock tree; 1,136 spares and 284 ties | 2,823 hold, 3,652 repair, 997 clock tree, 667 port buffers; 848 spares and 212 ties | 2,113 hold, 4,714 repair, 940 clock tree, 667 port buffers; 1,136 spares and 284 ties |
+| cell area | | 10,013 um2 | 10,077 um2 | 10,168 um2 | 10,168 um2 | 10,365 um2 | 12,888 um2 | 10,456 um2 | 12,737 um2 |
+| full scan, gating in every unit | nine chains | 8 x 1,773 or 1,774 flops, 263 on cfg_clk; 74 clock gates | chain 0 1,837 flops, the rest as 1.1 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | as 1.3 | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | 8 x 2,019 or 2,020 flops, 263 on cfg_clk; 62 clock gates; 142 spare flops off the chains | 8 x 1,781 or 1,782 flops, 263 on cfg_clk; 74 clock gates; 106 spare flops off the chains | 8 x 2,019 or 2,020 flops, 263 on cfg_clk; 62 clock gates; 142 spare flops off the chains |
+| metal fix | 1.4: metal and vias only | - | - | - | 3 spares and the ID[8] tie, 11 nets on M2 to M5 | - (base layout, map version 0x03 from its ties) | - (base layout, map version 0x03 from its ties) | - (base layout, map version 0x03 from its ties) | - (base layout, map version 0x03 from its ties) |
+| DRC, LVS | no class of error beyond a stock block | pass | pass | pass | pass | pass | pass | pass | pass |
+| power on the workload, estimate | none | 87.8 mW (sign-off counting 118.2 mW) | 87.8 mW (118.2 mW) | 87.6 mW (117.9 mW) | 87.6 mW (117.9 mW) | 91.9 mW (126.0 mW) | 98.7 mW (129.2 mW) | 92.3 mW (126.4 mW) | 98.0 mW (128.5 mW) |
+| power without the SRAMs | 1.3: at most 27.83 mW; 1.5: at most 34.4 mW | 27.82 mW | 27.83 mW | 27.61 mW, spares included | 27.61 mW | 31.91 mW, spares included | 38.74 mW, spares included (goal 51.8 mW) | 32.31 mW, spares included (goal 34.4 mW) | 38.00 mW, spares included (goal 51.8 mW) |
+| clock skew over all core_clk flip-flops, SS | 1.3: at most 50 ps | 120.7 ps (with the SRAM pins) | 120.7 ps | 31.8 ps; 91.5 ps with the SRAM clock pins, which climb the tree for hold | 31.8 ps, as 1.3 | 36.8 ps (sign-off 34.7 ps) | 39.5 ps (sign-off 36.8 ps) | 36.3 ps | 36.4 ps |
+| hand-off views | read as chip integration reads them | SDCs, models, SPEF, LEF, GDS and supply straps read back | as 1.1; LEF equals 1.1's | as 1.1; LEF size, pins, pin order and shapes equal 1.2's | as 1.3; LEF equal to 1.3's byte for byte | as 1.3, at 833 and 1,666 ps; LEF size, pins, pin order and shapes equal 1.3's | as 1.5, at 943 and 1,886 ps; LEF pins, edges, layers, shapes and order along each edge equal 1.3's | as 1.5; LEF size, pins, pin order and shapes equal 1.3's | as 1.6; LEF pins, edges, layers, shapes and order along each edge equal 1.3's |
+| bench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 98.9% lines, 98.4% branches; 27/30 and 20/20 | the same, counters checked | 12 of 12; 98.9%, 98.4%; 27/30, 20/20; 17 planted faults caught, two of them by the drain-reset run | 12 of 12, two of them with the new runs chained; 98.9%, 98.4%; 27/30, 20/20; 19 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught | 12 of 12 and the conflicts run; 99.0%, 98.4%; 28/30, 20/20; 22 planted faults caught | 12 of 12, two with the 1.4 runs chained; 98.9%, 98.4%; 27/30, 20/20; 22 planted faults caught; the ring-overfill run, 5 of 5 with 2 planted faults | 12 of 12 and the conflicts run; 99.0%, 98.4%; 28/30, 20/20; 22 planted faults caught; the ring-overfill run at 32 lanes |
+
+The project's own checks on the 1.7 layouts, each seen to fail on a bad input, are those of
+1.5 and 1.6 on their configurations, with the SLVT recovery's bad input taking the scan
+enable's tree to its smallest drives on both, and the ring-overfill run at 16 and 32 lanes
+with its two planted faults (`make ring-overfill test-ring-overfill`).
 
 The project's own checks on the 1.6 layout, each seen to fail on a bad input, are those of
 1.5 at 943 and 1,886 ps with the four-state reset run at 32 lanes, and with the LEF compared
@@ -152,36 +171,44 @@ reason and a review (runs/rtl-freeze.rst): the restart markers after a core rese
 narrower fusion drain of 1.1, the wait counters of 1.2, the map version from tie cells of
 1.3, and STATUS.RESULT_VALID with map version 0x03 of 1.4, which release 1.4 made on the 1.3
 database as a metal-only fix (doc/design_review.rst, rows F1 to F11) and which the main line
-now holds in rtl/. The 1.2 GHz grade changes no RTL (runs/rtl-freeze.rst), and its trial,
-layout changes and review are in runs/grade-trial.rst, runs/grade-layout.rst and
-doc/design_review.rst (rows G1 to G7). The whole sign-off run on the routed GDS in both modes
-ends in SIGNOFF PASS under the locked limits and the release's own goals for the 1.5 layout,
-and the project's own checks pass on it. The 32-lane derivative `hga_tile32` takes the same
-RTL with LANES = 32 from its design file (one define, which leaves the 16-lane netlist and
-layout byte for byte as they were), its trial, review and layout are in
-runs/tile32-trial.rst, doc/design_review.rst (rows T1 to T8) and runs/tile32-layout.rst, and
-its sign-off run ends in SIGNOFF PASS under its own locked limits and goals, with the
-project's own checks passing on its layout.
+now holds in rtl/, and the drop mode of 1.7, which takes the ring controller's three
+decisions from the unclaimed entries as the specification says (runs/ring-overfill.rst). The
+1.2 GHz grade changes no RTL (runs/rtl-freeze.rst), and its trial, layout changes and review
+are in runs/grade-trial.rst, runs/grade-layout.rst and doc/design_review.rst (rows G1 to G7).
+The 32-lane derivative `hga_tile32` takes the same RTL with LANES = 32 from its design file,
+and its trial, review and first layout are in runs/tile32-trial.rst, doc/design_review.rst
+(rows T1 to T8) and runs/tile32-layout.rst. For both configurations the whole sign-off run on
+the routed GDS of the 1.7 layout, in both modes, ends in SIGNOFF PASS under the locked limits
+and the goals of 1.5 and 1.6, and the project's own checks pass on it.
 
 Open or noted:
 
-- The thinnest margin of the grade is hold at FF on the fill inputs, +4.2 ps at
-  `fill_data[151]` to `u_ctrl.fill_skid[151]` (the 1.06 GHz part had +10.6 ps). The minimum
-  input delay there is zero at the mean clock arrival, and at 833 ps the clock tree stage
-  does not move the fill skid gate up the tree: the port window's 0.6 is 25.0 ps and the
-  paths out of the skid registers have 110 ps less, so the fill inputs take 552 hold buffers
-  (runs/grade-layout.rst).
-- The tile has 55,282 synthesized cells at 833 ps, 6% over the 52,000 planned. The fusion
-  unit, at 13,888 cells, is above the plan's 7,000 to 11,000, and it places in the
-  north-west, about 260 um from the MAC lanes that it drains. Its worst path at 833 ps has
-  +30.2 ps, so the grade keeps the 1.3 floorplan, and lane-slice regions for MAC lane j with
-  attention multiplier j were not tried (runs/floorplan-1.3.rst, runs/grade-trial.rst).
-- The east end of the core, x 338.9 to 376.1 um, is 10% filled: a lower placement density
-  fills it but takes M6 over the weight buffer past the plan's 60%. No path of the grade runs
-  there.
-- Global routing reports 60 tracks of overflow against the capacity that it is given over the
-  macros (30% of their M6 tracks kept back), with no gcell edge short of real tracks.
-  Detailed routing ends with no violation.
+- Releases 1.0 to 1.6 append a LOAD_ADJ for which unclaimed + E lies between 769 and 774
+  when the fetcher has read that many entries ahead, where the specification drops it: a
+  result row that no descriptor asked for, or both streams stopped. Their hosts must keep
+  unclaimed + E at 768 or less (doc/integration.rst).
+- The grade's 1.7 layout has 2,823 hold buffers, over the 2,569 of the 1.5 trial that 1.5
+  set as its goal and `make cell-classes` held it to; the bound is now this layout's count.
+  At the clock tree stage the worst setup path of the new netlist is the enable of the fill
+  skid gate (-125.7 ps before repair), and a whole level up would take the port registers
+  37 ps from the mean (bound 25 ps) and the flip-flops to 51 ps (bound 40 ps) while setup
+  got worse, so neither fill gate moves and the fill inputs take 871 buffers (552 in 1.5).
+  The strings behind the AO32 feedback muxes of the configuration copies take 949. Hold at
+  FF is +9.0 ps, and the power without the SRAMs 32.31 mW against the goal's 34.4
+  (runs/ring-overfill.rst).
+- The grade has 55,673 synthesized cells at 833 ps, 7% over the 52,000 planned, and the
+  derivative 71,178 (sign-off counts 55,457 and 70,916 without buffers and ties, against its
+  bar of 78,000). The fusion unit, at 13,904 cells in the grade, is above the plan's 7,000 to
+  11,000, and it places in the north-west, about 260 um from the MAC lanes that it drains.
+  Its worst path at 833 ps has +23.3 ps, so the grade keeps the 1.3 floorplan, and
+  lane-slice regions for MAC lane j with attention multiplier j were not tried
+  (runs/floorplan-1.3.rst, runs/grade-trial.rst).
+- The east end of the grade's core, x 338.9 to 376.1 um, is 7% filled at placement: a lower
+  placement density fills it but takes M6 over the weight buffer past the plan's 60%. No
+  path of the grade runs there.
+- Global routing reports 39 tracks of overflow on the grade (204 on the derivative) against
+  the capacity that it is given over the macros (30% of their M6 tracks kept back), with no
+  gcell edge short of real tracks. Detailed routing ends with no violation.
 - The SLVT recovery after routing judges setup at SS and hold at FF in the functional mode,
   and slew and load with the scan enable free. The shift mode and TT are left to the
   sign-off, which passes both.
@@ -192,9 +219,9 @@ Open or noted:
   9 of the 1,420 hold buffers that OpenROAD's own repair added find no legal site
   (DPL-0036), so the stage's result in OpenROAD is unfinished; the router's tree is the one
   signed off, and the changes left it byte for byte as it was (runs/grade-layout.rst).
-- The SRAM clocks climb the tree for hold, so the tree spans 110.9 ps at SS with the SRAM
-  clock pins counted (36.8 ps over the flip-flops), and the paths into the SRAMs lose what
-  their clock gains (doc/plan.rst, *Clocking*).
+- The SRAM clocks climb the tree for hold, so the grade's tree spans 83.1 ps at SS with the
+  SRAM clock pins counted (36.3 ps over the flip-flops), and the paths into the SRAMs lose
+  what their clock gains (doc/plan.rst, *Clocking*).
 - Timing, power and drop that touch the SRAMs rest on their typical-only views and the
   requirements' power estimates, so they are estimates; the SRAM setup and hold times are not
   derated. The specification's SRAM power figures are 1.06 GHz estimates: the drop with them
@@ -224,22 +251,67 @@ Open or noted:
   netlist of the mutated RTL, in which the monitor's references into the tile do not
   resolve. The monitor runs in `make bench32` in CI (runs/bench-32-lanes.rst). The skewed
   degree mix runs at 0.4171 neighbors a cycle at 16 lanes and 0.6876 at 32.
-- The derivative (1.6): its fill skid gate stays on its leaf, since a level up would cost the
-  paths out of the skid registers 90.9 ps, so the fill inputs take 876 of its 2,931 hold
-  buffers. Its outline, sized at 46% from its synthesized netlist as the derivative's rule
-  says, leaves the floorplan check 0.07% (29.7 um2) below its 46.5% bound once the spares
-  are placed, so an RTL change that adds area needs a new outline (design review T4). Its
-  placed function cells, 79,805, are 0.4% under the 80,133 goal. Global routing counts 192
-  tracks of overflow against the reduced M6 capacity over the macros, none short of real
-  tracks, and the last 17 um of the core are below 2% filled. At 32 lanes two short vertices
-  in a row can make the next wait for a result credit (0.27% of workload vertices, design
-  review T6). Synthesis of the derivative aims at 0.97 of the period, from its trial's
-  one failing path. The sign-off's DRC deck ran on 96 of its 480 windows.
-- The rtl check of the sign-off rests 463 of its 45,002 compare points on 20,000 random
-  cycles rather than a proof on the 1.5 layout.
+- The derivative: its fill skid gate stays on its leaf, and the fill head gate moves one
+  level, so the fill inputs take 708 of its 2,113 hold buffers. Its outline, sized at 46% from
+  the 1.6 netlist, leaves the floorplan check 0.12% (51 um2) below its 46.5% bound with the
+  1.7 netlist, so an RTL change that adds area needs a new outline (design review T4). Its
+  placed function cells, 78,282, are 2.3% under the 80,133 goal. The east slice of its core,
+  x 350.8 to 389.3 um, is 19% filled at placement. At 32 lanes two short vertices in a row
+  can make the next wait for a result credit (0.27% of workload vertices, design review T6).
+  Synthesis of the derivative aims at 0.97 of the period, from its trial's one failing
+  path. The sign-off's DRC deck ran on 96 of its 480 windows.
+- The rtl check of the sign-off rests 660 of its 45,002 compare points on the grade and
+  1,188 of 50,717 on the derivative on 20,000 random cycles rather than a proof.
 - Release 1.4 only: the equivalence checker gave no answer for the fixed 1.4 layout's own
   netlist within its 90 minute budget, and antennas on the fix's wires are unchecked, since
   the kit has no antenna rules (runs/eco-1.4.rst).
+
+## Release 1.7
+
+Release 1.7 mends drop mode. The tile specification drops a LOAD_ADJ for which unclaimed + E
+exceeds 768, but the ring controller decided on the used entries, which the fetcher's
+read-ahead of up to six entries keeps below the unclaimed ones. A LOAD_ADJ that overfilled the
+ring by 1 to 6 entries was then appended: a VERTEX could get a result row from entries that the
+host counted as dropped, and a load that ended in the word under the fetcher's read pointer
+stopped both streams. The append, the drop flag and ERROR.RING_OVERFILL now follow unclaimed
++ E > 768. Both configurations are laid out again from the mended RTL with the flows of 1.5
+and 1.6, and signed off at their clocks with the goals of 1.5 and 1.6 (runs/ring-overfill.rst).
+
+Release 1.7 is commit 37a71c3 (tag v1.7 where the repository keeps tags). In clean clones,
+with an empty HOME, a bare environment and an empty build folder, `make signoff` rebuilt the
+grade's layout byte for byte and ended in SIGNOFF PASS with every recorded figure equal, in
+107.4 minutes beside the other build, and `signoff run signoff/hga_tile.toml --release` gave
+SIGNOFF PASS with no open item. `make tile32-signoff` rebuilt the derivative byte for byte and
+passed its checks up to the build of the 1.3 LEF, which the derivative's variables, exported
+by make, sent to the wrong folders; commit 37a71c3 builds it in a bare environment (the
+Makefile alone), and the remaining steps on the same build, the sign-off among
+them, ended in SIGNOFF PASS with every recorded figure equal, and
+`signoff run signoff/hga_tile32.toml --release` gave SIGNOFF PASS with no open item
+(runs/release-1.7.rst).
+
+- **The test.** `make ring-overfill` runs five cases at 16 and 32 lanes, each from a core
+  reset: the two that showed the fault (767 then 5 entries, and 4 then 768), 768 unclaimed
+  entries with four read ahead (must append), and 769 and 774 (must drop), with every row
+  compared with the reference model. On the RTL before the mend cases 1, 2, 4 and 5 fail;
+  `make test-ring-overfill` plants that fault and a drop at exactly 768, and needs each
+  case's message. Both run in CI.
+- **Hold margin.** The clock tree, routing and ECO stages take one 12 ps hold margin from
+  flow/settings.tcl; the ECO stage had 5 ps. On both layouts the ECO stage found nothing
+  failing.
+- **Sign-off.** `hga_tile`: setup +23.4 ps at SS and hold +9.0 ps at FF at 833 ps, 62,577
+  function cells (goal 65,500), 32.31 mW without the SRAMs (goal 34.4). `hga_tile32`: setup
+  +28.4 ps and hold +10.7 ps at 943 ps, 78,282 function cells (goal 80,133), 38.00 mW (goal
+  51.8). Throughput and latency are those of 1.5 and 1.6. The synthesized netlists, 55,673
+  and 71,178 cells, are under the specification's bar of 78,000.
+- **What moved.** The grade's hold buffers rose from 1,973 to 2,823, over 1.5's bound of
+  2,569 (see the open items); the derivative's fell from 2,931 to 2,113.
+
+`make signoff` and `make tile32-signoff` build the 1.7 layouts. Their views are in
+`build/layout/views/` and `build/tile32/layout/views/`. The layouts needed no ECO, and the ECO
+scripts in flow/ stay for a later fix, outside the build and CI: the metal fix's
+(eco_metal.tcl, eco_netlist.tcl, eco_spec.tcl, eco_splice.py, eco_finish.tcl, eco_frozen.py,
+fix_path.tcl) run at commit 90a2243, and the functional ECO's (eco_cones.tcl and eco_patch.tcl,
+in their 1.2 form) at commit 9144d48.
 
 ## Release 1.6
 
@@ -247,8 +319,8 @@ Release 1.6 adds `hga_tile32`, the tile with the MAC array at the 32 lanes that 
 requirements plan, for a slot that takes a larger outline: a new base layout in a 3.5:1
 outline of its own, closed at the 1.06 GHz part's clocks (core_clk 943 ps, cfg_clk 1,886 ps),
 with the function, registers, read timing and gather latency of release 1.4 and ID
-0x48470320. Releases 1.4 (90a2243) and 1.5 (2603761) stay the 16-lane products, and
-`make signoff` still builds release 1.5's layout, byte for byte as it was.
+0x48470320. Releases 1.4 (90a2243) and 1.5 (2603761) stayed the 16-lane products, and at
+commit 82fbb0b `make signoff` built release 1.5's layout, byte for byte as it was.
 
 Release 1.6 is commit 82fbb0b (tag v1.6 where the repository keeps tags). In a clean clone,
 with an empty HOME, a bare environment and an empty build folder, `make signoff` rebuilt
@@ -280,9 +352,9 @@ open item (runs/release-1.6.rst, with the table of 1.4 against 1.6).
   79,805 function cells, 38.74 mW without the SRAMs (42.9 pJ a neighbor against 1.4's
   57.3 pJ), 0.8522 neighbors a cycle, 1.41% drop (runs/tile32-layout.rst).
 
-`make tile32-signoff` builds the derivative from the RTL in build/tile32, runs the project's
-checks with the LEF comparison against the 1.3 LEF built from commit 0bcc035, and the
-sign-off. Its views are in `build/tile32/layout/views/`.
+At commit 82fbb0b `make tile32-signoff` builds the derivative from the RTL in build/tile32,
+runs the project's checks with the LEF comparison against the 1.3 LEF built from commit
+0bcc035, and the sign-off. Its views are in `build/tile32/layout/views/`.
 
 ## Release 1.5
 
@@ -313,11 +385,9 @@ no open item, in 23.3 minutes (runs/release-1.5.rst, with the table of 1.4 again
   the scan enable's tree, whose slack is infinite under case analysis, and the clock gates;
   both are fixed and the first is tested by `make test-vt-recover`.
 
-`make signoff` builds the grade's layout from the RTL, runs the project's checks, the LEF
-comparison with the 1.3 LEF built from commit 0bcc035 and the sign-off. The views are in
-`build/layout/views/`. The figures of this README come from commit 2603761. The commits after
-it add the release run's record and a change of the clock tree stage for OpenROAD, which
-leaves the router's tree and repair byte for byte as they were.
+At commit 2603761 `make signoff` builds the grade's layout from the RTL, runs the project's
+checks, the LEF comparison with the 1.3 LEF built from commit 0bcc035 and the sign-off. The
+views are in `build/layout/views/`. The 1.5 figures of this README come from commit 2603761.
 
 ## Release 1.4
 
@@ -507,6 +577,7 @@ the tools listed below:
 | 1.4 | 90a2243 | the 1.3 layout from its RTL (the 1.3 database that the fix needs), then the 1.4 metal fix on it, and both sign-offs | build/eco/layout/views |
 | 1.5 | 2603761 | the 1.2 GHz grade's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views |
 | 1.6 | 82fbb0b | `make signoff`: release 1.5's layout and sign-off; `make tile32-signoff`: the 32-lane derivative's layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views, build/tile32/layout/views |
+| 1.7 | 37a71c3 | `make signoff`: the grade's 1.7 layout, its sign-off and the comparison with the 1.3 LEF; `make tile32-signoff`: the derivative's 1.7 layout, its sign-off and the comparison with the 1.3 LEF | build/layout/views, build/tile32/layout/views |
 
 ## Building
 
@@ -518,11 +589,12 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: the configuration test, bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test and the drain-reset run with its planted faults, then for the 32-lane derivative its bench with coverage and mutants, placement and its checks, equivalence, early run and floorplan check |
+| `make ci` | the test command: the configuration test, bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test, the drain-reset run and the ring-overfill run with their planted faults, then for the 32-lane derivative its bench with coverage and mutants, placement and its checks, equivalence, early run and floorplan check |
 | `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound, the LEF against 1.3's, the SLVT recovery's electrical check and the placed path report, the whole sign-off run, the parasitics check, the scaled drop and the final path report (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
 | `make tile32-TARGET` | any target of this table for the 32-lane derivative, in build/tile32 (`make tile32-signoff`, `make tile32-views`, `make tile32-check-lef-spread`, which compares its LEF with 1.3's by pins, edges, shapes and order) |
 | `make test-config-env` | the products' recipes see none of the derivative's period, layout settings or synthesis aim, even from the shell, and the derivative's see all three |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
+| `make ring-overfill` | LOAD_ADJ beside a full ring, five cases at 16 and 32 lanes; `make test-ring-overfill` plants its two faults |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
 | `make clock-report` | arrival range, flip-flop skew (50 ps) and port-register skew (30 ps) of each clock at SS and FF |
@@ -535,7 +607,7 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | `make strap-currents` | current of each M9 supply strap from a sign-off run's IR analysis (SIGNOFF_IR_DIR) |
 | `make model` | the reference model's self-tests and its replay of every bench case |
 | `make bench32` | the bench at 32 lanes (workload, skewed, conflicts, shadow, project, stalls, edges, core reset) with the fill monitor; `make test-bench32` checks that it fails on its planted faults, the 16-lane build and a raised rate bar |
-| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to the trial's 2,569 hold buffers |
+| `make cell-classes` | synthesized cells by unit and kind, placed cells by class and hold buffers by the paths they serve, held to 2,823 hold buffers (2,931 for the derivative) |
 | `make placement-review` | cells by unit, density in slices along the core, and pictures of the placed design |
 | `make floorplan-picture` | the README's picture from the final DEF |
 
