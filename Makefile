@@ -81,6 +81,7 @@ include tools/bench32.mk
 -include tools/waits.mk
 -include tools/drain_reset.mk
 -include tools/ring_overfill.mk
+-include tools/task_room.mk
 
 # The 32-lane layout has a third more cells, so its sign-off runs its tools on eight cores to
 # stay within the machine's memory
@@ -102,6 +103,7 @@ cases:
 	python3 model/gen_drain_reset.py
 	python3 model/gen_result_valid.py
 	python3 model/gen_ring_overfill.py
+	python3 model/gen_task_room.py
 
 # Bench, coverage and mutants on the RTL
 .PHONY: bench
@@ -115,15 +117,15 @@ early: $(LAYOUT_DIR)/placed.def
 
 # CI: the bench, the bench at 32 lanes with its bad inputs, the flow through placement with
 # its checks, equivalence of the placed netlist, the early sign-off and the floorplan check,
-# which must fail on a bad floorplan, the wait counters' wrap test, the drain-reset run and the
-# ring-overfill run, then the same from the bench to the floorplan check for the 32-lane
-# derivative
+# which must fail on a bad floorplan, the wait counters' wrap test, the drain-reset,
+# ring-overfill and task-room runs, then the same from the bench to the floorplan check for the
+# 32-lane derivative
 TILE32_CI := tile32-bench tile32-place tile32-place-checks tile32-equiv-placed tile32-early \
   tile32-check-floorplan tile32-test-check-floorplan
 
 .PHONY: ci
 ci: test-config-env bench bench32 test-bench32 place place-checks equiv-placed early check-floorplan test-check-floorplan \
-  waits-wrap drain-reset test-drain-reset ring-overfill test-ring-overfill $(TILE32_CI)
+  waits-wrap drain-reset test-drain-reset ring-overfill test-ring-overfill task-room test-task-room $(TILE32_CI)
 
 # Placed design: unconstrained endpoints, constraints that match nothing, illegal macros and
 # loose supplies each fail the flow
