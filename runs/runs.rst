@@ -668,3 +668,13 @@ um. A dash means the stage did not reach that figure.
      - 0
      - 10,456 and 12,737, 63,637 and 79,702 placed cells
      - release-1.7.rst
+   * - task stream room, 16 and 32 lanes
+     - b2d4581 (bench at 353c566, in CI from 048e2e3)
+     - task-room: 14 descriptors taken with the result stream held, VERTEX and PROJECT, at both lane counts; the planted fault takes 13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - task-room.rst

@@ -131,6 +131,13 @@ The project's own checks on the 1.7 layouts, each seen to fail on a bad input, a
 enable's tree to its smallest drives on both, and the ring-overfill run at 16 and 32 lanes
 with its two planted faults (`make ring-overfill test-ring-overfill`).
 
+The task-room run (`make task-room test-task-room`, in CI from commit 048e2e3) checks the task
+stream's capacity at 16 and 32 lanes on the 1.7 RTL, which it leaves unchanged: with the
+result stream held the tile takes exactly 14 descriptors of one-row tasks, VERTEX and PROJECT
+each, and then gives all 20 rows of each case equal to the reference model's. It fails on a
+planted fault that issues a task only into an empty task register while the fetcher has room
+(13 taken, at both lane counts), which results alone cannot show (runs/task-room.rst).
+
 The project's own checks on the 1.6 layout, each seen to fail on a bad input, are those of
 1.5 at 943 and 1,886 ps with the four-state reset run at 32 lanes, and with the LEF compared
 with the 1.3 LEF by pins, directions, edges, layers, shapes and the order along each edge in
@@ -260,6 +267,11 @@ Open or noted:
   can make the next wait for a result credit (0.27% of workload vertices, design review T6).
   Synthesis of the derivative aims at 0.97 of the period, from its trial's one failing
   path. The sign-off's DRC deck ran on 96 of its 480 windows.
+- The task stream's rate is not checked: the interface promises at most one descriptor a
+  cycle, so the task-room run prints the edges at which a burst on an idle tile is taken
+  (one a cycle on the RTL, 20 cycles for 12 descriptors with its planted fault) and checks
+  only the rows. Its capacity cases start from an idle tile with every load done and sample
+  `task_ready` once, after a 1,000-cycle quiet window (runs/task-room.rst).
 - The rtl check of the sign-off rests 660 of its 45,002 compare points on the grade and
   1,188 of 50,717 on the derivative on 20,000 random cycles rather than a proof.
 - Release 1.4 only: the equivalence checker gave no answer for the fixed 1.4 layout's own
@@ -589,12 +601,13 @@ in [tools/README.rst](tools/README.rst). Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan, placement with the spare cells, clock trees, routing, fill, GDS and the hand-off views with their pin skew test, from committed files |
-| `make ci` | the test command: the configuration test, bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test, the drain-reset run and the ring-overfill run with their planted faults, then for the 32-lane derivative its bench with coverage and mutants, placement and its checks, equivalence, early run and floorplan check |
+| `make ci` | the test command: the configuration test, bench, coverage and mutants on the RTL, the bench at 32 lanes with its bad inputs, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run, the floorplan check with its bad-input test, the wait counters' wrap test, the drain-reset, ring-overfill and task-room runs with their planted faults, then for the 32-lane derivative its bench with coverage and mutants, placement and its checks, equivalence, early run and floorplan check |
 | `make signoff` | a clean rebuild to GDS, the project's own checks and the views' read-back, the spare report, the M6 check, the hold buffer bound, the LEF against 1.3's, the SLVT recovery's electrical check and the placed path report, the whole sign-off run, the parasitics check, the scaled drop and the final path report (at commit 90a2243 also the 1.4 metal fix with its checks and sign-off) |
 | `make tile32-TARGET` | any target of this table for the 32-lane derivative, in build/tile32 (`make tile32-signoff`, `make tile32-views`, `make tile32-check-lef-spread`, which compares its LEF with 1.3's by pins, edges, shapes and order) |
 | `make test-config-env` | the products' recipes see none of the derivative's period, layout settings or synthesis aim, even from the shell, and the derivative's see all three |
 | `make drain-reset` | core resets in the fusion drain at 16 and 32 lanes; `make test-drain-reset` plants its faults |
 | `make ring-overfill` | LOAD_ADJ beside a full ring, five cases at 16 and 32 lanes; `make test-ring-overfill` plants its two faults |
+| `make task-room` | descriptors taken with the result stream held, VERTEX and PROJECT, and a burst on an idle tile, at 16 and 32 lanes; `make test-task-room` plants its fault |
 | `make waits-wrap` | the wait counters' wrap from a forced value, which must fail on counters that saturate |
 | `make spare-report` | spare cells by type and unit region, their ties, the map version's tie pairs and the nearest free-running clock leaf of each spare flop; `make test-spare-report` checks its bad inputs |
 | `make clock-report` | arrival range, flip-flop skew (50 ps) and port-register skew (30 ps) of each clock at SS and FF |
